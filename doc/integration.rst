@@ -1,0 +1,160 @@
+Muggy-CTRC integration notes
+============================
+
+Muggy-CTRC is delivered as one hard macro, ``ctrc_top``, that contains four hardened
+``ctrc_slice`` partitions, 38 SRAMs, scan, memory BIST and a TAP. It sits between the
+memory-encryption controller's request path, the memory controller, the AES re-encryption engine
+and the write-data path, whose ciphertext bus it carries across. The processor carries six such
+controllers, and these notes apply to each copy.
+
+
+Placement and pins
+------------------
+
+The macro is about 308 x 406 um (estimate, final after routing). Place it with its south edge
+toward the memory controller.
+
+===========  ==================================================================================
+Edge         Ports
+===========  ==================================================================================
+south        ``core_clk`` (at the centre), ``core_rst_n``, requests, responses, fill and
+             eviction, re-encryption
+north        AHB-Lite and TAP
+west         ``xbus_in_*`` and scan chains 0 to 15, within the height of the central strip
+east         ``xbus_out_*`` and scan chains 16 to 31, within the height of the central strip
+===========  ==================================================================================
+
+The macro routes signals up to M7, and M8 and M9 hold its power grid, so no chip signal can be
+routed over it.
+
+
+Power
+-----
+
+The macro's M9 grid is fed directly from the package bumps at the 50 um pitch, with VDD and VSS
+alternating, so the macro must be placed on the bump array as its power plan assumes. The macro
+has no other supply connection. Its static IR share, bumps to cells, is 2.4% at the power of the
+sustained write-heavy hit stream, which leaves 3% at 1.25 times that power. Drop outside the
+bumps is not part of it. The IR figures that come with the views rest on a fixed SRAM power
+(3 mW for each 256-deep macro and 1 mW for each smaller one at 1 GHz) and are estimates.
+
+
+Clocks
+------
+
+=============  ========  ======================================================================
+Clock          Period    At the boundary
+=============  ========  ======================================================================
+``core_clk``   1.0 ns    Enters at the centre of the south edge. The functional ports are
+                         timed against it. 4.0 ns in scan shift.
+``ahb_hclk``   2.5 ns    Asynchronous to ``core_clk``. Times the AHB port only.
+``tap_tck``    20 ns     Asynchronous to both. ``tap_tdo`` changes on its falling edge.
+=============  ========  ======================================================================
+
+The port budgets in the Muggy-CTRC interface document are the part of each cycle left to the
+neighbour, counted from the mean arrival of ``core_clk`` at the macro's port registers. The
+Liberty views give the macro's clock insertion delay, and the chip's clock tree must deliver
+``core_clk`` to the neighbours' registers balanced to it. For example, the request source has
+400 ps from its clock edge to ``reqN_data`` at the macro's pin, and the memory controller
+receives ``mem_req_*`` with 500 ps of its cycle left.
+
+
+Resets
+------
+
+Each reset asserts asynchronously and is released inside the macro through a synchronizer in its
+own domain, so you can drive them from any source with no timing relation to the clocks. Hold each
+reset low for at least the lengths given in the specification's section on resets, with its
+clocks running.
+
+- Reset the request source, the memory controller and the re-encryption engine together with
+  ``core_rst_n``. A core reset discards the cached counters, including dirty ones, and all
+  outstanding fills and re-encryption commands.
+- After test mode is left, reset all three domains (``core_rst_n``, ``ahb_hresetn`` and
+  ``tap_trst_n``) before functional use.
+- After a BIST run, read its results and then reset the core domain. The request and fill ports
+  stay closed until you do.
+
+An AHB access to a core-domain register during a core reset completes with an ERROR response, so
+firmware can poll STATUS bit 0 to learn when the core domain is out of reset.
+
+
+Neighbouring units
+------------------
+
+The macro relies on the behaviour of the request source, the memory controller and the
+re-encryption engine that is listed in the interface document's section on duties of the
+neighbouring units. Three of these need attention at chip level, because a memory or engine
+model with unlimited queues does not show their failure.
+
+- The memory controller accepts evictions and up to 64 outstanding fill requests (4 x
+  ``MSHR_ENTRIES``) without waiting for fill data to be taken, and orders an eviction ahead of a
+  later fill of the same page.
+- The controller completes the DRAM accesses that use counters returned before ``reenc_valid``
+  rises, before the engine reads any line of that page, and the engine skips ``reenc_line``. The
+  engine's DRAM accesses must not wait for the macro to take fill data.
+- The request source takes each response, since the response ports have no ready.
+
+The crossing bus belongs to the write-data path. The macro only passes it through two registers
+that it places and scans, so the write-data path must count exactly two ``core_clk`` cycles from
+``xbus_in_*`` to ``xbus_out_*``. The stages are not reset, so a core reset of the counter cache
+does not drop the neighbour's data in flight.
+
+
+Scan
+----
+
+The macro has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` with one ``scan_en``. Each
+chain passes through the top and one slice, with lockup latches at the slice boundaries and
+domain changes, and all domains are shifted from the ``core_clk`` pin. A scan session runs as
+follows.
+
+1. Load SCAN_MODE into the TAP and leave the TAP in Run-Test/Idle. Test mode is then set, the
+   core and AHB resets are held inactive, and the AHB domain runs on ``core_clk``.
+2. Shift with ``scan_en`` high at up to 250 MHz and capture with ``scan_en`` low at 1.0 GHz on
+   ``core_clk``.
+3. Load another instruction or reset the TAP to leave test mode, and then reset all three domains.
+
+``scan_en`` must be low outside test mode. The scan chain order, with each chain's registers and
+lockup latches in order, is delivered with the views.
+
+
+Memory BIST
+-----------
+
+You can run BIST over the TAP (BIST_RUN, then BIST_STATUS) or over AHB (BIST_CONTROL, then STATUS,
+BIST_FAIL0 and BIST_FAIL1). A start is accepted only after a core reset and before any request. A
+run takes about 11,550 ``core_clk`` cycles (estimate) with the functional clocks running, tests
+one partition at a time, and draws less power than the functional workload. The instruction
+codes, register map, start rules and macro numbering are in the interface document.
+
+
+TAP
+---
+
+The TAP is a complete IEEE 1149.1 controller with a 4-bit instruction register, IDCODE
+``32'h1C7C_0001`` and BYPASS. The macro has no boundary-scan register, because it does not sit at
+the chip's pins, so connect its TAP behind the chip's TAP as a private test port, for example in
+the chip's TAP chain. ``tap_tdo`` has no output enable and is driven low outside Shift-IR and
+Shift-DR, so a shared TDO line needs a multiplexer at chip level.
+
+
+Hand-off views
+--------------
+
+=========================  ==============================================================
+View                       Content
+=========================  ==============================================================
+GDS                        ``ctrc_top`` with the slices and macros, and ``ctrc_slice``
+LEF                        abstract of ``ctrc_top`` (pins, blockages up to M7, power on M9)
+Liberty                    timing view of ``ctrc_top``, one for each corner (SS and FF)
+netlist                    final Verilog netlists of ``ctrc_top`` and ``ctrc_slice``
+SPEF                       parasitics of both levels, one for each corner
+SDC                        constraints for ``func``, ``shift``, ``capture`` and ``bist``
+scan chain order           each chain's registers and lockup latches, in order
+TAP and BIST description   the interface and specification documents
+IR results                 both levels, with SRAM-based figures marked as estimates
+=========================  ==============================================================
+
+The views are built by ``make`` from the repository, and each timing view is written in a
+session with one corner loaded.

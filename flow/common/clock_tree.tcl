@@ -1,0 +1,66 @@
+# Clock tree hooks
+
+# Before the tree: estimate clock wires on M5, which has 19 ohm/um against the platform's
+# 51, and take the SRAM clock pins off the clock net. The tree builder would put the SRAMs on a
+# macro tree of their own and clock them well before the registers that use their data.
+proc detach_sram_clocks {} {
+  set_wire_rc -clock -layer M5
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match ctrc_* [$master getName]]} continue
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getName] in {clk wclk rclk}} {
+        lappend detached [list $term [$term getNet]]
+        $term disconnect
+      }
+    }
+  }
+  puts "clock: [llength $detached] SRAM clock pins taken off the clock net"
+  return $detached
+}
+
+# After the tree: hang each SRAM clock pin on the nearest leaf net of the register tree
+proc attach_sram_clocks {detached} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    dict set leaves [[$term getNet] getName] [$term getNet]
+  }
+  foreach entry $detached {
+    lassign $entry term original
+    lassign [$term getAvgXY] found x y
+    set best NULL
+    set best_distance 1e12
+    foreach net [dict values $leaves] {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq "NULL"} {
+      set best $original
+    }
+    $term connect $best
+  }
+  puts "clock: [llength $detached] SRAM clock pins hung on register leaves"
+}
+
+# After the tree: time the ports against the built tree, then repair setup and hold
+proc repair_after_tree {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  estimate_parasitics -placement
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+}

@@ -1,0 +1,48 @@
+# ECO round on a routed database
+
+# Load the routed level with sign-off's parasitics for each corner
+proc eco_load {database spef_dir sdc} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $database
+  read_sdc $sdc
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# Apply the edits between incremental global routes and route the touched nets again. Wires
+# of every net whose pins moved or changed are destroyed, so that the router rebuilds them.
+proc eco_route {edits} {
+  remove_fillers
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  uplevel #0 $edits
+  detailed_placement
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "eco: [dict size $touched] nets routed again"
+}

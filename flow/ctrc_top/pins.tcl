@@ -1,0 +1,52 @@
+# Top pin placement
+
+source $::env(FLOW_DIR_COMMON)/geometry.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set slice [lindex [instances_of ctrc_slice] 0]
+set strip_bottom [expr {$::env(CTRC_MARGIN) + [macro_height $slice]}]
+set strip_top [expr {$strip_bottom + [grid_up $::env(CTRC_STRIP_HEIGHT) 2.16]}]
+
+# Collect the port names of one interface
+proc ports_matching {patterns} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$term getName]]} {
+        lappend names [$term getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Fix the clock pin at the centre of the south edge, on M5 in the channel between the slices
+set clock_x [expr {0.012 + round(($die_width / 2.0 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.192} -force_to_die_boundary
+set clear [format "bottom:%.3f-%.3f" [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
+set ::env(PLACE_PINS_ARGS) "$::env(PLACE_PINS_ARGS) -exclude $clear"
+
+# Put the functional ports on the south edge, AHB and TAP on the north edge
+set south [ports_matching {core_rst_n req* rsp* mem_* reenc_*}]
+set north [ports_matching {ahb_* tap_*}]
+set_io_pin_constraint -pin_names $south -region bottom:*
+set_io_pin_constraint -pin_names $north -region top:*
+
+# Bring the crossing bus in on the west and out on the east, with scan chains 0 to 15 west and
+# 16 to 31 east, all within the strip's height
+set strip_span [format "%.3f-%.3f" [expr {$strip_bottom + 2.16}] [expr {$strip_top - 2.16}]]
+set west [ports_matching {xbus_in_* scan_en}]
+set east [ports_matching {xbus_out_*}]
+for {set chain 0} {$chain < 32} {incr chain} {
+  if {$chain < 16} {
+    lappend west scan_in\[$chain\] scan_out\[$chain\]
+  } else {
+    lappend east scan_in\[$chain\] scan_out\[$chain\]
+  }
+}
+set_io_pin_constraint -pin_names $west -region left:$strip_span
+set_io_pin_constraint -pin_names $east -region right:$strip_span
+puts "pins: core_clk at x = [format %.3f $clock_x] um, [llength $south] south, [llength $north] north, [llength $west] west, [llength $east] east"

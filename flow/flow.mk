@@ -1,0 +1,85 @@
+# Physical design flow
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 8
+FLOW_STUB ?= 0
+FLOW_MODES = func shift capture bist
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Sources. The top reads the slice as a black box, through its timing view.
+FLOW_RTL_COMMON = $(FLOW_ROOT)/rtl/ctrc_pkg.sv $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv $(FLOW_ROOT)/rtl/sram/*.sv))
+ifeq ($(FLOW_STUB),1)
+FLOW_WORK = $(FLOW_BUILD)/stub
+FLOW_SLICE_RTL = $(FLOW_ROOT)/rtl/ctrc_pkg.sv $(FLOW_BUILD)/stub/ctrc_slice.sv
+FLOW_TOP_RTL = $(FLOW_RTL_COMMON) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
+else
+FLOW_WORK = $(FLOW_BUILD)
+FLOW_SLICE_RTL = $(FLOW_RTL_COMMON) $(sort $(wildcard $(FLOW_ROOT)/rtl/slice/*.sv))
+FLOW_TOP_RTL = $(FLOW_RTL_COMMON) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
+endif
+
+# Run the flow scripts on one level. The platform's dont-use list is repeated on the command
+# line, the only place where an addition to it holds.
+FLOW_ENV = CTRC_ROOT=$(FLOW_ROOT) CTRC_WORK=$(FLOW_WORK) CTRC_SLICE_RTL="$(FLOW_SLICE_RTL)" CTRC_TOP_RTL="$(FLOW_TOP_RTL)"
+flow_orfs = $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/setup.mk WORK_HOME=$(FLOW_WORK)/$(1) \
+  NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+flow_script = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/$(2) RUN_LOG_NAME_STEM=$(3)
+flow_modes = for mode in $(FLOW_MODES); do \
+  CTRC_MODE=$$mode CTRC_STAGE=$(2) $(call flow_script,$(1),flow/common/report_mode.tcl,report_$(2)_$$mode) || exit 1; done
+
+.PHONY: flow-slice-synth flow-slice-floorplan flow-slice-place flow-slice-report flow-slice-abstract
+.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-report flow-place flow-check flow-ci
+
+# slice
+flow-slice-synth:
+	$(call flow_orfs,ctrc_slice) synth
+
+flow-slice-floorplan:
+	$(call flow_orfs,ctrc_slice) floorplan
+
+flow-slice-place:
+	$(call flow_orfs,ctrc_slice) place
+	$(call flow_modes,ctrc_slice,3_place)
+
+flow-slice-report:
+	$(call flow_modes,ctrc_slice,3_place)
+
+# Write the slice's abstract, each timing view in a session of its own
+flow-slice-abstract:
+	for corner in slow fast; do \
+	  CTRC_CORNER=$$corner $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_$$corner) || exit 1; \
+	done
+
+# top
+flow-top-synth:
+	$(call flow_orfs,ctrc_top) synth
+
+flow-top-floorplan:
+	$(call flow_orfs,ctrc_top) floorplan
+
+flow-top-place:
+	$(call flow_orfs,ctrc_top) place
+	$(call flow_modes,ctrc_top,3_place)
+
+flow-top-report:
+	$(call flow_modes,ctrc_top,3_place)
+
+# Place both levels, the slice first
+flow-place: flow-slice-place flow-slice-abstract
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-top-place
+
+# Hold both placed levels to the floorplan and scan targets
+flow-check:
+	CTRC_STAGE=3_place $(call flow_script,ctrc_slice,scripts/check_floorplan.tcl,check_floorplan)
+	CTRC_STAGE=3_place $(call flow_script,ctrc_top,scripts/check_floorplan.tcl,check_floorplan)
+
+# Take the slice through global placement and hold it to its constraints in every mode, its
+# grid, its macros and the floorplan
+flow-ci:
+	$(call flow_orfs,ctrc_slice) 3_3_place_gp
+	for mode in $(FLOW_MODES); do \
+	  CTRC_MODE=$$mode CTRC_STAGE=3_3_place_gp $(call flow_script,ctrc_slice,flow/common/ci_check.tcl,ci_check_$$mode) || exit 1; \
+	done
+	CTRC_STAGE=3_3_place_gp $(call flow_script,ctrc_slice,scripts/check_floorplan.tcl,check_floorplan)

@@ -1,0 +1,165 @@
+// Memory path
+
+module ctrc_mem_path
+  import ctrc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              ports_blocked,
+
+  // slice outbound channels
+  input  logic [3:0]                        out_valid,
+  input  logic [3:0][1:0]                   out_kind,
+  input  logic [3:0][PAGE_BITS-1:0]         out_page,
+  input  logic [3:0][ENTRY_BITS-1:0]        out_entry,
+  input  logic [3:0][5:0]                   out_line,
+  input  logic [3:0][BLOCK_BITS-1:0]        out_data,
+  output logic [3:0]                        out_ready,
+
+  // re-encryption messages that may move to the command register
+  input  logic [3:0]                        message_go,
+  output logic                              message_take,
+  output logic [1:0]                        taken_slice,
+  output logic [PAGE_BITS-1:0]              taken_page,
+  output logic [ENTRY_BITS-1:0]             taken_entry,
+  output logic [5:0]                        taken_line,
+  output logic [BLOCK_BITS-1:0]             taken_data,
+
+  // memory request port
+  output logic                              mem_req_valid,
+  input  logic                              mem_req_ready,
+  output logic                              mem_req_write,
+  output logic [PAGE_BITS-1:0]              mem_req_page,
+  output logic [6:0]                        mem_req_id,
+  output logic [BLOCK_BITS-1:0]             mem_req_data,
+
+  // memory fill port
+  input  logic                              mem_fill_valid,
+  output logic                              mem_fill_ready,
+  input  logic [6:0]                        mem_fill_id,
+  input  logic [BLOCK_BITS-1:0]             mem_fill_data,
+
+  // fill data to the slices
+  output logic [3:0]                        fill_valid,
+  input  logic [3:0]                        fill_ready,
+  output logic [ENTRY_BITS-1:0]             fill_entry,
+  output logic [BLOCK_BITS-1:0]             fill_data
+);
+
+  logic [3:0]              request;
+  logic [3:0]              candidate;
+  logic [1:0]              priority_q;
+  logic                    any_grant;
+  logic [1:0]              granted_slice;
+  logic                    granted_message;
+  logic                    take_request;
+  logic                    head_valid_q;
+  logic                    head_write;
+  logic [PAGE_BITS-1:0]    head_page;
+  logic [6:0]              head_id;
+  logic [BLOCK_BITS-1:0]   head_data;
+  logic                    fill_accept;
+  logic                    fill_taken;
+  logic                    fill_held;
+  logic                    fill_ready_q;
+  logic [3:0]              fill_valid_q;
+  logic [ENTRY_BITS-1:0]   fill_entry_q;
+  logic [BLOCK_BITS-1:0]   fill_data_q;
+
+  // One round-robin serves every outbound kind, so a single selected bus feeds both the memory
+  // request register and the re-encryption command register.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      request[s] = out_kind[s] == OUT_FILL | out_kind[s] == OUT_EVICT;
+      candidate[s] = out_valid[s] & ((request[s] & ~head_valid_q) | ((out_kind[s] == OUT_REENC) & message_go[s]));
+    end
+    any_grant = 1'b0;
+    granted_slice = priority_q;
+    for (int offset = 0; offset < 4; offset++) begin
+      if (!any_grant && candidate[2'(priority_q + 2'(offset))]) begin
+        any_grant = 1'b1;
+        granted_slice = priority_q + 2'(offset);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      out_ready[s] = any_grant & (granted_slice == 2'(s));
+    end
+  end
+
+  assign granted_message = out_kind[granted_slice] == OUT_REENC;
+  assign take_request = any_grant & ~granted_message;
+  assign message_take = any_grant & granted_message;
+  assign taken_slice = granted_slice;
+  assign taken_page = out_page[granted_slice];
+  assign taken_entry = out_entry[granted_slice];
+  assign taken_line = out_line[granted_slice];
+  assign taken_data = out_data[granted_slice];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_q <= 2'd0;
+    end else if (any_grant) begin
+      priority_q <= granted_slice + 2'd1;
+    end
+  end
+
+  // The request register is loaded only while empty, so the slices never see mem_req_ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else if (head_valid_q) begin
+      head_valid_q <= ~mem_req_ready;
+    end else begin
+      head_valid_q <= take_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_request) begin
+      head_write <= out_kind[granted_slice] == OUT_EVICT;
+      head_page <= taken_page;
+      head_id <= {granted_slice, taken_entry};
+      head_data <= taken_data;
+    end
+  end
+
+  assign mem_req_valid = head_valid_q;
+  assign mem_req_write = head_write;
+  assign mem_req_page = head_page;
+  assign mem_req_id = head_id;
+  assign mem_req_data = head_data;
+
+  // fill register, offered to the slice named by the id
+  assign fill_accept = mem_fill_valid & fill_ready_q;
+  assign fill_taken = |(fill_valid_q & fill_ready);
+  assign fill_held = (|fill_valid_q) & ~fill_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready_q <= 1'b0;
+      fill_valid_q <= 4'b0000;
+    end else begin
+      fill_ready_q <= ~fill_held & ~fill_accept & ~ports_blocked;
+      if (fill_accept) begin
+        for (int s = 0; s < 4; s++) begin
+          fill_valid_q[s] <= mem_fill_id[6:5] == 2'(s);
+        end
+      end else if (fill_taken) begin
+        fill_valid_q <= 4'b0000;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      fill_entry_q <= mem_fill_id[ENTRY_BITS-1:0];
+      fill_data_q <= mem_fill_data;
+    end
+  end
+
+  assign mem_fill_ready = fill_ready_q;
+  assign fill_valid = fill_valid_q;
+  assign fill_entry = fill_entry_q;
+  assign fill_data = fill_data_q;
+
+endmodule

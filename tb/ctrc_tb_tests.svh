@@ -1,0 +1,1608 @@
+// Counter cache testbench runs
+
+  // ---------------------------------------------------------------------------------------------
+  // shared steps
+
+  // read one line of each page so that every page is cached
+  task automatic warm(page_t pages[$], string phase);
+    foreach (pages[k]) begin
+      issue(pages[k], k % 2, 0);
+    end
+    wait_idle(phase);
+  endtask
+
+  function automatic void measure_window(longint start, longint length);
+    window_start = start;
+    window_end = start + length;
+    window_accepted = 0;
+  endfunction
+
+  // Read back every line that a phase touched, so stale counters in the cache or in DRAM show.
+  task automatic read_back(page_t pages[$], string phase);
+    foreach (pages[k]) begin
+      for (int index = 0; index < 64; index++) begin
+        issue(pages[k], index, 0);
+      end
+    end
+    wait_idle(phase);
+  endtask
+
+  task automatic expect_one_fill(page_t page, string phase);
+    int seen;
+    seen = fill_count.exists(page) ? fill_count[page] : 0;
+    if (seen != 1) begin
+      fail($sformatf("%s: page %09h got %0d fill requests, expected exactly 1", phase, page, seen));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Sustained write-heavy hit stream, two requests a cycle, each slice fed every other cycle.
+  // The port-to-slice pattern stays collision-free even when one port slips a cycle behind.
+
+  task automatic test_workload();
+    page_t pages[4][$];
+    page_t all[$];
+    int slices[4][2];
+    longint base;
+    int slice;
+    page_t page;
+    real rate;
+
+    slices = '{'{0, 1}, '{2, 3}, '{1, 0}, '{3, 2}};
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 16; set++) begin
+        page = new_page(s, set);
+        pages[s].push_back(page);
+        all.push_back(page);
+      end
+    end
+    $display("workload: warming %0d pages", all.size());
+    warm(all, "workload warm-up");
+
+    $display("workload: 2 x 4800 requests, 75%% writes, crossing bus busy");
+    base = cycle + 4;
+    measure_window(base + 600, 4000);
+    for (int k = 0; k < 4800; k++) begin
+      for (int port = 0; port < 2; port++) begin
+        slice = slices[k % 4][port];
+        issue(pages[slice][random_below(16)], 2 * random_below(32) + port, chance(75), base);
+      end
+    end
+    wait_idle("workload stream");
+    if (pending_total() != 0) begin
+      fail("workload: requests left over");
+    end
+    rate = real'(window_accepted) / real'(window_end - window_start);
+    $display("workload: %0d requests accepted in %0d cycles", window_accepted, window_end - window_start);
+    $display("FIGURE requests_per_cycle %.3f", rate);
+    $display("crossing bus: %0d words checked, each exactly two cycles", xbus_checked);
+    if (xbus_checked < 4000) begin
+      fail($sformatf("crossing bus: only %0d words checked", xbus_checked));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Hits without contention, one at a time on each port and slice
+
+  task automatic test_latency();
+    page_t pages[$];
+    for (int s = 0; s < 4; s++) begin
+      pages.push_back(new_page(s, 3));
+      pages.push_back(new_page(s, 40));
+    end
+    $display("latency: warming %0d pages", pages.size());
+    warm(pages, "latency warm-up");
+    for (int k = 0; k < pages.size(); k++) begin
+      issue(pages[k], 1 - k % 2, 0);
+    end
+    wait_idle("latency warm-up");
+
+    $display("latency: single hits on both ports, every slice, reads and writes");
+    measure_latency = 1;
+    worst_latency = 0;
+    foreach (pages[k]) begin
+      for (int port = 0; port < 2; port++) begin
+        for (int write = 0; write < 2; write++) begin
+          issue(pages[k], 2 * random_below(32) + port, write[0]);
+          wait_idle("latency");
+        end
+      end
+    end
+    measure_latency = 0;
+    $display("latency: %0d to %0d cycles from the accepting edge to the edge that samples the response", best_latency,
+             worst_latency);
+    $display("FIGURE hit_latency_cycles %0d", worst_latency);
+    if (worst_latency == 0 || worst_latency > HIT_LATENCY_LIMIT) begin
+      fail($sformatf("hit latency %0d cycles, limit %0d", worst_latency, HIT_LATENCY_LIMIT));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Misses, merges, retries, fills and dirty evictions
+
+  task automatic test_misses();
+    page_t page;
+    page_t group[$];
+    page_t pool[$];
+    page_t touched[$];
+    longint base;
+    int earlier;
+    int index;
+
+    mem_ready_percent = 80;
+
+    // six back-to-back reads of one cold page fill an entry and retry the sixth
+    $display("misses: six back-to-back reads of a cold page, alternating ports");
+    fill_latency_min = 80;
+    fill_latency_max = 80;
+    page = new_page(0, 1);
+    base = cycle + 4;
+    for (int k = 0; k < 6; k++) begin
+      issue(page, k, 0, base + k);
+    end
+    wait_idle("six reads");
+    expect_one_fill(page, "six reads");
+    expect_counted(REG_STAT_MERGES, 3, "six reads, merges");
+    expect_counted(REG_STAT_RETRIES, 1, "six reads, retries");
+
+    $display("misses: six back-to-back reads of a cold page on one port");
+    page = new_page(1, 2);
+    base = cycle + 4;
+    for (int k = 0; k < 6; k++) begin
+      issue(page, 2 * k, 0, base + k);
+    end
+    wait_idle("six reads on one port");
+    expect_one_fill(page, "six reads on one port");
+
+    $display("misses: writes and reads of one cold line, merged and retried in order");
+    page = new_page(2, 3);
+    base = cycle + 4;
+    issue(page, 0, 1, base);
+    issue(page, 0, 0, base + 1);
+    issue(page, 0, 1, base + 2);
+    issue(page, 2, 1, base + 3);
+    issue(page, 2, 0, base + 4);
+    issue(page, 0, 1, base + 5);
+    issue(page, 4, 0, base + 6);
+    issue(page, 0, 1, base + 7);
+    wait_idle("merged writes");
+    expect_one_fill(page, "merged writes");
+    group.delete();
+    group.push_back(page);
+    read_back(group, "merged writes read-back");
+
+    // misses to one page in consecutive cycles share one entry
+    $display("misses: misses to one page in consecutive cycles");
+    fill_latency_min = 30;
+    fill_latency_max = 90;
+    group.delete();
+    for (int k = 0; k < 8; k++) begin
+      group.push_back(new_page(k % 4, 10 + k));
+    end
+    base = cycle + 4;
+    issue(group[0], 0, 0, base);
+    issue(group[0], 1, 0, base + 1);
+    issue(group[1], 0, 0, base);
+    issue(group[1], 2, 1, base + 1);
+    issue(group[2], 1, 0, base);
+    issue(group[2], 0, 0, base);
+    issue(group[3], 3, 1, base + 2);
+    issue(group[3], 5, 0, base + 3);
+    issue(group[4], 4, 0, base + 2);
+    issue(group[4], 7, 1, base + 3);
+    issue(group[5], 6, 1, base + 4);
+    issue(group[5], 8, 0, base + 5);
+    issue(group[6], 9, 0, base + 4);
+    issue(group[6], 11, 1, base + 6);
+    issue(group[7], 10, 1, base + 5);
+    issue(group[7], 12, 0, base + 7);
+    wait_idle("consecutive misses");
+    foreach (group[k]) begin
+      expect_one_fill(group[k], "consecutive misses");
+    end
+
+    // more cold misses than miss-status entries, first in one slice, then in all four
+    $display("misses: 24 cold misses into one slice");
+    fill_latency_min = 150;
+    fill_latency_max = 250;
+    group.delete();
+    base = cycle + 4;
+    for (int k = 0; k < 24; k++) begin
+      page = new_page(1, 20 + k);
+      group.push_back(page);
+      issue(page, k % 2, k % 3 == 0, base + k / 2);
+    end
+    wait_idle("24 cold misses");
+    expect_counted(REG_STAT_RETRIES, 2, "24 cold misses, retries");
+    foreach (group[k]) begin
+      expect_one_fill(group[k], "24 cold misses");
+    end
+
+    $display("misses: 96 cold misses over four slices, fills out of order");
+    fill_latency_min = 10;
+    fill_latency_max = 200;
+    group.delete();
+    base = cycle + 4;
+    for (int k = 0; k < 96; k++) begin
+      page = new_page(k % 4, 48 + k / 8);
+      group.push_back(page);
+      issue(page, random_below(64), chance(50), base + k / 2);
+    end
+    wait_idle("96 cold misses");
+
+    // dirty evictions: eight written pages in one four-way set
+    $display("misses: dirty evictions from one set");
+    fill_latency_min = 10;
+    fill_latency_max = 120;
+    mem_ready_percent = 70;
+    earlier = evictions_seen;
+    group.delete();
+    for (int k = 0; k < 8; k++) begin
+      group.push_back(new_page(2, 60));
+    end
+    foreach (group[k]) begin
+      issue(group[k], k % 2, 1);
+      issue(group[k], 10 + k % 2, 1);
+    end
+    wait_idle("dirty evictions");
+    if (evictions_seen - earlier < 4) begin
+      fail($sformatf("eight written pages in one set gave %0d evictions, expected at least 4", evictions_seen - earlier));
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (group[k]) begin
+        issue(group[k], k % 2, 0);
+        issue(group[k], k % 2, 1);
+        issue(group[k], 20 + random_below(8), 1);
+      end
+    end
+    wait_idle("eviction rounds");
+    read_back(group, "eviction read-back");
+
+    // An install meets a written word still in the write-back buffer: the victim was just written.
+    $display("misses: a write to the victim around its install, 12 offsets");
+    mem_ready_percent = 100;
+    fill_latency_min = 30;
+    fill_latency_max = 30;
+    for (int offset = 28; offset < 40; offset++) begin
+      group.delete();
+      for (int k = 0; k < 4; k++) begin
+        group.push_back(new_page(2, 8 + offset));
+      end
+      warm(group, "victim warm-up");
+      for (int k = 1; k < 4; k++) begin
+        issue(group[k], 0, 0);
+      end
+      wait_idle("victim warm-up");
+      page = new_page(2, 8 + offset);
+      group.push_back(page);
+      base = cycle + 4;
+      issue(page, 0, 0, base);
+      issue(group[0], 0, 1, base + offset);
+      issue(group[0], 16, 1, base + offset + 1);
+      wait_idle("write at install");
+      read_back(group, "write at install read-back");
+    end
+
+    // With the table full, requests to one line arrive while a single fill frees an entry.
+    $display("misses: requests to one line meeting a freed entry with the table full, 13 offsets");
+    fill_latency_min = 5;
+    fill_latency_max = 5;
+    for (int offset = -10; offset <= 2; offset++) begin
+      fill_hold = 1;
+      base = cycle + 4;
+      for (int k = 0; k < MSHR_ENTRIES; k++) begin
+        issue(new_page(3, k), k % 2, 0, base + k / 2);
+      end
+      base = base + MSHR_ENTRIES / 2 + 40;
+      page = new_page(3, 20 + offset);
+      issue(page, 6, 0, base);
+      issue(page, 6, 1, base + 1);
+      issue(page, 6, 1, base + 2);
+      issue(page, 6, 0, base + 3);
+      while (cycle < base + offset) begin
+        @(negedge core_clk);
+      end
+      fill_release = 1;
+      wait_cycles(60);
+      fill_hold = 0;
+      fill_release = 0;
+      wait_idle("table full, one entry freed");
+      expect_one_fill(page, "table full, one entry freed");
+    end
+
+    // random miss-heavy mix with sets oversubscribed
+    $display("misses: 1500 random requests over 96 pages in 16 sets");
+    fill_latency_min = 5;
+    fill_latency_max = 120;
+    mem_ready_percent = 75;
+    pool.delete();
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 4; set++) begin
+        for (int k = 0; k < 6; k++) begin
+          pool.push_back(new_page(s, 30 + set));
+        end
+      end
+    end
+    base = cycle;
+    for (int k = 0; k < 1500; k++) begin
+      page = pool[random_below(pool.size())];
+      index = random_below(64);
+      issue(page, index, chance(50), base + k / 2 + random_below(3));
+    end
+    wait_idle("random misses");
+    read_back(pool, "random misses read-back");
+    $display("misses: %0d fill requests, %0d evictions in all", fill_requests_seen, evictions_seen);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Minor overflow, re-encryption, parking and replay
+
+  task automatic test_overflow();
+    page_t page;
+    page_t group[$];
+    page_t others[$];
+    longint base;
+    int commands_before;
+
+    // back-to-back writes to a line at minor 127, then reads of the page
+    $display("overflow: two writes to a line at minor 127, then reads of the page");
+    reenc_delay_min = 300;
+    reenc_delay_max = 300;
+    page = new_page(0, 5);
+    dram.preset_minor(page, 3, 7'd127);
+    group.delete();
+    group.push_back(page);
+    warm(group, "overflow warm-up");
+    base = cycle + 4;
+    issue(page, 3, 1, base);
+    issue(page, 3, 1, base + 1);
+    issue(page, 9, 0, base + 2);
+    issue(page, 8, 0, base + 2);
+    issue(page, 10, 1, base + 3);
+    issue(page, 3, 0, base + 4);
+    wait_idle("overflow at 127");
+    if (model.commands != 1) begin
+      fail($sformatf("one overflow gave %0d re-encryption commands", model.commands));
+    end
+
+    $display("overflow: three writes to a line at minor 126");
+    page = new_page(1, 5);
+    dram.preset_minor(page, 6, 7'd126);
+    group.delete();
+    group.push_back(page);
+    warm(group, "overflow warm-up");
+    base = cycle + 4;
+    issue(page, 6, 1, base);
+    issue(page, 6, 1, base + 1);
+    issue(page, 6, 1, base + 2);
+    issue(page, 7, 1, base + 2);
+    issue(page, 6, 0, base + 3);
+    wait_idle("overflow at 126");
+
+    // overflow in replay: six requests to a cold page, the first overflows when replayed
+    $display("overflow: overflow during replay of a full entry with two retried requests");
+    reenc_delay_min = 150;
+    reenc_delay_max = 150;
+    fill_latency_min = 100;
+    fill_latency_max = 100;
+    page = new_page(2, 9);
+    dram.preset_minor(page, 3, 7'd127);
+    dram.preset_minor(page, 4, 7'd50);
+    base = cycle + 4;
+    issue(page, 3, 1, base);
+    issue(page, 4, 1, base + 1);
+    issue(page, 6, 0, base + 2);
+    issue(page, 9, 1, base + 3);
+    issue(page, 4, 1, base + 4);
+    issue(page, 3, 0, base + 5);
+    wait_idle("overflow in replay");
+
+    $display("overflow: two writes to a cold line at minor 127");
+    page = new_page(3, 9);
+    dram.preset_minor(page, 5, 7'd127);
+    base = cycle + 4;
+    issue(page, 5, 1, base);
+    issue(page, 5, 1, base + 1);
+    issue(page, 2, 0, base + 1);
+    wait_idle("cold overflow");
+
+    // An answered write whose response may still be queued, then an overflow of another line of the page
+    $display("overflow: overflow right behind a write to another line of the page");
+    reenc_delay_min = 60;
+    reenc_delay_max = 60;
+    fill_latency_min = 20;
+    fill_latency_max = 40;
+    page = new_page(0, 12);
+    dram.preset_minor(page, 7, 7'd127);
+    others.delete();
+    for (int s = 1; s < 4; s++) begin
+      others.push_back(new_page(s, 12));
+    end
+    group.delete();
+    group.push_back(page);
+    warm(group, "overflow warm-up");
+    warm(others, "overflow warm-up");
+    base = cycle + 4;
+    for (int k = 0; k < 12; k++) begin
+      issue(others[k % 3], 2 * random_below(32) + 1, 1, base + k);
+      issue(others[k % 3], 2 * random_below(32), 0, base + k);
+    end
+    issue(page, 3, 1, base + 1);
+    issue(page, 4, 0, base + 2);
+    issue(page, 7, 1, base + 3);
+    issue(page, 3, 0, base + 4);
+    wait_idle("overflow behind a write");
+
+    // five overflows in four slices with parked requests on one port and slow re-encryption
+    $display("overflow: five overflows in four slices, port 0 parked, reenc_done delayed");
+    reenc_delay_min = 300;
+    reenc_delay_max = 400;
+    reenc_ready_percent = 50;
+    group.delete();
+    for (int k = 0; k < 5; k++) begin
+      page = new_page(k % 4, 14 + k);
+      dram.preset_minor(page, 1, 7'd127);
+      group.push_back(page);
+    end
+    others.delete();
+    for (int s = 0; s < 4; s++) begin
+      others.push_back(new_page(s, 20));
+    end
+    warm(group, "five overflows warm-up");
+    warm(others, "five overflows warm-up");
+    commands_before = model.commands;
+    base = cycle + 4;
+    for (int k = 0; k < 5; k++) begin
+      issue(group[k], 1, 1, base + k);
+    end
+    for (int k = 0; k < 5; k++) begin
+      issue(group[k], 0, 0, base + 5 + k);
+      issue(group[k], 2, 1, base + 30 + k);
+      issue(others[k % 4], 2 * random_below(32), 1, base + 40 + k);
+      issue(group[k], 4, 0, base + 60 + 2 * k);
+      issue(others[(k + 1) % 4], 2 * random_below(32) + 1, 0, base + 60 + k);
+      issue(group[k], 3, 0, base + 70 + k);
+    end
+    wait_idle("five overflows");
+    expect_counted(REG_STAT_PARKED, 1, "five overflows, parked requests");
+    if (model.commands - commands_before != 5) begin
+      fail($sformatf("five overflows gave %0d re-encryption commands", model.commands - commands_before));
+    end
+    reenc_ready_percent = 100;
+
+    // A port whose park queue fills must drop its ready, and the other port goes on.
+    $display("overflow: park queue of port 0 filled while the engine holds reenc_done");
+    reenc_delay_min = 3000;
+    reenc_delay_max = 3000;
+    page = new_page(2, 26);
+    dram.preset_minor(page, 1, 7'd127);
+    group.delete();
+    group.push_back(page);
+    others.delete();
+    for (int s = 0; s < 4; s++) begin
+      others.push_back(new_page(s, 27));
+    end
+    warm(group, "park-queue warm-up");
+    warm(others, "park-queue warm-up");
+    issue(page, 1, 1);
+    wait_cycles(100);
+    begin
+      longint accepted_before;
+      longint accepted_other;
+      accepted_before = accepted_port[0];
+      accepted_other = accepted_port[1];
+      for (int k = 0; k < 200; k++) begin
+        issue(k % 2 == 0 ? page : others[random_below(4)], 2 * random_below(32), chance(50));
+        issue(others[random_below(4)], 2 * random_below(32) + 1, chance(50));
+      end
+      wait_cycles(1500);
+      $display("overflow: port 0 took %0d requests behind the parked page, port 1 took %0d",
+               accepted_port[0] - accepted_before, accepted_port[1] - accepted_other);
+      if (accepted_port[0] - accepted_before < 127 || accepted_port[0] - accepted_before >= 200) begin
+        fail($sformatf("park queue: port 0 took %0d requests while the page was held, expected 127 or more and a fall of ready",
+                       accepted_port[0] - accepted_before));
+      end
+      if (accepted_port[1] - accepted_other != 200) begin
+        fail($sformatf("park queue: port 1 took %0d of 200 requests while port 0 was parked", accepted_port[1] - accepted_other));
+      end
+    end
+    wait_idle("park queue full");
+    expect_counted(REG_STAT_PARKED, 127, "park queue full, parked requests");
+
+    // fills into a full set whose page is being re-encrypted, so that page's way must not be the victim
+    $display("overflow: four misses into a set whose page is being re-encrypted");
+    reenc_delay_min = 400;
+    reenc_delay_max = 400;
+    fill_latency_min = 20;
+    fill_latency_max = 40;
+    page = new_page(1, 33);
+    dram.preset_minor(page, 2, 7'd127);
+    group.delete();
+    group.push_back(page);
+    for (int k = 0; k < 3; k++) begin
+      group.push_back(new_page(1, 33));
+    end
+    warm(group, "pinned-way warm-up");
+    base = cycle + 4;
+    issue(page, 2, 1, base);
+    issue(page, 4, 0, base + 3);
+    for (int k = 0; k < 4; k++) begin
+      issue(new_page(1, 33), k % 2, 1, base + 10 + k);
+    end
+    issue(page, 5, 1, base + 20);
+    issue(page, 2, 0, base + 21);
+    wait_idle("pinned way");
+    read_back(group, "pinned-way read-back");
+
+    // a request to the page reaching the slice around the cycle of its re-encryption release
+    $display("overflow: requests meeting the re-encryption release, 11 offsets");
+    reenc_delay_min = 40;
+    reenc_delay_max = 40;
+    for (int offset = 36; offset <= 46; offset++) begin
+      int commands_seen;
+      page = new_page(offset % 4, 40);
+      dram.preset_minor(page, 1, 7'd127);
+      group.delete();
+      group.push_back(page);
+      warm(group, "release warm-up");
+      commands_seen = model.commands;
+      issue(page, 1, 1);
+      while (model.commands == commands_seen) begin
+        @(negedge core_clk);
+      end
+      base = cycle;
+      issue(page, 0, 0, base + offset);
+      issue(page, 3, 0, base + offset);
+      issue(page, 2, 1, base + offset + 1);
+      issue(page, 1, 1, base + offset + 1);
+      wait_idle("release race");
+    end
+
+    // overflow while every miss-status entry of the slice waits for a fill, then with retries queued too
+    for (int extra = 0; extra < 5; extra += 4) begin
+      $display("overflow: overflow with a full miss-status table and %0d retried misses", extra);
+      reenc_delay_min = 50;
+      reenc_delay_max = 80;
+      page = new_page(0, 30 + extra);
+      dram.preset_minor(page, 5, 7'd127);
+      group.delete();
+      group.push_back(page);
+      warm(group, "full-table warm-up");
+      fill_hold = 1;
+      base = cycle + 4;
+      for (int k = 0; k < MSHR_ENTRIES + extra; k++) begin
+        issue(new_page(0, 36 + k), k % 2, 0, base + k);
+      end
+      base = base + MSHR_ENTRIES + extra + 20;
+      issue(page, 5, 1, base);
+      issue(page, 4, 0, base + 1);
+      issue(page, 7, 0, base + 1);
+      issue(page, 5, 1, base + 2);
+      issue(page, 5, 0, base + 3);
+      wait_cycles(300);
+      fill_hold = 0;
+      wait_idle("overflow with a full table");
+    end
+
+    // many overflows in a short time on both ports
+    $display("overflow: overflows on sixteen pages under random traffic");
+    reenc_delay_min = 20;
+    reenc_delay_max = 200;
+    reenc_ready_percent = 70;
+    fill_latency_min = 10;
+    fill_latency_max = 80;
+    group.delete();
+    for (int k = 0; k < 16; k++) begin
+      page = new_page(k % 4, 48 + k);
+      for (int index = 0; index < 6; index++) begin
+        dram.preset_minor(page, index, 7'(125 + index % 3));
+      end
+      group.push_back(page);
+    end
+    warm(group, "overflow storm warm-up");
+    base = cycle;
+    for (int k = 0; k < 600; k++) begin
+      issue(group[random_below(16)], random_below(8), chance(70), base + k / 2);
+    end
+    wait_idle("overflow storm");
+    read_back(group, "overflow storm read-back");
+    $display("overflow: %0d overflows, %0d re-encryption commands", model.overflows, model.commands);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Write-back buffer and increment forward in one minor macro
+
+  task automatic test_writeback();
+    page_t pages[$];
+    page_t group[$];
+    longint base;
+    int index;
+
+    for (int k = 0; k < 6; k++) begin
+      pages.push_back(new_page(1, 4 + 7 * k));
+    end
+    $display("writeback: warming %0d pages of slice 1", pages.size());
+    warm(pages, "writeback warm-up");
+
+    // writes to A:0 and B:0, reads of C, D and E, all in minor macro 0, one a cycle
+    $display("writeback: A:0 and B:0 written, then C, D and E read, every cycle");
+    for (int macro = 0; macro < 4; macro++) begin
+      base = cycle + 4;
+      issue(pages[0], 16 * macro, 1, base);
+      issue(pages[1], 16 * macro, 1, base + 1);
+      issue(pages[2], 16 * macro, 0, base + 2);
+      issue(pages[3], 16 * macro, 0, base + 3);
+      issue(pages[4], 16 * macro, 0, base + 4);
+      issue(pages[0], 16 * macro, 0, base + 10);
+      issue(pages[1], 16 * macro, 0, base + 11);
+      issue(pages[1], 16 * macro, 1, base + 12);
+      issue(pages[0], 16 * macro, 1, base + 12 + 1);
+      wait_idle("writeback sequence");
+    end
+
+    // a read of A:0 one cycle behind the write of B:0, while the stall holds it at the macro read
+    $display("writeback: A:0 read one cycle behind the write of B:0");
+    for (int macro = 0; macro < 4; macro++) begin
+      base = cycle + 4;
+      issue(pages[0], 16 * macro + 2, 1, base);
+      issue(pages[1], 16 * macro + 2, 1, base + 1);
+      issue(pages[0], 16 * macro + 2, 0, base + 2);
+      issue(pages[2], 16 * macro + 4, 0, base + 3);
+      issue(pages[3], 16 * macro + 6, 0, base + 4);
+      issue(pages[4], 16 * macro + 8, 0, base + 5);
+      issue(pages[0], 16 * macro + 2, 0, base + 10);
+      issue(pages[1], 16 * macro + 2, 0, base + 11);
+      wait_idle("writeback read behind");
+    end
+
+    // the same with both ports feeding the slice
+    $display("writeback: the sequence on both ports");
+    base = cycle + 4;
+    issue(pages[0], 0, 1, base);
+    issue(pages[1], 1, 1, base);
+    issue(pages[2], 2, 1, base + 1);
+    issue(pages[3], 3, 0, base + 1);
+    issue(pages[4], 4, 0, base + 2);
+    issue(pages[5], 5, 0, base + 2);
+    issue(pages[0], 0, 0, base + 6);
+    issue(pages[1], 1, 0, base + 6);
+    issue(pages[2], 2, 0, base + 7);
+    wait_idle("writeback on both ports");
+
+    // back-to-back writes to one line and to one minor word
+    $display("writeback: back-to-back writes to one line and one minor word");
+    base = cycle + 4;
+    for (int k = 0; k < 5; k++) begin
+      issue(pages[2], 8, 1, base + k);
+    end
+    issue(pages[2], 8, 0, base + 5);
+    for (int k = 0; k < 5; k++) begin
+      issue(pages[3], 2 * k, 1, base + 10 + k);
+    end
+    for (int k = 0; k < 6; k++) begin
+      issue(pages[k % 2 == 0 ? 4 : 5], 12, 1, base + 20 + k);
+    end
+    for (int k = 0; k < 4; k++) begin
+      issue(pages[0], 33, 1, base + 30 + k);
+      issue(pages[0], 35, 1, base + 30 + k);
+    end
+    wait_idle("back-to-back writes");
+
+    // random bursts into one macro on both ports, then read everything back
+    $display("writeback: 40 random bursts into one minor macro");
+    for (int burst = 0; burst < 40; burst++) begin
+      int macro;
+      macro = random_below(4);
+      base = cycle + 4;
+      for (int k = 0; k < 12; k++) begin
+        index = 16 * macro + random_below(16);
+        issue(pages[random_below(6)], index, chance(70), base + k / 2);
+      end
+      wait_idle("writeback burst");
+    end
+    read_back(pages, "writeback read-back");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Randomly hashed hit traffic on both ports, both ports into one slice, replays from several slices
+
+  task automatic test_random();
+    page_t pool[$];
+    page_t slice_pages[4][$];
+    page_t cold[$];
+    page_t page;
+    longint base;
+    real rate;
+
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 32; set++) begin
+        page = new_page(s, set);
+        pool.push_back(page);
+        slice_pages[s].push_back(page);
+      end
+    end
+    $display("random: warming %0d pages", pool.size());
+    warm(pool, "random warm-up");
+
+    $display("random: 2 x 3000 hits to randomly hashed pages");
+    base = cycle + 4;
+    measure_window(base + 200, 2400);
+    for (int k = 0; k < 3000; k++) begin
+      for (int port = 0; port < 2; port++) begin
+        issue(pool[random_below(pool.size())], 2 * random_below(32) + port, chance(50), base);
+      end
+    end
+    wait_idle("random hits");
+    rate = real'(window_accepted) / real'(window_end - window_start);
+    $display("random hashed hit throughput %.3f requests per cycle", rate);
+
+    $display("random: both ports into slice 2");
+    base = cycle + 4;
+    measure_window(base + 100, 1000);
+    for (int k = 0; k < 1500; k++) begin
+      for (int port = 0; port < 2; port++) begin
+        issue(slice_pages[2][random_below(32)], 2 * random_below(32) + port, chance(50), base);
+      end
+    end
+    wait_idle("one slice");
+    rate = real'(window_accepted) / real'(window_end - window_start);
+    $display("random: both ports into one slice, %.3f requests per cycle", rate);
+
+    // merged misses in every slice released together, under hit traffic
+    $display("random: misses replayed from four slices at once under hit traffic");
+    fill_hold = 1;
+    cold.delete();
+    base = cycle + 4;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        page = new_page(s, 40 + k);
+        cold.push_back(page);
+        for (int r = 0; r < 4; r++) begin
+          issue(page, 4 * r + k % 2 + 2 * (r % 2), chance(50), base + 4 * s + k);
+        end
+      end
+    end
+    wait_cycles(120);
+    base = cycle + 2;
+    for (int k = 0; k < 800; k++) begin
+      for (int port = 0; port < 2; port++) begin
+        issue(pool[random_below(pool.size())], 2 * random_below(32) + port, chance(50), base);
+      end
+    end
+    wait_cycles(4);
+    fill_hold = 0;
+    wait_idle("simultaneous replays");
+    foreach (cold[k]) begin
+      expect_one_fill(cold[k], "simultaneous replays");
+    end
+    read_back(cold, "replay read-back");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Everything at once: misses, evictions, overflows, parking, back-pressure
+
+  task automatic test_stress();
+    page_t pool[$];
+    page_t page;
+    longint base;
+    int index;
+
+    mem_ready_percent = 75;
+    reenc_ready_percent = 60;
+    reenc_delay_min = 20;
+    reenc_delay_max = 300;
+    fill_latency_min = 5;
+    fill_latency_max = 150;
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 8; set++) begin
+        for (int k = 0; k < 6; k++) begin
+          page = new_page(s, 8 * set + s);
+          if (k < 2) begin
+            dram.preset_minor(page, 1, 7'd125);
+            dram.preset_minor(page, 2, 7'd126);
+            dram.preset_minor(page, 3, 7'd127);
+          end
+          pool.push_back(page);
+        end
+      end
+    end
+
+    $display("stress: 8000 random requests over %0d pages with overflows and evictions", pool.size());
+    base = cycle;
+    for (int k = 0; k < 8000; k++) begin
+      page = pool[random_below(pool.size())];
+      index = chance(30) ? 1 + random_below(3) : random_below(64);
+      issue(page, index, chance(60), base + k / 2 + (chance(10) ? random_below(8) : 0));
+    end
+    wait_idle("stress");
+    $display("stress: %0d overflows, %0d evictions, %0d fill requests", model.overflows, evictions_seen, fill_requests_seen);
+    if (model.overflows == 0 || evictions_seen == 0) begin
+      fail("stress: the traffic gave no overflow or no eviction");
+    end
+    read_back(pool, "stress read-back");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Memory BIST over the TAP and over AHB, with the start rules
+
+  task automatic bist_wait_tap(output logic [40:0] status, output longint done_cycle);
+    int polls;
+    polls = 0;
+    tap_instruction(IR_BIST_STATUS);
+    do begin
+      tap_bist_status(status);
+      polls++;
+      if (polls > 60) begin
+        abandon("BIST over the TAP: done never set");
+      end
+    end while (status[38] !== 1'b1);
+    done_cycle = cycle;
+  endtask
+
+  task automatic bist_wait_ahb(output logic [31:0] status, output longint done_cycle);
+    int polls;
+    polls = 0;
+    do begin
+      wait_cycles(200);
+      ahb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 200) begin
+        abandon("BIST over AHB: done never set");
+      end
+    end while (status[2] !== 1'b1);
+    done_cycle = cycle;
+  endtask
+
+  // Read the cycle count and check it against the run's length as the bench saw it.
+  task automatic bist_check_cycles(input longint measured, output int reported, input string how);
+    logic [31:0] data;
+    ahb_read(REG_BIST_CYCLES, data);
+    reported = int'(data);
+    $display("bist: %s run took %0d cycles by BIST_CYCLES, at most %0d as the bench saw it", how, reported, measured);
+    if (reported < BIST_CYCLES_FLOOR || reported >= BIST_CYCLES_LIMIT) begin
+      fail($sformatf("BIST_CYCLES %0d after the %s run, expected at least %0d (10 operations a word) and under %0d", reported, how,
+                     BIST_CYCLES_FLOOR, BIST_CYCLES_LIMIT));
+    end
+    if (longint'(reported) > measured + 8) begin
+      fail($sformatf("BIST_CYCLES %0d exceeds the %0d cycles the bench saw from start to done", reported, measured));
+    end
+  endtask
+
+  task automatic bist_check_results(input logic [40:0] tap_status, input string how);
+    logic [31:0] status;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_BIST_FAIL0, fail0);
+    ahb_read(REG_BIST_FAIL1, fail1);
+    if (status[1] !== 1'b0 || status[2] !== 1'b1 || status[3] !== 1'b1) begin
+      fail($sformatf("STATUS after the %s run: expected running 0, done 1, pass 1, seen %08h", how, status));
+    end
+    if (fail0 !== 32'h0 || fail1[5:0] !== 6'h0) begin
+      fail($sformatf("BIST fail bits over AHB after the %s run: %02h_%08h, expected all pass", how, fail1[5:0], fail0));
+    end
+    if (tap_status[37:0] !== 38'h0 || tap_status[39] !== 1'b0) begin
+      fail($sformatf("BIST_STATUS over the TAP after the %s run: %011h, expected all pass and not running", how, tap_status));
+    end
+    if (tap_status[37:0] !== {fail1[5:0], fail0}) begin
+      fail($sformatf("fail bits differ: TAP %010h, AHB %02h_%08h", tap_status[37:0], fail1[5:0], fail0));
+    end
+  endtask
+
+  task automatic bist_expect_rejected(input string how);
+    logic [31:0] status;
+    logic [40:0] tap_status;
+    wait_cycles(100);
+    ahb_read(REG_STATUS, status);
+    if (status[4] !== 1'b1 || status[1] !== 1'b0) begin
+      fail($sformatf("BIST start %s: expected rejected and not running, STATUS %08h", how, status));
+    end
+    tap_instruction(IR_BIST_STATUS);
+    tap_bist_status(tap_status);
+    if (tap_status[40] !== 1'b1 || tap_status[39] !== 1'b0) begin
+      fail($sformatf("BIST start %s: BIST_STATUS over the TAP shows rejected %b running %b", how, tap_status[40],
+                     tap_status[39]));
+    end
+  endtask
+
+  task automatic test_bist();
+    logic [3:0] captured;
+    logic [31:0] status;
+    logic [40:0] tap_status;
+    longint start_cycle;
+    longint done_cycle;
+    int tap_cycles;
+    int ahb_cycles;
+    page_t pages[$];
+
+    $display("bist: TAP IDCODE, IR capture and BYPASS");
+    tap_leave_reset();
+    tap_check_idcode("after reset");
+    tap_shift_ir(IR_BYPASS, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("TAP IR capture: expected 0001, seen %b", captured));
+    end
+    tap_check_bypass("with BYPASS");
+    tap_instruction(4'h5);
+    tap_check_bypass("with an unused code");
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("selected by IR");
+
+    // start over the TAP right after reset, and offer requests while it runs
+    $display("bist: start over the TAP");
+    tap_bist_start();
+    start_cycle = cycle;
+    wait_cycles(40);
+    ports_blocked_expected = 1;
+    ahb_read(REG_STATUS, status);
+    if (status[1] !== 1'b1) begin
+      fail($sformatf("STATUS after the TAP start: expected BIST running, seen %08h", status));
+    end
+    for (int s = 0; s < 4; s++) begin
+      pages.push_back(new_page(s, 7));
+    end
+    foreach (pages[k]) begin
+      issue(pages[k], k % 2, 1);
+    end
+    bist_wait_tap(tap_status, done_cycle);
+    bist_check_cycles(done_cycle - start_cycle, tap_cycles, "TAP");
+    bist_check_results(tap_status, "TAP");
+    if (accepted_total != 0) begin
+      fail("requests were accepted during BIST");
+    end
+
+    $display("bist: second start without a core reset, over AHB and over the TAP");
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    bist_expect_rejected("over AHB after a run");
+    tap_bist_start();
+    bist_expect_rejected("over the TAP after a run");
+
+    // the reset ends the blocking, and the requests offered during the run are served from DRAM
+    $display("bist: core reset, then the requests held during the run");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_idle("after BIST");
+    if (accepted_total != pages.size()) begin
+      fail($sformatf("after the reset %0d requests were accepted, expected %0d", accepted_total, pages.size()));
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (pages[k]) begin
+        for (int index = 0; index < 8; index++) begin
+          issue(pages[k], index, chance(50));
+        end
+      end
+    end
+    wait_idle("traffic after BIST");
+
+    // starts requested during a core reset are ignored and not flagged
+    $display("bist: starts during a core reset are ignored");
+    fork
+      core_reset_pulse(1500);
+      begin
+        wait_cycles(20);
+        ahb_expect_error(1, REG_BIST_CONTROL, 3'b010, "BIST start during core reset");
+        tap_bist_start();
+      end
+    join
+    wait_cycles(100);
+    ahb_read(REG_STATUS, status);
+    if (status[4:1] !== 4'b0000) begin
+      fail($sformatf("STATUS after starts during a core reset: %08h, expected no run, no result and no rejection", status));
+    end
+
+    // start over AHB after a fresh core reset
+    $display("bist: start over AHB");
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    start_cycle = cycle;
+    wait_cycles(40);
+    ports_blocked_expected = 1;
+    bist_wait_ahb(status, done_cycle);
+    tap_instruction(IR_BIST_STATUS);
+    tap_bist_status(tap_status);
+    bist_check_cycles(done_cycle - start_cycle, ahb_cycles, "AHB");
+    bist_check_results(tap_status, "AHB");
+    $display("FIGURE bist_cycles %0d", tap_cycles > ahb_cycles ? tap_cycles : ahb_cycles);
+
+    // A request offered around the start: either the start is accepted and the request waits, or
+    // the request is taken and the start is rejected.
+    $display("bist: a request racing an AHB start, 16 offsets");
+    for (int offset = -12; offset < 4; offset++) begin
+      longint accepted_before;
+      longint done_write;
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_ready("core reset before the race");
+      accepted_before = accepted_total;
+      fork
+        begin
+          ahb_write(REG_BIST_CONTROL, 32'h1);
+          done_write = cycle;
+        end
+        begin
+          wait_cycles(12 + offset);
+          issue(pages[0], 0, 0);
+        end
+      join
+      wait_cycles(100);
+      ahb_read(REG_STATUS, status);
+      if (status[1] === 1'b1 && status[4] === 1'b0) begin
+        if (accepted_total != accepted_before || req0_ready !== 1'b0) begin
+          fail($sformatf("race at offset %0d: BIST runs, but the request was taken or ready is high", offset));
+        end
+      end else if (status[1] === 1'b0 && status[4] === 1'b1) begin
+        if (accepted_total != accepted_before + 1) begin
+          fail($sformatf("race at offset %0d: the start was rejected, but the request was not taken", offset));
+        end
+      end else begin
+        fail($sformatf("race at offset %0d: STATUS %08h, expected either running or rejected", offset, status));
+      end
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_idle("after the race");
+    end
+
+    // a start after a request has been accepted is rejected and blocks nothing
+    $display("bist: start after traffic is rejected");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset after BIST");
+    issue(pages[0], 0, 0);
+    wait_idle("request before start");
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    bist_expect_rejected("over AHB after a request");
+    tap_bist_start();
+    bist_expect_rejected("over the TAP after a request");
+    foreach (pages[k]) begin
+      for (int index = 0; index < 4; index++) begin
+        issue(pages[k], index, 1);
+      end
+    end
+    wait_idle("traffic after a rejected start");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets of each domain alone and together, in mid-traffic and across clock-crossing transfers
+
+  bit background_traffic = 0;
+  bit background_ahb = 0;
+  bit background_tap = 0;
+  bit ahb_loop_running = 0;
+  bit tap_loop_running = 0;
+  int ahb_first_checks = 0;
+  int tap_first_checks = 0;
+  page_t background_pool[$];
+
+  // keep both ports busy with hits and some misses
+  task automatic traffic_loop();
+    page_t page;
+    while (background_traffic) begin
+      for (int port = 0; port < 2; port++) begin
+        if (pending[port].size() < 3) begin
+          page = background_pool[random_below(background_pool.size())];
+          issue(page, 2 * random_below(32) + port, chance(50));
+        end
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  // After a reset of the AHB domain, access it in the first cycle.
+  task automatic ahb_first_access(input string when);
+    logic [31:0] data;
+    int status;
+    ahb_transfer(0, REG_ID, '0, 3'b010, data, status);
+    if (status != AHB_OKAY || data !== ID_VALUE) begin
+      fail($sformatf("AHB read of ID in the first cycle %s: %s, %08h", when, ahb_status_name(status), data));
+    end
+  endtask
+
+  // After a TAP reset, drive Run-Test/Idle from the first TCK edge and read IDCODE.
+  task automatic tap_first_access(input string when);
+    tap_leave_reset();
+    tap_check_idcode(when);
+  endtask
+
+  // Read ID over AHB back to back; a transfer cut by an AHB reset is followed by one in the first cycle after it.
+  task automatic ahb_loop();
+    logic [31:0] data;
+    int status;
+    ahb_loop_running = 1;
+    while (background_ahb) begin
+      ahb_transfer(0, REG_ID, '0, 3'b010, data, status);
+      if (status == AHB_ABORTED) begin
+        if (!ahb_hresetn) begin
+          @(posedge ahb_hresetn);
+        end
+        ahb_first_access("after an AHB reset in mid-traffic");
+        ahb_first_checks++;
+      end else if (status != AHB_OKAY || data !== ID_VALUE) begin
+        fail($sformatf("AHB ID read in background: %s, %08h", ahb_status_name(status), data));
+      end
+    end
+    ahb_loop_running = 0;
+  endtask
+
+  // Read IDCODE back to back; a scan cut by a TAP reset is followed by one from the first TCK edge after it.
+  task automatic tap_loop();
+    logic [63:0] data;
+    tap_loop_running = 1;
+    while (background_tap) begin
+      tap_shift_dr(32, 64'h0, data);
+      if (tap_aborted) begin
+        if (!tap_trst_n) begin
+          @(posedge tap_trst_n);
+        end
+        tap_first_access("after a TAP reset in mid-traffic");
+        tap_first_checks++;
+      end else if (data[31:0] !== IDCODE_VALUE) begin
+        fail($sformatf("TAP IDCODE read in background: %08h", data[31:0]));
+      end
+    end
+    tap_loop_running = 0;
+  endtask
+
+  task automatic start_background();
+    background_traffic = 1;
+    background_ahb = 1;
+    background_tap = 1;
+    fork
+      traffic_loop();
+      ahb_loop();
+      tap_loop();
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_traffic = 0;
+    background_ahb = 0;
+    background_tap = 0;
+    wait (!ahb_loop_running && !tap_loop_running);
+    wait_idle("background stopped");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    int status;
+    int duration;
+    longint started;
+    page_t page;
+
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 6; k++) begin
+        background_pool.push_back(new_page(s, 2 + k));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      background_pool.push_back(new_page(k % 4, 20 + k));
+    end
+    fill_latency_min = 10;
+    fill_latency_max = 60;
+    tap_leave_reset();
+
+    $display("resets: background traffic on both ports, AHB and TAP");
+    start_background();
+
+    // Space the resets further apart than one TAP scan, so each one finds the previous checks done.
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(1000 + random_below(500));
+      $display("resets: round %0d, core reset alone, %0d cycles", round, CORE_RESET_CYCLES);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_cycles(1000 + random_below(500));
+      $display("resets: round %0d, AHB reset alone, %0d cycles", round, AHB_RESET_CYCLES);
+      ahb_reset_pulse(AHB_RESET_CYCLES);
+      wait_cycles(1000 + random_below(500));
+      $display("resets: round %0d, TAP reset alone, %0d TCK cycles", round, TAP_RESET_CYCLES);
+      tap_reset_pulse(TAP_RESET_CYCLES);
+      wait_cycles(1000 + random_below(500));
+      $display("resets: round %0d, all three resets together", round);
+      fork
+        core_reset_pulse(CORE_RESET_CYCLES);
+        ahb_reset_pulse(AHB_RESET_CYCLES);
+        tap_reset_pulse(TAP_RESET_CYCLES);
+      join
+    end
+    wait_cycles(1000);
+    stop_background();
+    $display("resets: %0d AHB and %0d TAP accesses in the first cycle after their resets", ahb_first_checks, tap_first_checks);
+    if (ahb_first_checks < 6 || tap_first_checks < 6) begin
+      fail("resets: an AHB or TAP reset did not cut a transfer short");
+    end
+
+    // a long core reset: core registers answer ERROR, ID and STATUS answer
+    $display("resets: AHB accesses during a long core reset");
+    background_traffic = 1;
+    fork
+      traffic_loop();
+    join_none
+    wait_cycles(500);
+    fork
+      core_reset_pulse(400);
+      begin
+        wait_cycles(60);
+        ahb_expect(REG_ID, ID_VALUE, "ID during core reset");
+        ahb_read(REG_STATUS, data);
+        if (data[0] !== 1'b1) begin
+          fail($sformatf("STATUS during core reset: bit 0 is %b, expected 1", data[0]));
+        end
+        ahb_expect_error(0, REG_STAT_REQUESTS, 3'b010, "core register during core reset");
+      end
+    join
+    wait_ready("long core reset");
+    wait_cycles(20);
+    ahb_read(REG_STATUS, data);
+    if (data[0] !== 1'b0) begin
+      fail($sformatf("STATUS after core reset: bit 0 is %b, expected 0", data[0]));
+    end
+    stop_background();
+
+    // measure one core-register read, then reset the core in each cycle of it
+    started = cycle;
+    ahb_read(REG_STAT_REQUESTS, data);
+    duration = int'(cycle - started) + 4;
+    $display("resets: core reset in each of %0d cycles of a core-register read", duration);
+    for (int offset = 0; offset < duration; offset++) begin
+      fork
+        begin
+          ahb_transfer(0, REG_STAT_REQUESTS, '0, 3'b010, data, status);
+          if (status != AHB_OKAY && status != AHB_ERROR) begin
+            fail($sformatf("core-register read with a core reset %0d cycles in: %s", offset, ahb_status_name(status)));
+          end
+        end
+        begin
+          wait_cycles(offset);
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end
+      join
+      wait_ready("core reset in a transfer");
+      wait_cycles(10);
+      ahb_expect(REG_STAT_REQUESTS, 32'h0, "STAT_REQUESTS after a core reset");
+    end
+
+    $display("resets: AHB reset in each cycle of a core-register read");
+    for (int offset = 0; offset < duration; offset++) begin
+      fork
+        begin
+          ahb_transfer(0, REG_STAT_REQUESTS, '0, 3'b010, data, status);
+          if (status == AHB_HUNG) begin
+            fail($sformatf("core-register read with an AHB reset %0d cycles in: no response", offset));
+          end
+        end
+        begin
+          wait_cycles(offset);
+          ahb_reset_pulse(AHB_RESET_CYCLES);
+        end
+      join
+      ahb_first_access("after an AHB reset in a transfer");
+      ahb_expect(REG_STAT_REQUESTS, 32'h0, "STAT_REQUESTS after an AHB reset in a transfer");
+      ahb_expect(REG_STAT_REQUESTS, 32'h0, "STAT_REQUESTS after an AHB reset in a transfer");
+    end
+
+    // a request in the first cycle after a core reset
+    $display("resets: request waiting at the first cycle after a core reset");
+    page = background_pool[0];
+    for (int k = 0; k < 4; k++) begin
+      issue(page, k, 1);
+    end
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      begin
+        wait_cycles(2);
+        for (int k = 0; k < 4; k++) begin
+          issue(page, k, 0);
+        end
+      end
+    join
+    wait_idle("first cycle after core reset");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // SCAN_MODE entered and left through the TAP, followed by the required resets
+
+  task automatic scan_session();
+    tap_instruction(IR_SCAN_MODE);
+    tap_check_bypass("with SCAN_MODE");
+    for (int k = 0; k < 300; k++) begin
+      @(negedge core_clk);
+      scan_en = chance(80);
+      scan_in = random32();
+    end
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    xbus_quiet = 4;
+  endtask
+
+  task automatic check_after_scan(page_t pages[$], string when);
+    logic [31:0] data;
+    wait_ready(when);
+    ahb_expect(REG_ID, ID_VALUE, when);
+    ahb_read(REG_STATUS, data);
+    if (data[5] !== 1'b0 || data[0] !== 1'b0 || data[1] !== 1'b0) begin
+      fail($sformatf("STATUS %s: %08h, expected test mode 0, core out of reset, BIST idle", when, data));
+    end
+    tap_check_idcode(when);
+    for (int round = 0; round < 2; round++) begin
+      foreach (pages[k]) begin
+        for (int index = 0; index < 6; index++) begin
+          issue(pages[k], index, chance(60));
+        end
+      end
+    end
+    wait_idle(when);
+  endtask
+
+  task automatic test_scan();
+    page_t pages[$];
+    for (int k = 0; k < 12; k++) begin
+      pages.push_back(new_page(k % 4, 9 + k));
+    end
+    tap_leave_reset();
+    $display("scan: traffic before test mode");
+    for (int k = 0; k < 12; k++) begin
+      foreach (pages[p]) begin
+        issue(pages[p], random_below(8), 1);
+      end
+    end
+    wait_idle("before test mode");
+
+    // leave by IR, then reset every domain
+    $display("scan: SCAN_MODE through the TAP, left by IDCODE, then all resets");
+    test_mode_entered = 1;
+    scan_session();
+    tap_instruction(IR_IDCODE);
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      ahb_reset_pulse(AHB_RESET_CYCLES);
+      tap_reset_pulse(TAP_RESET_CYCLES);
+    join
+    test_mode_entered = 0;
+    tap_leave_reset();
+    check_after_scan(pages, "after the first scan session");
+
+    // leave by TRST, then the AHB and core resets one after another
+    $display("scan: SCAN_MODE left by TRST, then AHB and core resets in turn");
+    test_mode_entered = 1;
+    tap_instruction(IR_BYPASS);
+    scan_session();
+    tap_reset_pulse(TAP_RESET_CYCLES);
+    tap_leave_reset();
+    wait_cycles(50);
+    ahb_reset_pulse(AHB_RESET_CYCLES);
+    wait_cycles(50);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    test_mode_entered = 0;
+    check_after_scan(pages, "after the second scan session");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // AHB registers: ID, errors, statistics
+
+  task automatic check_statistics(input string when, input int hits_min, input int hits_max, input int misses,
+                                  input int merges, input bit merges_exact, input int parked_min);
+    logic [31:0] count[8];
+    logic [11:0] address;
+    for (int k = 0; k < 8; k++) begin
+      address = REG_STAT_REQUESTS + 12'(4 * k);
+      ahb_read(address, count[k]);
+    end
+    $display("ahb: %s: requests %0d hits %0d misses %0d merges %0d retries %0d evictions %0d overflows %0d parked %0d", when,
+             count[0], count[1], count[2], count[3], count[4], count[5], count[6], count[7]);
+    if (count[0] != stat_requests) begin
+      fail($sformatf("STAT_REQUESTS %s: %0d, expected %0d", when, count[0], stat_requests));
+    end
+    if (count[1] < hits_min || count[1] > hits_max) begin
+      fail($sformatf("STAT_HITS %s: %0d, expected %0d to %0d", when, count[1], hits_min, hits_max));
+    end
+    if (misses >= 0 && count[2] != misses) begin
+      fail($sformatf("STAT_MISSES %s: %0d, expected %0d", when, count[2], misses));
+    end
+    if (merges_exact ? count[3] != merges : count[3] < merges) begin
+      fail($sformatf("STAT_MERGES %s: %0d, expected %s%0d", when, count[3], merges_exact ? "" : "at least ", merges));
+    end
+    if (count[5] != stat_evictions) begin
+      fail($sformatf("STAT_EVICTIONS %s: %0d, expected %0d", when, count[5], stat_evictions));
+    end
+    if (count[6] != stat_overflows) begin
+      fail($sformatf("STAT_OVERFLOWS %s: %0d, expected %0d", when, count[6], stat_overflows));
+    end
+    if (count[7] < parked_min) begin
+      fail($sformatf("STAT_PARKED %s: %0d, expected at least %0d", when, count[7], parked_min));
+    end
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] status;
+    page_t cold[$];
+    page_t page;
+    longint base;
+    int hits;
+
+    $display("ahb: ID, CONTROL and STATUS after reset");
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_expect(REG_CONTROL, 32'h0, "CONTROL");
+    ahb_read(REG_STATUS, status);
+    if (status[5:0] !== 6'b000000) begin
+      fail($sformatf("STATUS after reset: %08h, expected bits 5:0 clear", status));
+    end
+    ahb_expect(REG_BIST_FAIL0, 32'h0, "BIST_FAIL0 after reset");
+    ahb_expect(REG_BIST_FAIL1, 32'h0, "BIST_FAIL1 after reset");
+    check_statistics("after reset", 0, 0, 0, 0, 1, 0);
+
+    $display("ahb: ERROR for unmapped addresses and other sizes");
+    ahb_expect_error(0, 12'h01C, 3'b010, "unmapped");
+    ahb_expect_error(0, 12'h040, 3'b010, "unmapped");
+    ahb_expect_error(1, 12'h100, 3'b010, "unmapped");
+    ahb_expect_error(0, 12'hFFC, 3'b010, "unmapped");
+    ahb_expect_error(0, 12'h002, 3'b010, "misaligned");
+    ahb_expect_error(0, REG_ID, 3'b000, "byte");
+    ahb_expect_error(0, REG_ID, 3'b001, "halfword");
+    ahb_expect_error(1, REG_CONTROL, 3'b000, "byte write");
+    ahb_expect(REG_ID, ID_VALUE, "ID after errors");
+
+    // a transfer without HSEL is not taken
+    @(negedge ahb_hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_BIST_CONTROL;
+    ahb_hwrite = 1'b1;
+    @(negedge ahb_hclk);
+    ahb_idle();
+    ahb_hwdata = 32'h1;
+    @(negedge ahb_hclk);
+    ahb_read(REG_STATUS, status);
+    if (status[1] !== 1'b0 || status[2] !== 1'b0) begin
+      fail($sformatf("a write without HSEL started BIST: STATUS %08h", status));
+    end
+
+    // cold misses one at a time, then hits
+    $display("ahb: statistics of misses and hits");
+    for (int k = 0; k < 6; k++) begin
+      page = new_page(k % 4, 11);
+      cold.push_back(page);
+      issue(page, 0, 0);
+      wait_idle("statistics misses");
+    end
+    foreach (cold[k]) begin
+      issue(cold[k], 2, 0);
+      issue(cold[k], 3, 1);
+    end
+    wait_idle("statistics hits");
+    check_statistics("after 6 misses and 12 hits", 12, 12, 6, 0, 1, 0);
+
+    // one cold page, three back-to-back requests: one miss and two merges
+    page = new_page(2, 12);
+    base = cycle + 4;
+    fill_latency_min = 100;
+    fill_latency_max = 100;
+    issue(page, 0, 0, base);
+    issue(page, 1, 1, base + 1);
+    issue(page, 2, 0, base + 2);
+    wait_idle("statistics merges");
+    check_statistics("after 2 merges", 12, 12, 7, 2, 1, 0);
+
+    // an overflow with requests parked behind it
+    page = new_page(3, 13);
+    dram.preset_minor(page, 1, 7'd127);
+    issue(page, 0, 0);
+    wait_idle("statistics overflow");
+    reenc_delay_min = 300;
+    reenc_delay_max = 300;
+    base = cycle + 4;
+    issue(page, 1, 1, base);
+    for (int k = 0; k < 6; k++) begin
+      issue(page, 2 * k + 4, 0, base + 40 + k);
+    end
+    wait_idle("statistics parking");
+    check_statistics("after an overflow", 13, 19, 8, 2, 0, 1);
+
+    // STAT_CLEAR empties every counter and reads back 0
+    $display("ahb: STAT_CLEAR");
+    ahb_write(REG_CONTROL, 32'h1);
+    ahb_expect(REG_CONTROL, 32'h0, "CONTROL after STAT_CLEAR");
+    stat_requests = 0;
+    stat_evictions = 0;
+    model.overflows = 0;
+    stat_overflows = 0;
+    check_statistics("after STAT_CLEAR", 0, 0, 0, 0, 1, 0);
+
+    // evictions counted
+    $display("ahb: statistics of evictions");
+    cold.delete();
+    for (int k = 0; k < 6; k++) begin
+      page = new_page(0, 50);
+      cold.push_back(page);
+      issue(page, 0, 1);
+      wait_idle("statistics evictions");
+    end
+    if (stat_evictions < 2) begin
+      fail($sformatf("six written pages in one set gave %0d evictions", stat_evictions));
+    end
+    check_statistics("after evictions", 0, 0, 6, 0, 1, 0);
+
+    // writes to read-only registers change nothing, and reserved bits read 0
+    $display("ahb: read-only registers, reserved bits, IDLE and BUSY");
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_BIST_FAIL0, 32'hFFFF_FFFF);
+    ahb_write(REG_STAT_REQUESTS, 32'h1234);
+    ahb_expect(REG_ID, ID_VALUE, "ID after a write");
+    ahb_expect(REG_STAT_REQUESTS, 32'(stat_requests), "STAT_REQUESTS after a write");
+    ahb_expect(REG_BIST_FAIL0, 32'h0, "BIST_FAIL0 after a write");
+    ahb_expect(REG_BIST_CONTROL, 32'h0, "BIST_CONTROL read");
+    ahb_read(REG_STATUS, status);
+    if (status[31:6] !== 26'h0) begin
+      fail($sformatf("STATUS reserved bits: %08h", status));
+    end
+    ahb_read(REG_BIST_FAIL1, status);
+    if (status[31:6] !== 26'h0) begin
+      fail($sformatf("BIST_FAIL1 reserved bits: %08h", status));
+    end
+    ahb_idle_and_busy();
+
+    // back-to-back reads of ID and STATUS
+    $display("ahb: pipelined transfers");
+    ahb_pipelined_reads();
+  endtask
+
+  // IDLE and BUSY transfers with HSEL high get a zero-wait OKAY.
+  task automatic ahb_idle_and_busy();
+    for (int k = 0; k < 2; k++) begin
+      @(negedge ahb_hclk);
+      ahb_hsel = 1'b1;
+      ahb_htrans = k == 0 ? 2'b00 : 2'b01;
+      ahb_haddr = REG_BIST_CONTROL;
+      ahb_hwrite = 1'b1;
+      @(negedge ahb_hclk);
+      ahb_idle();
+      ahb_hwdata = 32'h1;
+      #(ahb_period * 0.25);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("AHB %s transfer: HREADYOUT %b HRESP %b, expected a zero-wait OKAY", k == 0 ? "IDLE" : "BUSY",
+                       ahb_hreadyout, ahb_hresp));
+      end
+    end
+    wait_cycles(100);
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after IDLE and BUSY writes to BIST_CONTROL");
+  endtask
+
+  // Two reads with the second address phase in the first one's data phase
+  task automatic ahb_pipelined_reads();
+    logic [31:0] first;
+    logic [31:0] second;
+    int waits;
+    @(negedge ahb_hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_ID;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    waits = 0;
+    do begin
+      #(ahb_period * 0.25);
+      if (ahb_hreadyout !== 1'b1) begin
+        @(negedge ahb_hclk);
+      end
+      waits++;
+    end while (ahb_hreadyout !== 1'b1 && waits < 1000);
+    @(negedge ahb_hclk);
+    ahb_haddr = REG_CONTROL;
+    waits = 0;
+    do begin
+      #(ahb_period * 0.25);
+      if (ahb_hreadyout !== 1'b1) begin
+        @(negedge ahb_hclk);
+      end
+      waits++;
+    end while (ahb_hreadyout !== 1'b1 && waits < 1000);
+    first = ahb_hrdata;
+    @(negedge ahb_hclk);
+    ahb_idle();
+    waits = 0;
+    do begin
+      #(ahb_period * 0.25);
+      if (ahb_hreadyout !== 1'b1) begin
+        @(negedge ahb_hclk);
+      end
+      waits++;
+    end while (ahb_hreadyout !== 1'b1 && waits < 1000);
+    second = ahb_hrdata;
+    if (first !== ID_VALUE || second !== 32'h0) begin
+      fail($sformatf("pipelined reads of ID and CONTROL: %08h and %08h", first, second));
+    end
+  endtask
