@@ -28,9 +28,10 @@ that has not yet been seen to pass.
      - ``test=random,seed=1`` (both ports into one slice, merged misses of four slices released
        together, every tag answered once), ``test=workload``, planned
    * - R2
-     - Six reads of one cold page at edges 0 to 5. The sixth finds the entry full after the
-       input stall was raised. Waiting in the pipeline, it stops the drain that the fill's
-       install needs, and the slice hangs. A 17th cold miss with a full table does the same.
+     - Six reads of one cold page at edges 0 to 5. The first allocates an entry and the next
+       ones merge until it is full, and the following read finds it full after the input stall
+       was raised. Waiting in the pipeline, it stops the drain that the fill's install needs, and
+       the slice hangs. A 17th cold miss with a full table does the same.
      - serious
      - A retry queue of four requests, one for each of stages 1 to 4, served after replays and
        ahead of new input, with a fresh tag lookup. The drain before an install does not wait
@@ -187,8 +188,8 @@ that has not yet been seen to pass.
      - serious
      - Do not choose as victim a way whose page has an entry waiting for re-encryption or
        replaying. A fill whose set has no other way waits, bounded by the engine alone.
-     - message model, ``test=overflow`` (fills to the set of a page whose ``reenc_done`` is
-       held), planned
+     - message model, ``test=overflow`` (four misses into a set whose page is being
+       re-encrypted, ``reenc_done`` after 400 cycles), planned
    * - R20
      - A read of an overflowing page is classified as a merge into the REENC entry in the same
        cycle in which the release frees that entry, so it merges into a free entry and is lost.
@@ -198,24 +199,25 @@ that has not yet been seen to pass.
      - A request merges into its page's entry while the entry waits or still has requests to
        replay, even if its tag hits. A release always passes through replay, and an entry frees
        only at the end of a cycle with no request merging into it.
-     - pipeline model, ``test=overflow`` (a read reaching the slice in the cycle of the
-       release, over several release delays), planned
+     - pipeline model, ``test=overflow`` (reads and writes of the page at 11 offsets around
+       ``reenc_done`` and the release), planned
    * - R21
      - A read in stage 3 reads a stale word while the new word waits in the write-back buffer. A
        write-back stall then writes that buffer into the macro and refills it with another word,
        so the held read loses its forward and returns the old minor.
      - serious
-     - On a write-back stall the request in stage 3 captures its read data at the stall edge,
-       taking the buffer's word when the stall writes the same address.
-     - pipeline model, ``test=writeback`` (a read of A:0 one cycle behind the write to B:0),
-       planned
+     - The stall holds only the requests that have not yet read the macro, and the macro read at
+       edge 3 gives way to the buffer's write. A request that has read the macro goes on and
+       takes its forwards before the buffer changes.
+     - pipeline model, ``test=writeback`` (a read of A:0 one cycle behind the write to B:0, in
+       each minor macro), planned
    * - R22
      - A write's word waits in the write-back buffer when a fill evicts that page. The eviction
        sends the stale word, and the buffer later writes it over the installed page's minors.
      - serious
      - The drain before an install waits until all write-back buffers of the slice are empty.
-     - pipeline model, ``test=writeback`` or ``test=misses`` (a write hit followed within two
-       cycles by a fill that evicts its page), planned
+     - pipeline model, ``test=misses`` (writes to the victim at 12 offsets around its install,
+       eviction data checked), planned
    * - R23
      - The table is full when two reads of one line arrive back to back. The first fails its
        lookup and heads for the retry queue, a release frees an entry in that cycle, and the
@@ -225,6 +227,5 @@ that has not yet been seen to pass.
      - A retry takes the requests behind it in the pipeline along, whatever their lookups found,
        and puts them at the head of the retry queue in pipeline order. New input is taken only
        while the retry queue is empty, and replays stay in their slots.
-     - pipeline model, ``test=overflow`` or ``test=misses`` (two or three requests to one line
-       of a new page with the table full, and an entry released at each offset around their
-       arrival), planned
+     - pipeline model, ``test=misses`` (requests to one line of a new page with the table full,
+       a fill released at 13 offsets around their arrival), planned

@@ -113,11 +113,12 @@ The park check and the hash fit in the accepting cycle because the 400 ps reques
 Back-to-back writes to one minor word take the incremented word from the edge-4 register instead
 of the stale macro data. This loop closes in one cycle. Each minor macro has a one-word write-back
 buffer, which is written into the macro when that macro is idle and forwards to reads of the same
-word. When a write-back finds the buffer holding another word of the same macro, the stall is
-decided at the macro-read stage. Stages 1 to 3 hold for one cycle and that macro cycle goes to the
-buffer, so no incremented word is lost. The macro write in that cycle ends the read data of the
-request held in stage 3, so that request captures its read data at the stall edge, and takes the
-buffer's word instead when the stall writes the word it read.
+word. When a write-back finds the buffer holding another word of the same macro while a hit is
+about to read that macro, the stall is decided at the macro-read stage. The requests before edge 3
+hold for one cycle, no read of that macro takes place at edge 3, and that macro cycle writes the
+buffer's word, so no incremented word is lost. A request that has already read the macro is not
+held, because the macro write in the stall cycle would end its read data. It completes with the
+forwards as usual.
 
 The miss-status match at edge 2 also compares with the request one stage ahead that is allocating
 or merging, so two misses to one page in consecutive cycles share one entry and count its slots
@@ -226,7 +227,7 @@ The models settled five rules that are stated in the sections above:
 - a way whose page has an entry waiting for re-encryption or replaying is not chosen as victim
 - a request merges into its page's entry while the entry waits or still has requests to replay,
   even if its tag hits, and a release always passes through replay
-- the request held in stage 3 by a write-back stall captures its read data at the stall edge
+- a write-back stall holds only requests that have not yet read the macro
 - the drain before an install waits until all write-back buffers are empty
 - a retry takes the requests behind it along and puts them at the head of the retry queue, and
   new input waits until that queue is empty
@@ -267,8 +268,9 @@ No port accepts a transfer while the logic behind it is in reset. ``req0_ready``
 and ``mem_fill_ready`` are low at every edge at which ``core_rst_n`` is low, and stay low until
 the core domain is out of reset. The first request or fill can be accepted at the fourth rising
 edge of ``core_clk`` after ``core_rst_n`` rises, or at the fifth when the release falls close to
-an edge. The AHB slave samples its first address phase at the third or fourth rising edge of
-``ahb_hclk`` after ``ahb_hresetn`` rises, and ``ahb_hreadyout`` is high throughout its reset.
+an edge. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low, as AHB requires. A transfer can
+start in the first cycle after ``ahb_hresetn`` rises and is answered as usual, with wait states
+while the slave is still leaving reset.
 
 =================  ==========================================================================
 Reset              Effect when it is asserted alone
@@ -431,6 +433,10 @@ standard cells          22,000 cells after scan, tree and repair     4,000 um2
 slice core              (6,671 + 4,000) / 0.52                       20,520 um2
 slice outline           square root of the core area                 143 x 143 um
 ======================  ===========================================  ===============
+
+The flow derives the outline in the same way from the synthesized cell area, with an allowance
+for scan flops, the clock tree and repair, so the final outline follows the measured cells and the
+die and clock figures below move with it.
 
 All slice pins are on the slice's north edge (M3 and M5), which faces the strip, with the clock
 pin at the edge's midpoint. The logic band lies along the pin edge and the macros in the far

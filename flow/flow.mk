@@ -23,7 +23,7 @@ endif
 # line, the only place where an addition to it holds.
 FLOW_ENV = CTRC_ROOT=$(FLOW_ROOT) CTRC_WORK=$(FLOW_WORK) CTRC_SLICE_RTL="$(FLOW_SLICE_RTL)" CTRC_TOP_RTL="$(FLOW_TOP_RTL)"
 flow_orfs = $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/setup.mk WORK_HOME=$(FLOW_WORK)/$(1) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/setup.mk WORK_HOME=$(or $(2),$(FLOW_WORK))/$(1) \
   NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 flow_script = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/$(2) RUN_LOG_NAME_STEM=$(3)
 flow_modes = for mode in $(FLOW_MODES); do \
@@ -48,7 +48,7 @@ flow-slice-report:
 
 # Write the slice's abstract, each timing view in a session of its own
 flow-slice-abstract:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  CTRC_CORNER=$$corner $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_$$corner) || exit 1; \
 	done
 
@@ -76,10 +76,12 @@ flow-check:
 	CTRC_STAGE=3_place $(call flow_script,ctrc_top,scripts/check_floorplan.tcl,check_floorplan)
 
 # Take the slice through global placement and hold it to its constraints in every mode, its
-# grid, its macros and the floorplan
+# grid, its macros and the floorplan. Placement here is neither timing- nor routability-driven,
+# which keeps the run short, and it has a folder of its own.
+FLOW_CI = $(call flow_orfs,ctrc_slice,$(FLOW_WORK)/ci) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 flow-ci:
-	$(call flow_orfs,ctrc_slice) 3_3_place_gp
+	$(FLOW_CI) 3_3_place_gp
 	for mode in $(FLOW_MODES); do \
-	  CTRC_MODE=$$mode CTRC_STAGE=3_3_place_gp $(call flow_script,ctrc_slice,flow/common/ci_check.tcl,ci_check_$$mode) || exit 1; \
+	  CTRC_MODE=$$mode CTRC_STAGE=3_3_place_gp $(FLOW_CI) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$$mode || exit 1; \
 	done
-	CTRC_STAGE=3_3_place_gp $(call flow_script,ctrc_slice,scripts/check_floorplan.tcl,check_floorplan)
+	CTRC_STAGE=3_3_place_gp $(FLOW_CI) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -115,6 +115,23 @@ if {$level eq "ctrc_slice"} {
       fail "[$queue getName] sits near the centre cut"
     }
   }
+  set stage_index 0
+  foreach stage $::env(CTRC_XBUS_STAGES) {
+    incr stage_index
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match $stage.* [$inst getName]] && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+        set box [$inst getBBox]
+        set sum [expr {$sum + ([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+        incr count
+      }
+    }
+    set expected [expr {$die_width * $stage_index / 3.0}]
+    if {$count == 0 || abs($sum / $count - $expected) > 10.0} {
+      fail [format "crossing stage %s is not placed around x = %.1f um" $stage $expected]
+    }
+  }
   puts [format "check: channel %.2f um, strip %.2f um, margins %s um" $channel $strip [lmap value $margins {format %.2f $value}]]
 }
 

@@ -3,7 +3,7 @@ include = "signoff/ctrc_slice.limits.toml"
 design = "designs/ctrc_slice.json"
 
 [files]
-synth = "build/flow/ctrc_slice/results/asap7/ctrc_slice/base/1_synth.v"
+synth = "build/flow/ctrc_slice/results/asap7/ctrc_slice/base/1_2_yosys.v"
 odb = "build/flow/ctrc_slice/results/asap7/ctrc_slice/base/6_final.odb"
 gds = "build/flow/ctrc_slice/results/asap7/ctrc_slice/base/6_final.gds"
 

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/ctrc_top/results/asap7/ctrc_top/base/1_synth.v"
+synth = "build/flow/ctrc_top/results/asap7/ctrc_top/base/1_2_yosys.v"
 odb = "build/flow/ctrc_top/results/asap7/ctrc_top/base/6_final.odb"
 gds = "build/flow/ctrc_top/results/asap7/ctrc_top/base/6_final.gds"
 

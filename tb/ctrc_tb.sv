@@ -75,7 +75,7 @@ module ctrc_tb;
   // clocks and resets
   logic core_clk = 1'b0;
   logic ahb_hclk = 1'b0;
-  logic tap_tck = 1'b0;
+  logic tap_tck = 1'b1;
   logic core_rst_n = 1'b1;
   logic ahb_hresetn = 1'b1;
   logic tap_trst_n = 1'b1;
@@ -213,6 +213,7 @@ module ctrc_tb;
   string test_name = "workload";
   int seed = 1;
   int errors = 0;
+  bit error_texts[string];
   longint cycle = 0;
   logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
 
@@ -265,7 +266,6 @@ module ctrc_tb;
   int core_reset_cycles = 0;
   bit judging = 0;
   bit ports_blocked_expected = 0;
-  bit reset_quiet_expected = 1;
   bit test_mode_entered = 0;
 
   // measurements
@@ -275,6 +275,8 @@ module ctrc_tb;
   longint window_start = -1;
   longint window_end = -1;
   longint window_accepted = 0;
+  real window_start_ns = 0.0;
+  real window_end_ns = 0.0;
   longint last_progress = 0;
   int stat_requests = 0;
   int stat_overflows = 0;
@@ -283,14 +285,15 @@ module ctrc_tb;
   // pages in use
   bit page_used[page_t];
 
-  // ---------------------------------------------------------------------------------------------
   // reporting
 
+  // Show the first errors, and later ones only when their text is new.
   function automatic void fail(string text);
     errors++;
-    if (errors <= ERRORS_SHOWN) begin
+    if (errors <= ERRORS_SHOWN || (!error_texts.exists(text) && error_texts.size() < 3 * ERRORS_SHOWN)) begin
       $display("ERROR cycle %0d: %s", cycle, text);
     end
+    error_texts[text] = 1;
   endfunction
 
   function automatic void flush_model_errors();
@@ -314,7 +317,6 @@ module ctrc_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // random numbers
 
   function automatic int unsigned random32();
@@ -344,7 +346,6 @@ module ctrc_tb;
     return block;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // addresses
 
   // Pick an unused page that the hash steers to a slice and that lands in a set.
@@ -383,7 +384,6 @@ module ctrc_tb;
            commands.size() == 0 && !reenc_waiting && !mem_req_waiting;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // clocks
 
   initial begin
@@ -407,23 +407,32 @@ module ctrc_tb;
     end
   end
 
+  // Give TCK a falling edge before the first core edge. Test mode is a falling-edge TAP register,
+  // and from a random start it could otherwise hold the core and AHB resets released until the
+  // first falling edge of TCK, 10 ns into the reset.
   initial begin
-    #3.1;
+    tap_tck = 1'b1;
+    #0.15;
     forever begin
-      tap_tck = 1'b1;
-      #(tck_period / 2.0);
       tap_tck = 1'b0;
+      #(tck_period / 2.0);
+      tap_tck = 1'b1;
       #(tck_period / 2.0);
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Core-domain agents. Everything the core domain drives is sampled at the falling edge of
   // core_clk, where the registered outputs are settled, and the bench drives its inputs there for
   // the next rising edge. Cycle N of the bench ends at rising edge N.
 
   always @(negedge core_clk) begin
     cycle++;
+    if (cycle == window_start) begin
+      window_start_ns = $realtime;
+    end
+    if (cycle == window_end) begin
+      window_end_ns = $realtime;
+    end
     if (model != null) begin
       model.now = cycle;
       core_reset_monitor();
@@ -444,16 +453,16 @@ module ctrc_tb;
       if (core_reset_cycles == 1) begin
         core_domain_reset();
       end
-      if (core_reset_cycles >= 1) begin
-        if (req0_ready || req1_ready) begin
-          fail($sformatf("request ready high (%b%b) in core reset, cycle %0d of the reset", req1_ready, req0_ready,
-                         core_reset_cycles));
-        end
-        if (mem_fill_ready) begin
-          fail($sformatf("mem_fill_ready high in core reset, cycle %0d of the reset", core_reset_cycles));
-        end
+      if (req0_ready || req1_ready) begin
+        fail($sformatf("request ready high (%b%b) in core reset, cycle %0d of the reset", req1_ready, req0_ready,
+                       core_reset_cycles));
       end
-      if (core_reset_cycles >= 2 && reset_quiet_expected) begin
+      if (mem_fill_ready) begin
+        fail($sformatf("mem_fill_ready high in core reset, cycle %0d of the reset", core_reset_cycles));
+      end
+
+      // registered outputs are cleared by the first edge in reset
+      if (core_reset_cycles >= 2) begin
         if (rsp0_valid || rsp1_valid || mem_req_valid || reenc_valid) begin
           fail($sformatf("output valid in core reset: rsp %b%b mem_req %b reenc %b", rsp1_valid, rsp0_valid, mem_req_valid,
                          reenc_valid));
@@ -737,7 +746,6 @@ module ctrc_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // waiting
 
   task automatic wait_cycles(int count);
@@ -778,7 +786,6 @@ module ctrc_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // resets
 
   // Assert a reset between a rising and a falling edge of its clock, so the bench knows which edges see it.
@@ -817,7 +824,6 @@ module ctrc_tb;
     join
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // AHB-Lite master: drives at the falling edge of HCLK, samples a quarter period later
 
   task automatic ahb_idle();
@@ -949,7 +955,6 @@ module ctrc_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // TAP driver: TMS and TDI change at the falling edge of TCK, TDO is sampled before the rising edge
 
   bit tap_aborted = 0;
@@ -1060,7 +1065,6 @@ module ctrc_tb;
     tap_shift_dr(1, 64'h1, data);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // start of every run
 
   // Assert every reset before the first clock edge, then release each after its minimum length.
@@ -1117,7 +1121,7 @@ module ctrc_tb;
     wait_idle("end of run");
     model.final_check();
     flush_model_errors();
-    $display("totals: %0d requests, %0d answered, %0d fill requests, %0d evictions, %0d overflows, %0d commands, %0d crossing words",
+    $display("totals: %0d requests, %0d answered since the last core reset, %0d fill requests, %0d evictions, %0d overflows, %0d commands, %0d crossing-bus cycles",
              accepted_total, model.answered, fill_requests_seen, evictions_seen, model.overflows, model.commands,
              xbus_checked);
     finish_run();

@@ -1,6 +1,5 @@
 // Counter cache testbench runs
 
-  // ---------------------------------------------------------------------------------------------
   // shared steps
 
   // read one line of each page so that every page is cached
@@ -35,7 +34,6 @@
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Sustained write-heavy hit stream, two requests a cycle, each slice fed every other cycle.
   // The port-to-slice pattern stays collision-free even when one port slips a cycle behind.
 
@@ -75,13 +73,14 @@
     rate = real'(window_accepted) / real'(window_end - window_start);
     $display("workload: %0d requests accepted in %0d cycles", window_accepted, window_end - window_start);
     $display("FIGURE requests_per_cycle %.3f", rate);
-    $display("crossing bus: %0d words checked, each exactly two cycles", xbus_checked);
+    $display("FIGURE workload_window_start_ns %.1f", window_start_ns);
+    $display("FIGURE workload_window_end_ns %.1f", window_end_ns);
+    $display("crossing bus: checked in %0d cycles, each word exactly two cycles after its input", xbus_checked);
     if (xbus_checked < 4000) begin
-      fail($sformatf("crossing bus: only %0d words checked", xbus_checked));
+      fail($sformatf("crossing bus: checked in only %0d cycles", xbus_checked));
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Hits without contention, one at a time on each port and slice
 
   task automatic test_latency();
@@ -117,7 +116,6 @@
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Misses, merges, retries, fills and dirty evictions
 
   task automatic test_misses();
@@ -334,7 +332,6 @@
     $display("misses: %0d fill requests, %0d evictions in all", fill_requests_seen, evictions_seen);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Minor overflow, re-encryption, parking and replay
 
   task automatic test_overflow();
@@ -609,7 +606,6 @@
     $display("overflow: %0d overflows, %0d re-encryption commands", model.overflows, model.commands);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Write-back buffer and increment forward in one minor macro
 
   task automatic test_writeback();
@@ -703,7 +699,6 @@
     read_back(pages, "writeback read-back");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Randomly hashed hit traffic on both ports, both ports into one slice, replays from several slices
 
   task automatic test_random();
@@ -778,7 +773,6 @@
     read_back(cold, "replay read-back");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Everything at once: misses, evictions, overflows, parking, back-pressure
 
   task automatic test_stress();
@@ -822,7 +816,6 @@
     read_back(pool, "stress read-back");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Memory BIST over the TAP and over AHB, with the start rules
 
   task automatic bist_wait_tap(output logic [40:0] status, output longint done_cycle);
@@ -913,6 +906,7 @@
     longint done_cycle;
     int tap_cycles;
     int ahb_cycles;
+    int race_runs;
     page_t pages[$];
 
     $display("bist: TAP IDCODE, IR capture and BYPASS");
@@ -1005,6 +999,7 @@
     // A request offered around the start: either the start is accepted and the request waits, or
     // the request is taken and the start is rejected.
     $display("bist: a request racing an AHB start, 16 offsets");
+    race_runs = 0;
     for (int offset = -12; offset < 4; offset++) begin
       longint accepted_before;
       longint done_write;
@@ -1024,6 +1019,7 @@
       wait_cycles(100);
       ahb_read(REG_STATUS, status);
       if (status[1] === 1'b1 && status[4] === 1'b0) begin
+        race_runs++;
         if (accepted_total != accepted_before || req0_ready !== 1'b0) begin
           fail($sformatf("race at offset %0d: BIST runs, but the request was taken or ready is high", offset));
         end
@@ -1037,6 +1033,8 @@
       core_reset_pulse(CORE_RESET_CYCLES);
       wait_idle("after the race");
     end
+
+    $display("bist: the start won the race %0d times of 16", race_runs);
 
     // a start after a request has been accepted is rejected and blocks nothing
     $display("bist: start after traffic is rejected");
@@ -1056,7 +1054,6 @@
     wait_idle("traffic after a rejected start");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // Resets of each domain alone and together, in mid-traffic and across clock-crossing transfers
 
   bit background_traffic = 0;
@@ -1273,6 +1270,34 @@
       ahb_expect(REG_STAT_REQUESTS, 32'h0, "STAT_REQUESTS after an AHB reset in a transfer");
     end
 
+    // A core reset in each cycle around a TAP BIST start: the start is ignored or the run is cut,
+    // and the next start after the reset is accepted.
+    $display("resets: core reset around a TAP BIST start, 13 offsets");
+    for (int offset = -40; offset <= 8; offset += 4) begin
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_ready("core reset before a TAP start");
+      fork
+        tap_bist_start();
+        begin
+          wait_cycles(18 * 20 + offset);
+          core_reset_pulse(CORE_RESET_CYCLES);
+        end
+      join
+      wait_cycles(100);
+      ahb_read(REG_STATUS, data);
+      if (data[4:1] !== 4'b0000) begin
+        fail($sformatf("core reset %0d cycles around a TAP start: STATUS %08h, expected no run and no rejection", offset, data));
+      end
+      ahb_write(REG_BIST_CONTROL, 32'h1);
+      wait_cycles(100);
+      ahb_read(REG_STATUS, data);
+      if (data[1] !== 1'b1) begin
+        fail($sformatf("core reset %0d cycles around a TAP start: the next start was not accepted, STATUS %08h", offset, data));
+      end
+    end
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset after the TAP starts");
+
     // a request in the first cycle after a core reset
     $display("resets: request waiting at the first cycle after a core reset");
     page = background_pool[0];
@@ -1291,7 +1316,6 @@
     wait_idle("first cycle after core reset");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // SCAN_MODE entered and left through the TAP, followed by the required resets
 
   task automatic scan_session();
@@ -1369,7 +1393,6 @@
     check_after_scan(pages, "after the second scan session");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // AHB registers: ID, errors, statistics
 
   task automatic check_statistics(input string when, input int hits_min, input int hits_max, input int misses,

@@ -39,9 +39,12 @@ set core [at_mean_arrival core_clk]
 # 300 ps for the top's clock-to-output, a mux and the wire. Outputs leave the top 300 ps unless
 # the top's logic behind them is deeper, as noted for each.
 
-# reset, identity and statistics
-set_input_delay -max 300 {*}$core [get_ports {rst_n slice_id[*]}]
-set_input_delay -min 0 {*}$core [get_ports {rst_n slice_id[*]}]
+# Reset, identity and statistics. The reset comes straight from the top's reset synchroniser
+# and is given 200 ps, because the slice also gates in_ready and out_valid with it.
+set_input_delay -max 200 {*}$core [get_ports rst_n]
+set_input_delay -min 0 {*}$core [get_ports rst_n]
+set_input_delay -max 300 {*}$core [get_ports {slice_id[*]}]
+set_input_delay -min 0 {*}$core [get_ports {slice_id[*]}]
 set_output_delay -max 300 {*}$core [get_ports {stat_event[*]}]
 set_output_delay -min 0 {*}$core [get_ports {stat_event[*]}]
 

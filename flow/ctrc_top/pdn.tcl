@@ -9,21 +9,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Feed the grid from bumps on a 50 um pitch from 25 um inside the die, in columns that alternate
 # VDD and VSS. M9 straps run under the bump columns and M8 straps cross them; both carry power
 # alone. Offsets count from the core, which starts 1.08 um inside the die.
-set inset 1.08
+set core [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset [expr {25.0 - $inset - 0.8}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset [expr {25.0 - $inset - 0.8}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset [expr {25.0 - $core_y - 0.8}] \
+  -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset [expr {25.0 - $core_x - 0.8}] \
+  -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# Space the via cuts above M6 as the rule deck asks: V6 cuts 45 nm apart, V8 as the pdngen
-# default leaves them breaks the merged GDS
+# Space the via cuts above M6 for the rule deck, which wants V6 cuts 45 nm apart, and because V8
+# cuts at the default pitch break the merged GDS
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -44,6 +44,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export CTRC_SCAN_EXCLUDE = u_tap.*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR_BLOCK)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR_BLOCK)/keepout.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR_BLOCK)/stages.tcl
 export PDN_TCL = $(FLOW_DIR_BLOCK)/pdn.tcl
 
 # pins
@@ -52,10 +54,15 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
 export PLACE_PINS_ARGS = -min_distance 0.128
 
-# placement
+# Placement. Global placement leaves some cells near the south pins, over the blocked slice rows;
+# detailed placement may move them up to the strip, about 160 um away.
 export PLACE_DENSITY = 0.50
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 700}
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+
+# Judge the strip's wiring at global route. Inflating cells cannot add tracks to the strip, and
+# the routability loop spent most of the placement time doing so.
+export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_COMMON)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_COMMON)/place_repair.tcl

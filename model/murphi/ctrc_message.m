@@ -47,6 +47,7 @@ type
     line: Line;
     write: boolean;
     sequence: Sequence;
+    portSequence: Sequence;
   end;
 
   RequestQueue: record
@@ -134,6 +135,8 @@ var
   writesLeft: 0 .. WRITE_BUDGET;
   issued: array [Page] of array [Line] of Sequence;
   answered: array [Page] of array [Line] of Sequence;
+  portIssued: array [Port] of Sequence;
+  portEntered: array [Port] of Sequence;
   lastWrite: array [Page] of array [Line] of Counter;
   writeCount: array [Port] of Count;
   writeQueue: array [Port] of array [0 .. QUEUE_MAX - 1] of ControllerWrite;
@@ -204,6 +207,26 @@ begin
   return a.major > b.major | (a.major = b.major & a.minor > b.minor);
 end;
 
+-- enter a request into the slice's input queue, checking its port's order
+procedure Enter(request: Request);
+var
+  port: Port;
+  entered: Request;
+begin
+  port := request.line;
+  if request.portSequence != portEntered[port] then
+    error "requests of one port reach the slice out of order";
+  end;
+  portEntered[port] := (portEntered[port] + 1) % (OUTSTANDING_MAX + 1);
+  if portEntered[port] = portIssued[port] then
+    portEntered[port] := 0;
+    portIssued[port] := 0;
+  end;
+  entered := request;
+  undefine entered.portSequence;
+  PushRequest(input, entered);
+end;
+
 -- lookups
 
 function Parked(page: Page): boolean;
@@ -259,7 +282,7 @@ begin
   return false;
 end;
 
--- Decide what the slice does with a request from input or retry.
+-- decide what the slice does with a request from input or retry
 function Decide(request: Request): Outcome;
 var
   e: 0 .. ENTRY_COUNT;
@@ -342,6 +365,7 @@ var
 begin
   switch outcome
   case SERVE:
+    -- only an overflow uses the entry, and Decide has found a free one for it
     e := FreeEntry();
     if e = ENTRY_COUNT then
       e := 0;
@@ -370,7 +394,7 @@ begin
   end;
 end;
 
--- start
+-- reset
 
 startstate "initial counters"
   undefine issued;
@@ -413,6 +437,8 @@ startstate "initial counters"
   end;
   lastWrite := dram;
   for p: Port do
+    portIssued[p] := 0;
+    portEntered[p] := 0;
     writeCount[p] := 0;
     park[p].count := 0;
     response[p].count := 0;
@@ -439,7 +465,7 @@ startstate "initial counters"
   commandCount := 0;
 end;
 
--- controller requests
+-- send controller requests
 
 ruleset p: Page; l: Line; write: boolean do
 rule "controller sends a request"
@@ -455,6 +481,8 @@ begin
   request.line := l;
   request.write := write;
   request.sequence := issued[p][l];
+  request.portSequence := portIssued[l];
+  portIssued[l] := (portIssued[l] + 1) % (OUTSTANDING_MAX + 1);
   issued[p][l] := (issued[p][l] + 1) % (OUTSTANDING_MAX + 1);
   outstanding := outstanding + 1;
   if write then
@@ -464,12 +492,12 @@ begin
   if park[l].count > 0 | Parked(p) then
     PushRequest(park[l], request);
   else
-    PushRequest(input, request);
+    Enter(request);
   end;
 end;
 end;
 
--- park queue replay
+-- replay parked requests
 
 ruleset port: Port do
 rule "top replays a parked request"
@@ -478,7 +506,7 @@ rule "top replays a parked request"
   & !Parked(park[port].item[0].page)
 ==>
 begin
-  PushRequest(input, park[port].item[0]);
+  Enter(park[port].item[0]);
   PopRequest(park[port]);
 end;
 end;
@@ -549,7 +577,7 @@ begin
 end;
 end;
 
--- fills and installs
+-- install fills
 
 ruleset e: EntryIndex; w: Way do
 rule "slice installs a fill"
@@ -753,7 +781,7 @@ begin
     end;
   end;
 
-  -- per-line order
+  -- check per-line order
   key := answer.request;
   if key.sequence != answered[key.page][key.line] then
     error "responses of one line out of order";

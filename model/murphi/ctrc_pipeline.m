@@ -8,7 +8,7 @@ const
   SLOT_COUNT: 2;
   RETRY_DEPTH: 3;
   MINOR_MAX: 1;
-  WRITE_BUDGET: 3;
+  WRITE_BUDGET: 2;
   OUTSTANDING_MAX: 3;
 
 type
@@ -132,7 +132,7 @@ begin
   return WAY_COUNT;
 end;
 
--- entries that a lookup merges into, even when the page hits
+-- find the entry a lookup merges into, even on a tag hit
 function MatchOf(page: Page): 0 .. ENTRY_COUNT;
 begin
   for e: EntryIndex do
@@ -264,7 +264,7 @@ begin
   end;
 end;
 
--- Put requests back at the head of the retry queue, oldest first.
+-- put requests back at the head of the retry queue, oldest first
 procedure Requeue(var list: RequestList; var count: ListCount);
 begin
   if retryCount + count > RETRY_DEPTH then
@@ -343,7 +343,7 @@ begin
   end;
 end;
 
--- start
+-- reset
 
 startstate "empty slice"
   ClearStage(stage1);
@@ -453,7 +453,7 @@ begin
   undefine messageEntry;
 end;
 
--- install after the drain
+-- install a fill after the drain
 
 rule "slice installs a fill"
   FillReady() != ENTRY_COUNT
@@ -488,7 +488,7 @@ begin
   entry[e].issued := 0;
 end;
 
--- one core_clk edge of the slice
+-- advance the slice by one core_clk edge
 
 rule "clock edge"
   true
@@ -514,9 +514,7 @@ var
   word: Word;
   e: 0 .. ENTRY_COUNT;
   draining: boolean;
-  drained: boolean;
-  drainedWay: Way;
-  drainedWord: Word;
+  stall: boolean;
   retryBefore: 0 .. RETRY_DEPTH;
   takeInput: boolean;
   list: RequestList;
@@ -533,6 +531,7 @@ begin
   ClearStage(new4);
   ClearStage(new5);
   hold := false;
+  stall := false;
   flush := false;
   moved4 := false;
   writeBack := false;
@@ -544,13 +543,13 @@ begin
   retryBefore := retryCount;
   takeInput := true;
 
-  -- stage 1 to 2 match uses the table as it stands before the edge
+  -- classify stage 1 against the table as it stands before the edge
   if old1.valid then
     new2 := old1;
     Classify(new2, old2);
   end;
 
-  -- response leaves; the message follows its overflowing write
+  -- send the response, and the message behind its overflowing write
   if old5.valid then
     Answer(old5);
     if old5.overflow then
@@ -559,12 +558,11 @@ begin
     end;
   end;
 
-  -- stage 4: overflow handling and answer
+  -- answer stage 4 or handle its overflow
   if old4.valid then
     if old4.overflow & messageValid then
       -- an earlier message still waits for the top's register
       hold := true;
-      new4 := old4;
     elsif old4.overflow & old4.source != REPLAYED & FreeCount() = 0 then
       list[0] := old4.request;
       listCount := 1;
@@ -624,36 +622,13 @@ begin
     takeInput := false;
   end;
 
-  -- write-back buffer conflict takes the macro cycle and holds stages 1 to 3
-  drained := false;
-  if writeBack & bufferValid & bufferWay != writeWay & !flush & !hold then
-    minorMacro[bufferWay] := bufferWord;
-    drained := true;
-    drainedWay := bufferWay;
-    drainedWord := bufferWord;
-    bufferWay := writeWay;
-    bufferWord := writeWord;
-    hold := true;
-    writeBack := false;
-  end;
-
   if hold then
-    ClearStage(new4);
-    if old4.valid & !moved4 then
-      new4 := old4;
-    end;
+    new4 := old4;
     new3 := old3;
     new2 := old2;
     new1 := old1;
-
-    -- the held stage 3 keeps its read word, updated by the word just written
-    if old3.valid & drained then
-      if old3.way = drainedWay then
-        new3.word := drainedWord;
-      end;
-    end;
   elsif !flush then
-    -- stage 3 to 4: minor select, forward, increment
+    -- select, forward and increment the minor
     if old3.valid then
       word := old3.word;
       if bufferValid & bufferWay = old3.way then
@@ -681,8 +656,12 @@ begin
       new4.word := word;
     end;
 
-    -- stage 2 acts on its class
-    if old2.valid then
+    -- hold stages 1 and 2 when the buffer must give its word to the macro in a read cycle
+    stall := writeBack & bufferValid & bufferWay != writeWay & old2.valid & old2.class = HIT;
+    if stall then
+      new2 := old2;
+      new1 := old1;
+    elsif old2.valid then
       if old2.source = REPLAYED & old2.class != HIT then
         error "replay does not hit";
       end;
@@ -726,15 +705,18 @@ begin
     ClearStage(new2);
   end;
 
-  -- write-back buffer takes an idle macro cycle
+  -- write the buffer into the macro on an idle cycle
   if writeBack then
-    if bufferValid & bufferWay != writeWay & !macroRead then
+    if bufferValid & bufferWay != writeWay then
+      if macroRead then
+        error "write-back buffer word lost";
+      end;
       minorMacro[bufferWay] := bufferWord;
     end;
     bufferValid := true;
     bufferWay := writeWay;
     bufferWord := writeWord;
-  elsif bufferValid & !macroRead & !hold then
+  elsif bufferValid & !macroRead then
     minorMacro[bufferWay] := bufferWord;
     bufferValid := false;
     undefine bufferWay;
@@ -745,9 +727,9 @@ begin
     Requeue(list, listCount);
   end;
 
-  -- stage 1 entry: replay, then retry, then new input
+  -- fill stage 1 from a replay, the retry queue or new input
   draining := FillReady() != ENTRY_COUNT & Victim() != WAY_COUNT;
-  if !hold & !draining then
+  if !hold & !stall & !draining then
     e := ENTRY_COUNT;
     for f: EntryIndex do
       if e = ENTRY_COUNT & entry[f].state = REPLAY & entry[f].issued < entry[f].count then
@@ -774,7 +756,7 @@ begin
     end;
   end;
 
-  -- release from the top
+  -- take a release from the top
   for f: EntryIndex do
     if releasePending[f] then
       if entry[f].state != REENC then
@@ -786,7 +768,7 @@ begin
     end;
   end;
 
-  -- an entry frees once its last replay is answered, unless a merge into it is on its way
+  -- free an entry after its last replay unless a merge into it is on its way
   for f: EntryIndex do
     if entry[f].state = REPLAY & entry[f].count = 0 & !(new2.valid & new2.class = MERGE & new2.entry = f) then
       entry[f].state := FREE;

@@ -50,6 +50,11 @@ module ctrc_slice
 
   assign reset = !rst_q;
 
+  // The handshakes and the assertions also watch rst_n itself, so that they stop in the first cycle of a reset and before the first one.
+  logic out_of_reset;
+
+  assign out_of_reset = rst_q && rst_n;
+
   // Scan chains are stitched after placement, so the RTL only ties them off.
   logic unused_scan;
 
@@ -65,6 +70,7 @@ module ctrc_slice
   logic                       retry_valid;
   logic                       retry_empty;
   request_t                   retry_top;
+  logic [SLOT_INDEX_BITS-1:0] retry_top_place;
   logic                       retry_take;
   logic                       front_stop;
   logic                       hold;
@@ -95,16 +101,18 @@ module ctrc_slice
   logic [1:0]                 pipe_mark_way;
   logic [PAGE_BITS-1:0]       match_page;
   logic                       match_valid;
-  logic [INDEX_BITS-1:0]      match_index;
-  logic [INDEX_BITS-1:0]      lookup_index;
+  logic [MSHR_ENTRIES-1:0]    match_select;
+  logic [MSHR_ENTRIES-1:0]    lookup_select;
   entry_state_t               lookup_state;
   logic [SLOT_BITS-1:0]       lookup_count;
   logic                       lookup_all_issued;
   logic                       free_valid;
   logic [INDEX_BITS-1:0]      free_index;
+  logic [MSHR_ENTRIES-1:0]    free_select;
+  logic                       free_spare;
   logic                       allocate;
   logic                       merge;
-  logic [INDEX_BITS-1:0]      update_index;
+  logic [MSHR_ENTRIES-1:0]    update_select;
   request_t                   update_request;
   logic                       reenc_open;
   logic                       reenc_reuse;
@@ -123,13 +131,15 @@ module ctrc_slice
   logic                       s3_write;
   logic [7:0]                 s3_address;
   logic [1:0]                 s3_word;
-  logic                       s4_forward;
   logic                       s4_write_back;
   logic                       s4_overflow;
   logic [MAJOR_BITS-1:0]      s4_major;
   logic [MINOR_BITS-1:0]      s4_minor;
-  logic [3:0]                 retry_push;
-  request_t                   retry_push_request [4];
+  logic [3:0]                 retry_store;
+  request_t                   retry_store_request [4];
+  logic [3:0]                 retry_restore;
+  logic [SLOT_INDEX_BITS-1:0] retry_restore_place [4];
+  logic                       retry_in_flight;
   logic                       retry_wait;
   logic                       overflow_start;
   logic [5:0]                 overflow_line;
@@ -223,6 +233,7 @@ module ctrc_slice
   ctrc_slice_entry u_entry (
     .clk             (core_clk),
     .reset           (reset),
+    .out_of_reset    (out_of_reset),
     .bist_busy       (bist_busy),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
@@ -236,6 +247,7 @@ module ctrc_slice
     .retry_valid     (retry_valid),
     .retry_empty     (retry_empty),
     .retry_request   (retry_top),
+    .retry_place     (retry_top_place),
     .retry_take      (retry_take),
     .front_stop      (front_stop),
     .hold            (hold),
@@ -253,6 +265,7 @@ module ctrc_slice
   ctrc_slice_pipe u_pipe (
     .clk                (core_clk),
     .reset              (reset),
+    .out_of_reset       (out_of_reset),
     .issue_valid        (issue_valid),
     .issue_source       (issue_source),
     .issue_request      (issue_request),
@@ -276,16 +289,18 @@ module ctrc_slice
     .mark_way           (pipe_mark_way),
     .match_page         (match_page),
     .match_valid        (match_valid),
-    .match_index        (match_index),
-    .lookup_index       (lookup_index),
+    .match_select       (match_select),
+    .lookup_select      (lookup_select),
     .lookup_state       (lookup_state),
     .lookup_count       (lookup_count),
     .lookup_all_issued  (lookup_all_issued),
     .free_valid         (free_valid),
     .free_index         (free_index),
+    .free_select        (free_select),
+    .free_spare         (free_spare),
     .allocate           (allocate),
     .merge              (merge),
-    .update_index       (update_index),
+    .update_select      (update_select),
     .update_request     (update_request),
     .reenc_open         (reenc_open),
     .reenc_reuse        (reenc_reuse),
@@ -305,19 +320,22 @@ module ctrc_slice
     .s3_write           (s3_write),
     .s3_address         (s3_address),
     .s3_word            (s3_word),
-    .s4_forward         (s4_forward),
     .s4_write_back      (s4_write_back),
     .s4_overflow        (s4_overflow),
     .s4_major           (s4_major),
     .s4_minor           (s4_minor),
-    .retry_push         (retry_push),
-    .retry_request      (retry_push_request),
+    .retry_store        (retry_store),
+    .retry_request      (retry_store_request),
+    .retry_restore      (retry_restore),
+    .retry_place        (retry_restore_place),
+    .retry_in_flight    (retry_in_flight),
     .retry_wait         (retry_wait),
     .return_port0       (return_port0),
     .return_port1       (return_port1),
     .overflow_start     (overflow_start),
     .overflow_line      (overflow_line),
     .overflow_major     (overflow_major),
+    .overflow_new_major (overflow_new_major),
     .rsp_valid          (rsp_valid),
     .rsp_port           (rsp_port),
     .rsp_tag            (rsp_tag),
@@ -341,6 +359,7 @@ module ctrc_slice
   ctrc_slice_tags u_tags (
     .clk            (core_clk),
     .reset          (reset),
+    .out_of_reset   (out_of_reset),
     .read_enable    (tag_read_enable),
     .read_set       (tag_read_set),
     .compare_valid  (compare_valid),
@@ -381,6 +400,7 @@ module ctrc_slice
   ctrc_slice_data u_data (
     .clk                (core_clk),
     .reset              (reset),
+    .out_of_reset       (out_of_reset),
     .read_valid         (read_valid),
     .read_address       (read_address),
     .read_word          (read_word),
@@ -390,7 +410,6 @@ module ctrc_slice
     .s3_write           (s3_write),
     .s3_address         (s3_address),
     .s3_word            (s3_word),
-    .s4_forward         (s4_forward),
     .s4_write_back      (s4_write_back),
     .s4_overflow        (s4_overflow),
     .s4_major           (s4_major),
@@ -418,18 +437,21 @@ module ctrc_slice
   ctrc_slice_mshr u_mshr (
     .clk                (core_clk),
     .reset              (reset),
+    .out_of_reset       (out_of_reset),
     .match_page         (match_page),
     .match_valid        (match_valid),
-    .match_index        (match_index),
-    .lookup_index       (lookup_index),
+    .match_select       (match_select),
+    .lookup_select      (lookup_select),
     .lookup_state       (lookup_state),
     .lookup_count       (lookup_count),
     .lookup_all_issued  (lookup_all_issued),
     .free_valid         (free_valid),
     .free_index         (free_index),
+    .free_select        (free_select),
+    .free_spare         (free_spare),
     .allocate           (allocate),
     .merge              (merge),
-    .update_index       (update_index),
+    .update_select      (update_select),
     .update_request     (update_request),
     .reenc_open         (reenc_open),
     .reenc_reuse        (reenc_reuse),
@@ -462,21 +484,27 @@ module ctrc_slice
   );
 
   ctrc_slice_retry u_retry (
-    .clk          (core_clk),
-    .reset        (reset),
-    .push         (retry_push),
-    .push_request (retry_push_request),
-    .pop          (retry_take),
-    .wait_set     (retry_wait),
-    .wait_clear   (free_event),
-    .valid        (retry_valid),
-    .empty        (retry_empty),
-    .top_request  (retry_top)
+    .clk           (core_clk),
+    .reset         (reset),
+    .out_of_reset  (out_of_reset),
+    .store         (retry_store),
+    .store_request (retry_store_request),
+    .restore       (retry_restore),
+    .restore_place (retry_restore_place),
+    .in_flight     (retry_in_flight),
+    .pop           (retry_take),
+    .wait_set      (retry_wait),
+    .wait_clear    (free_event),
+    .valid         (retry_valid),
+    .empty         (retry_empty),
+    .top_request   (retry_top),
+    .top_place     (retry_top_place)
   );
 
   ctrc_slice_fill u_fill (
     .clk            (core_clk),
     .reset          (reset),
+    .out_of_reset   (out_of_reset),
     .slice_id       (slice_id),
     .fill_valid     (fill_valid),
     .fill_ready     (fill_ready),
@@ -510,6 +538,7 @@ module ctrc_slice
   ctrc_slice_overflow u_overflow (
     .clk             (core_clk),
     .reset           (reset),
+    .out_of_reset    (out_of_reset),
     .start           (overflow_start),
     .start_page      (reenc_page),
     .start_way       (reenc_way),
@@ -538,6 +567,7 @@ module ctrc_slice
   ctrc_slice_out u_out (
     .clk                (core_clk),
     .reset              (reset),
+    .out_of_reset       (out_of_reset),
     .reserve            (fill_reserve || overflow_reserve),
     .capture            (evict_capture || message_capture),
     .capture_kind       (capture_kind),
@@ -561,7 +591,7 @@ module ctrc_slice
 
   // check the entry numbers given by the top
   always @(posedge core_clk) begin
-    if (!reset) begin
+    if (out_of_reset) begin
       assert (!reenc_release || (reenc_entry < 5'(MSHR_ENTRIES)));
     end
   end

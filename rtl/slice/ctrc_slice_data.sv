@@ -6,6 +6,7 @@ module ctrc_slice_data
 (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       out_of_reset,
   // stage 2 read
   input  logic                       read_valid,
   input  logic [7:0]                 read_address,
@@ -18,7 +19,6 @@ module ctrc_slice_data
   input  logic [7:0]                 s3_address,
   input  logic [1:0]                 s3_word,
   // stage 4 result and write-back
-  input  logic                       s4_forward,
   input  logic                       s4_write_back,
   output logic                       s4_overflow,
   output logic [MAJOR_BITS-1:0]      s4_major,
@@ -71,6 +71,8 @@ module ctrc_slice_data
   logic [3:0] write_back;
   logic [3:0] conflict;
   logic [3:0] drain;
+  logic [3:0] buffer_valid_next;
+  logic [7:0] buffer_address_next [4];
   logic       forward_stage;
   logic       forward_buffer;
 
@@ -81,6 +83,7 @@ module ctrc_slice_data
   logic [MINOR_WORD_BITS-1:0] macro_word;
   logic [MINOR_BITS-1:0]      held_minor;
   logic [MINOR_BITS-1:0]      macro_minor;
+  logic [MINOR_WORD_BITS-1:0] read_word_data;
   logic [MINOR_WORD_BITS-1:0] current_word;
   logic [MINOR_WORD_BITS-1:0] updated_word;
   logic [MINOR_BITS-1:0]      old_minor;
@@ -90,7 +93,13 @@ module ctrc_slice_data
   always_comb begin
     for (int word = 0; word < 4; word++) begin
       write_back[word] = s4_write_back && (s4_word == 2'(word));
-      conflict[word] = write_back[word] && buffer_valid[word] && (buffer_address[word] != s4_address);
+    end
+  end
+
+  // The conflict is registered from stage 3 and the buffers' next state. It may also flag a write that overflows or is flushed, which only costs a hold.
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 4; word++) begin
+      conflict[word] <= s3_valid && s3_write && (s3_word == 2'(word)) && buffer_valid_next[word] && (buffer_address_next[word] != s3_address);
     end
   end
 
@@ -109,7 +118,7 @@ module ctrc_slice_data
       minor_enable[word] = 1'b0;
       minor_write[word] = 1'b0;
       minor_address[word] = read_address;
-      minor_wdata[word] = s4_data;
+      minor_wdata[word] = buffer_valid[word] ? buffer_data[word] : s4_data;
       if (block_write) begin
         minor_enable[word] = 1'b1;
         minor_write[word] = 1'b1;
@@ -124,7 +133,6 @@ module ctrc_slice_data
         minor_enable[word] = 1'b1;
         minor_write[word] = 1'b1;
         minor_address[word] = buffer_address[word];
-        minor_wdata[word] = buffer_data[word];
       end else if (write_back[word]) begin
         minor_enable[word] = 1'b1;
         minor_write[word] = 1'b1;
@@ -172,25 +180,31 @@ module ctrc_slice_data
 
   assign major_test_rdata = major_rdata;
 
-  // keep one pending word per minor macro
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_valid <= '0;
-    end else begin
-      for (int word = 0; word < 4; word++) begin
-        if (drain[word]) begin
-          buffer_valid[word] <= write_back[word];
-        end else if (read_hit[word] && write_back[word]) begin
-          buffer_valid[word] <= 1'b1;
-        end
+  // Keep one pending word per minor macro. Its data and address load with every write-back, because a write-back that goes straight to the macro always finds the buffer empty.
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      buffer_valid_next[word] = buffer_valid[word];
+      buffer_address_next[word] = write_back[word] ? s4_address : buffer_address[word];
+      if (drain[word]) begin
+        buffer_valid_next[word] = write_back[word];
+      end else if (read_hit[word] && write_back[word]) begin
+        buffer_valid_next[word] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_valid <= '0;
+    end else begin
+      buffer_valid <= buffer_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int word = 0; word < 4; word++) begin
-      if ((read_hit[word] || drain[word]) && write_back[word]) begin
-        buffer_address[word] <= s4_address;
+      buffer_address[word] <= buffer_address_next[word];
+      if (write_back[word]) begin
         buffer_data[word] <= s4_data;
       end
     end
@@ -208,9 +222,13 @@ module ctrc_slice_data
     end
   end
 
+  // Decide the forward for the next stage 3 a cycle early: stage 4 will hold today's stage 3, and the buffers their next state.
+  always_ff @(posedge clk) begin
+    forward_stage <= s3_valid && s3_write && (s3_address == read_address) && (s3_word == read_word);
+    forward_buffer <= buffer_valid_next[read_word] && (buffer_address_next[read_word] == read_address);
+  end
+
   // take the newest copy of the word: stage 4, then the buffer, then the macro
-  assign forward_stage = s4_forward && (s4_address == s3_address) && (s4_word == s3_word);
-  assign forward_buffer = buffer_valid[s3_word] && (buffer_address[s3_word] == s3_address);
   assign forward_any = forward_stage || forward_buffer;
 
   always_comb begin
@@ -236,9 +254,10 @@ module ctrc_slice_data
       end
     end
     for (int word = 0; word < 4; word++) begin
+      read_word_data = minor_rdata[word];
       for (int minor = 0; minor < MINORS_PER_WORD; minor++) begin
         if (s3_word_select[word] && s3_minor_select[minor]) begin
-          macro_minor = macro_minor | minor_rdata[word][MINOR_BITS * minor +: MINOR_BITS];
+          macro_minor = macro_minor | read_word_data[MINOR_BITS * minor +: MINOR_BITS];
         end
       end
     end
@@ -278,7 +297,7 @@ module ctrc_slice_data
 
   // check that whole-block access finds the pipeline empty
   always @(posedge clk) begin
-    if (!reset) begin
+    if (out_of_reset) begin
       assert (!((block_read || block_write) && (read_valid || s4_write_back)));
       assert (!(block_read && block_write));
     end

@@ -6,6 +6,7 @@ module ctrc_slice_entry
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         out_of_reset,
   input  logic                         bist_busy,
   // request input
   input  logic                         in_valid,
@@ -21,6 +22,7 @@ module ctrc_slice_entry
   input  logic                         retry_valid,
   input  logic                         retry_empty,
   input  request_t                     retry_request,
+  input  logic [SLOT_INDEX_BITS-1:0]   retry_place,
   output logic                         retry_take,
   // front control
   input  logic                         front_stop,
@@ -79,6 +81,7 @@ module ctrc_slice_entry
     end else if (pick_retry) begin
       issue_request = retry_request;
       issue_source = SOURCE_RETRY;
+      issue_slot = retry_place;
     end else if (pick_skid) begin
       issue_request = skid_request;
     end
@@ -133,12 +136,12 @@ module ctrc_slice_entry
     end
   end
 
-  // drop ready in the first cycle of a reset as well
-  assign in_ready = ready_q && !reset;
+  // drop ready as soon as rst_n falls
+  assign in_ready = ready_q && out_of_reset;
 
   // check credit bounds
   always @(posedge clk) begin
-    if (!reset) begin
+    if (out_of_reset) begin
       assert (credit_next[0] <= CREDIT_BITS'(RSP_QUEUE_DEPTH));
       assert (credit_next[1] <= CREDIT_BITS'(RSP_QUEUE_DEPTH));
     end

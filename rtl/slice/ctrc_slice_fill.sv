@@ -6,6 +6,7 @@ module ctrc_slice_fill
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     out_of_reset,
   input  logic [1:0]               slice_id,
   // fill data
   input  logic                     fill_valid,
@@ -46,6 +47,7 @@ module ctrc_slice_fill
     FILL_IDLE,
     FILL_STOP,
     FILL_PREPARE,
+    FILL_DECIDE,
     FILL_READ,
     FILL_WRITE
   } fill_state_t;
@@ -53,13 +55,15 @@ module ctrc_slice_fill
   fill_state_t fill_state;
   logic        ready_q;
   logic        victim_evict;
+  logic        victim_stop;
   logic        install_wait;
+  logic [PAGE_BITS-1:2] page;
 
   assign busy = (fill_state != FILL_IDLE);
-  assign fill_ready = ready_q && !reset;
+  assign fill_ready = ready_q && out_of_reset;
   assign reserve = (fill_state == FILL_READ) || (fill_state == FILL_WRITE);
-  assign install_set = install_page[PAGE_SET_LSB +: SET_BITS];
-  assign install_tag = install_page[PAGE_BITS-1:8];
+  assign install_set = page[PAGE_SET_LSB +: SET_BITS];
+  assign install_tag = page[PAGE_BITS-1:8];
   assign block_address = {install_set, install_way};
   assign install_read = (fill_state == FILL_READ) && !out_busy;
   assign install_write = (fill_state == FILL_WRITE);
@@ -91,15 +95,18 @@ module ctrc_slice_fill
         end
         FILL_PREPARE: begin
           if (buffers_empty) begin
-            if (victim_blocked) begin
-              fill_state <= FILL_IDLE;
-              install_wait <= !free_event;
-            end else if (victim_dirty) begin
-              fill_state <= FILL_READ;
-            end else begin
-              fill_state <= FILL_WRITE;
-              ready_q <= 1'b1;
-            end
+            fill_state <= FILL_DECIDE;
+          end
+        end
+        FILL_DECIDE: begin
+          if (victim_stop) begin
+            fill_state <= FILL_IDLE;
+            install_wait <= !free_event;
+          end else if (victim_evict) begin
+            fill_state <= FILL_READ;
+          end else begin
+            fill_state <= FILL_WRITE;
+            ready_q <= 1'b1;
           end
         end
         FILL_READ: begin
@@ -115,23 +122,28 @@ module ctrc_slice_fill
     end
   end
 
+  // register the page and then the victim, since neither is needed in a hurry
   always_ff @(posedge clk) begin
     if (fill_state == FILL_IDLE) begin
       install_index <= INDEX_BITS'(fill_entry);
     end
-    if ((fill_state == FILL_PREPARE) && buffers_empty) begin
+    if (fill_state == FILL_STOP) begin
+      page <= install_page[PAGE_BITS-1:2];
+    end
+    if (fill_state == FILL_PREPARE) begin
       install_way <= victim_way;
       victim_evict <= victim_dirty;
+      victim_stop <= victim_blocked;
     end
   end
 
   // check the fill handshake
   always @(posedge clk) begin
-    if (!reset) begin
+    if (out_of_reset) begin
       assert (!(busy && !fill_valid));
       assert (!(busy && (INDEX_BITS'(fill_entry) != install_index)));
       assert (!fill_valid || (fill_entry < ENTRY_BITS'(MSHR_ENTRIES)));
-      assert (!busy || (install_page[1:0] == (slice_id ^ fold_tag(install_tag))));
+      assert (!(fill_state == FILL_STOP) || (install_page[1:0] == (slice_id ^ fold_tag(install_page[PAGE_BITS-1:8]))));
     end
   end
 

@@ -6,21 +6,24 @@ module ctrc_slice_mshr
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         out_of_reset,
   // stage 1 match
   input  logic [PAGE_BITS-1:0]         match_page,
   output logic                         match_valid,
-  output logic [INDEX_BITS-1:0]        match_index,
-  // stage 2 lookup
-  input  logic [INDEX_BITS-1:0]        lookup_index,
+  output logic [MSHR_ENTRIES-1:0]      match_select,
+  // stage 2 lookup, one-hot
+  input  logic [MSHR_ENTRIES-1:0]      lookup_select,
   output entry_state_t                 lookup_state,
   output logic [SLOT_BITS-1:0]         lookup_count,
   output logic                         lookup_all_issued,
   output logic                         free_valid,
   output logic [INDEX_BITS-1:0]        free_index,
+  output logic [MSHR_ENTRIES-1:0]      free_select,
+  output logic                         free_spare,
   // allocate and merge
   input  logic                         allocate,
   input  logic                         merge,
-  input  logic [INDEX_BITS-1:0]        update_index,
+  input  logic [MSHR_ENTRIES-1:0]      update_select,
   input  request_t                     update_request,
   // re-encryption entry
   input  logic                         reenc_open,
@@ -75,6 +78,9 @@ module ctrc_slice_mshr
   logic                    replay_waiting;
   logic [INDEX_BITS-1:0]   replay_next;
   logic                    replay_finish;
+  logic                    free_one;
+  logic [1:0]              lookup_bits;
+  logic                    free_two;
   slot_t                   update_slot;
   slot_t                   issue_slot;
   logic [INDEX_BITS-1:0]   page_index;
@@ -91,16 +97,14 @@ module ctrc_slice_mshr
   end
 
   always_comb begin
-    match_index = '0;
     free_index = '0;
+    free_select = '0;
     replay_next = '0;
     fill_request_index = '0;
     for (int entry = MSHR_ENTRIES - 1; entry >= 0; entry--) begin
-      if (page_match[entry]) begin
-        match_index = INDEX_BITS'(entry);
-      end
       if (free_entry[entry]) begin
         free_index = INDEX_BITS'(entry);
+        free_select = MSHR_ENTRIES'(1) << entry;
       end
       if (replay_entry_waiting[entry]) begin
         replay_next = INDEX_BITS'(entry);
@@ -112,15 +116,44 @@ module ctrc_slice_mshr
   end
 
   assign match_valid = |page_match;
+  assign match_select = page_match;
   assign free_valid = |free_entry;
+
+  // At most one entry is allocated per cycle, so two free entries in the last cycle leave one now. The overflow decision uses this registered flag.
+  always_comb begin
+    free_one = 1'b0;
+    free_two = 1'b0;
+    for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+      free_two = free_two || (free_one && free_entry[entry]);
+      free_one = free_one || free_entry[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_spare <= 1'b0;
+    end else begin
+      free_spare <= free_two;
+    end
+  end
   assign replay_waiting = |replay_entry_waiting;
   assign fill_request_valid = |fill_waiting;
   assign fill_request_page = page[fill_request_index];
 
   // look up the entry named by stage 2
-  assign lookup_state = state[lookup_index];
-  assign lookup_count = count[lookup_index];
-  assign lookup_all_issued = replay_active && (replay_entry == lookup_index) && (replay_issue == count[lookup_index]);
+  always_comb begin
+    lookup_bits = '0;
+    lookup_count = '0;
+    for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+      if (lookup_select[entry]) begin
+        lookup_bits = lookup_bits | state[entry];
+        lookup_count = lookup_count | count[entry];
+      end
+    end
+  end
+
+  assign lookup_state = entry_state_t'(lookup_bits);
+  assign lookup_all_issued = replay_active && lookup_select[replay_entry] && (replay_issue == lookup_count);
 
   // pin the ways whose pages wait for re-encryption or replay
   always_comb begin
@@ -149,7 +182,7 @@ module ctrc_slice_mshr
   assign replay_index = replay_entry;
 
   // An entry frees only when every slot is answered and nothing merges into it in the same cycle.
-  assign replay_finish = replay_active && !reenc_open && (head[replay_entry] == count[replay_entry]) && !(merge && (update_index == replay_entry));
+  assign replay_finish = replay_active && !reenc_open && (head[replay_entry] == count[replay_entry]) && !(merge && update_select[replay_entry]);
   assign free_event = replay_finish;
 
   always_ff @(posedge clk) begin
@@ -185,7 +218,7 @@ module ctrc_slice_mshr
         state[entry] <= ENTRY_FREE;
         need_fill[entry] <= 1'b0;
       end else begin
-        if (allocate && (update_index == INDEX_BITS'(entry))) begin
+        if (allocate && update_select[entry]) begin
           state[entry] <= ENTRY_FILL;
           need_fill[entry] <= 1'b1;
         end
@@ -207,21 +240,21 @@ module ctrc_slice_mshr
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
-      if (allocate && (update_index == INDEX_BITS'(entry))) begin
+      if (allocate && update_select[entry]) begin
         page[entry] <= update_request.line[LINE_BITS-1:PAGE_LSB];
         count[entry] <= SLOT_BITS'(1);
-      end else if (merge && (update_index == INDEX_BITS'(entry))) begin
+      end else if (merge && update_select[entry]) begin
         count[entry] <= count[entry] + 1'b1;
       end else if (reenc_open && !reenc_reuse && (reenc_index == INDEX_BITS'(entry))) begin
         page[entry] <= reenc_page;
         count[entry] <= '0;
       end
       for (int position = 0; position < MERGE_SLOTS; position++) begin
-        if (((allocate && (position == 0)) || (merge && (count[entry] == SLOT_BITS'(position)))) && (update_index == INDEX_BITS'(entry))) begin
+        if (((allocate && (position == 0)) || (merge && (count[entry] == SLOT_BITS'(position)))) && update_select[entry]) begin
           slot[entry][position] <= update_slot;
         end
       end
-      if ((allocate && (update_index == INDEX_BITS'(entry))) || (install_done && (install_index == INDEX_BITS'(entry))) || (reenc_open && !reenc_reuse && (reenc_index == INDEX_BITS'(entry)))) begin
+      if ((allocate && update_select[entry]) || (install_done && (install_index == INDEX_BITS'(entry))) || (reenc_open && !reenc_reuse && (reenc_index == INDEX_BITS'(entry)))) begin
         head[entry] <= '0;
       end else if (replay_answer && (replay_entry == INDEX_BITS'(entry))) begin
         head[entry] <= head[entry] + 1'b1;
@@ -236,16 +269,19 @@ module ctrc_slice_mshr
 
   // check the table's own rules
   always @(posedge clk) begin
-    if (!reset) begin
+    if (out_of_reset) begin
       assert ($onehot0(page_match));
       assert (!(allocate && merge));
-      assert (!merge || (count[update_index] < SLOT_BITS'(MERGE_SLOTS)));
+      assert ($onehot0(update_select) && $onehot0(lookup_select));
+      assert (!merge || (lookup_count < SLOT_BITS'(MERGE_SLOTS)));
       assert (!release_valid || (state[release_index] == ENTRY_REENC));
       assert (!install_done || (state[install_index] == ENTRY_FILL));
       assert (!replay_answer || replay_active);
       assert (!(reenc_open && reenc_reuse) || (replay_active && (reenc_index == replay_entry)));
       assert (!(replay_active && install_busy));
-      assert (!allocate || (state[update_index] == ENTRY_FREE));
+      assert (!allocate || ((update_select & free_entry) == update_select));
+      assert (!free_spare || free_valid);
+      assert (!(reenc_open && !reenc_reuse) || (state[reenc_index] == ENTRY_FREE));
     end
   end
 

@@ -6,6 +6,7 @@ module ctrc_slice_out
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     out_of_reset,
   // block messages from the install and overflow sequences
   input  logic                     reserve,
   input  logic                     capture,
@@ -33,8 +34,9 @@ module ctrc_slice_out
   logic free;
   logic valid_q;
 
+  // Load a fill request only into an empty register, which keeps out_ready off the load path.
   assign busy = valid_q;
-  assign free = !valid_q || out_ready;
+  assign free = !valid_q;
   assign fill_request_taken = fill_request_valid && free && !reserve && !capture;
 
   always_ff @(posedge clk) begin
@@ -47,8 +49,8 @@ module ctrc_slice_out
     end
   end
 
-  // drop the message in the first cycle of a reset as well
-  assign out_valid = valid_q && !reset;
+  // drop the message as soon as rst_n falls
+  assign out_valid = valid_q && out_of_reset;
 
   // load a block message or a fill request
   always_ff @(posedge clk) begin
@@ -68,7 +70,7 @@ module ctrc_slice_out
 
   // check that a sequence finds the register empty
   always @(posedge clk) begin
-    if (!reset) begin
+    if (out_of_reset) begin
       assert (!(capture && valid_q));
     end
   end

@@ -6,6 +6,7 @@ module ctrc_slice_overflow
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     out_of_reset,
   input  logic                     start,
   input  logic [PAGE_BITS-1:0]     start_page,
   input  logic [1:0]               start_way,
@@ -38,8 +39,10 @@ module ctrc_slice_overflow
     OVERFLOW_WRITE
   } overflow_state_t;
 
-  overflow_state_t overflow_state;
-  logic [1:0]      way;
+  overflow_state_t      overflow_state;
+  logic [1:0]           way;
+  logic [MAJOR_BITS-1:0] old_major;
+  logic [MAJOR_BITS-1:0] ones_below;
 
   assign busy = (overflow_state != OVERFLOW_IDLE);
   assign reserve = (overflow_state == OVERFLOW_READ) || (overflow_state == OVERFLOW_WRITE);
@@ -50,6 +53,18 @@ module ctrc_slice_overflow
   assign mark_set = message_page[PAGE_SET_LSB +: SET_BITS];
   assign mark_way = way;
   assign message_capture = block_write;
+
+  // Increment the major through a parallel prefix of its ones, so the carry takes six gate levels.
+  always_comb begin
+    ones_below = old_major;
+    for (int span = 1; span < MAJOR_BITS; span = span * 2) begin
+      for (int position = MAJOR_BITS - 1; position >= span; position--) begin
+        ones_below[position] = ones_below[position] & ones_below[position - span];
+      end
+    end
+  end
+
+  assign new_major = old_major ^ {ones_below[MAJOR_BITS-2:0], 1'b1};
 
   // drain the buffers, read the old block, write the new one
   always_ff @(posedge clk) begin
@@ -84,14 +99,14 @@ module ctrc_slice_overflow
       message_page <= start_page;
       message_line <= start_line;
       message_index <= start_index;
-      new_major <= start_major;
+      old_major <= start_major;
       way <= start_way;
     end
   end
 
   // check that overflows never overlap
   always @(posedge clk) begin
-    if (!reset) begin
+    if (out_of_reset) begin
       assert (!(start && busy));
     end
   end

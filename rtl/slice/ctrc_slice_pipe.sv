@@ -6,6 +6,7 @@ module ctrc_slice_pipe
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         out_of_reset,
   // stage 1 load
   input  logic                         issue_valid,
   input  source_t                      issue_source,
@@ -32,16 +33,18 @@ module ctrc_slice_pipe
   // miss-status table
   output logic [PAGE_BITS-1:0]         match_page,
   input  logic                         match_valid,
-  input  logic [INDEX_BITS-1:0]        match_index,
-  output logic [INDEX_BITS-1:0]        lookup_index,
+  input  logic [MSHR_ENTRIES-1:0]      match_select,
+  output logic [MSHR_ENTRIES-1:0]      lookup_select,
   input  entry_state_t                 lookup_state,
   input  logic [SLOT_BITS-1:0]         lookup_count,
   input  logic                         lookup_all_issued,
   input  logic                         free_valid,
   input  logic [INDEX_BITS-1:0]        free_index,
+  input  logic [MSHR_ENTRIES-1:0]      free_select,
+  input  logic                         free_spare,
   output logic                         allocate,
   output logic                         merge,
-  output logic [INDEX_BITS-1:0]        update_index,
+  output logic [MSHR_ENTRIES-1:0]      update_select,
   output request_t                     update_request,
   output logic                         reenc_open,
   output logic                         reenc_reuse,
@@ -62,14 +65,16 @@ module ctrc_slice_pipe
   output logic                         s3_write,
   output logic [7:0]                   s3_address,
   output logic [1:0]                   s3_word,
-  output logic                         s4_forward,
   output logic                         s4_write_back,
   input  logic                         s4_overflow,
   input  logic [MAJOR_BITS-1:0]        s4_major,
   input  logic [MINOR_BITS-1:0]        s4_minor,
   // retry queue and credits
-  output logic [3:0]                   retry_push,
+  output logic [3:0]                   retry_store,
   output request_t                     retry_request [4],
+  output logic [3:0]                   retry_restore,
+  output logic [SLOT_INDEX_BITS-1:0]   retry_place [4],
+  output logic                         retry_in_flight,
   output logic                         retry_wait,
   output logic [2:0]                   return_port0,
   output logic [2:0]                   return_port1,
@@ -77,6 +82,7 @@ module ctrc_slice_pipe
   output logic                         overflow_start,
   output logic [5:0]                   overflow_line,
   output logic [MAJOR_BITS-1:0]        overflow_major,
+  input  logic [MAJOR_BITS-1:0]        overflow_new_major,
   // response
   output logic                         rsp_valid,
   output logic                         rsp_port,
@@ -103,8 +109,7 @@ module ctrc_slice_pipe
   logic [SLOT_INDEX_BITS-1:0]   s2_slot;
   logic                         s2_hit;
   logic [1:0]                   s2_way;
-  logic                         s2_match;
-  logic [INDEX_BITS-1:0]        s2_match_index;
+  logic [MSHR_ENTRIES-1:0]      s2_match_select;
 
   logic                         s3_valid;
   logic                         s3_failed;
@@ -136,17 +141,18 @@ module ctrc_slice_pipe
   logic                         s2_fail;
   logic                         s2_act;
   logic                         s1_forward;
-  logic                         s1_match_valid;
-  logic [INDEX_BITS-1:0]        s1_match_index;
+  logic [MSHR_ENTRIES-1:0]      s1_match_select;
   logic [3:0]                   flushed;
   source_t                      flushed_source [4];
   logic [SLOT_INDEX_BITS-1:0]   flushed_slot [4];
-  logic [MAJOR_BITS-1:0]        next_major;
   logic                         rsp_valid_q;
+  logic                         overflow_answer;
+  logic                         overflow_port;
+  logic [REQ_TAG_BITS-1:0]      overflow_tag;
 
   // decide the overflow in stage 4
   assign overflow_flush = s4_valid && s4_overflow;
-  assign overflow_with_entry = overflow_flush && ((s4_source == SOURCE_REPLAY) || free_valid);
+  assign overflow_with_entry = overflow_flush && ((s4_source == SOURCE_REPLAY) || free_spare);
   assign overflow_without_entry = overflow_flush && !overflow_with_entry;
 
   // A request that failed in stage 2 moves on to stage 3 marked, and is flushed from there with everything behind it and the older request in stage 4, so the flush comes from registers.
@@ -155,9 +161,9 @@ module ctrc_slice_pipe
   assign s4_answer = s4_valid && !s4_flush;
 
   // classify stage 2
-  assign lookup_index = s2_match_index;
+  assign lookup_select = s2_match_select;
   assign s2_replay = (s2_source == SOURCE_REPLAY);
-  assign s2_matched = s2_match && (lookup_state != ENTRY_FREE);
+  assign s2_matched = (lookup_state != ENTRY_FREE);
   assign s2_effective_match = s2_matched && !s2_replay && !((lookup_state == ENTRY_REPLAY) && lookup_all_issued && s2_hit);
   assign s2_proceed = s2_replay || (!s2_effective_match && s2_hit);
   assign s2_merge = s2_effective_match && (lookup_count < SLOT_BITS'(MERGE_SLOTS));
@@ -168,7 +174,7 @@ module ctrc_slice_pipe
 
   assign allocate = s2_act && s2_allocate;
   assign merge = s2_act && s2_merge;
-  assign update_index = s2_allocate ? free_index : s2_match_index;
+  assign update_select = s2_allocate ? free_select : s2_match_select;
   assign update_request = s2_request;
   assign touch = s2_act && s2_proceed;
   assign touch_set = s2_request.line[SET_LSB +: SET_BITS];
@@ -177,8 +183,7 @@ module ctrc_slice_pipe
   // A miss allocating in stage 2 is seen by the same page in stage 1.
   assign match_page = s1_request.line[LINE_BITS-1:PAGE_LSB];
   assign s1_forward = allocate && (s1_request.line[LINE_BITS-1:PAGE_LSB] == s2_request.line[LINE_BITS-1:PAGE_LSB]);
-  assign s1_match_valid = s1_forward || match_valid;
-  assign s1_match_index = s1_forward ? free_index : match_index;
+  assign s1_match_select = s1_forward ? free_select : match_select;
 
   // read the tags for the next stage 1, or again for a held one
   assign tag_read_enable = hold ? s1_valid : candidate_valid;
@@ -198,7 +203,6 @@ module ctrc_slice_pipe
   assign s3_address = {s3_request.line[SET_LSB +: SET_BITS], s3_way};
   assign s3_word = s3_request.line[5:4];
 
-  assign s4_forward = s4_valid && s4_request.write;
   assign s4_write_back = s4_valid && s4_request.write && !s4_overflow && !fail_flush;
   assign mark_dirty = s4_write_back;
   assign mark_set = s4_request.line[SET_LSB +: SET_BITS];
@@ -238,8 +242,7 @@ module ctrc_slice_pipe
       s2_slot <= s1_slot;
       s2_hit <= hit;
       s2_way <= hit_way;
-      s2_match <= s1_match_valid;
-      s2_match_index <= s1_match_index;
+      s2_match_select <= s1_match_select;
     end
     s3_failed <= s2_fail;
     s3_source <= s2_source;
@@ -272,11 +275,15 @@ module ctrc_slice_pipe
   assign retry_request[1] = s2_request;
   assign retry_request[0] = s1_request;
 
+  assign retry_place = flushed_slot;
+  assign retry_in_flight = (s1_valid && (s1_source == SOURCE_RETRY)) || (s2_valid && (s2_source == SOURCE_RETRY)) || (s3_valid && (s3_source == SOURCE_RETRY)) || (s4_valid && (s4_source == SOURCE_RETRY));
+
   always_comb begin
     replay_rewind = 1'b0;
     replay_rewind_slot = '0;
     for (int stage = 0; stage < 4; stage++) begin
-      retry_push[stage] = flushed[stage] && (flushed_source[stage] != SOURCE_REPLAY);
+      retry_store[stage] = flushed[stage] && (flushed_source[stage] == SOURCE_INPUT);
+      retry_restore[stage] = flushed[stage] && (flushed_source[stage] == SOURCE_RETRY);
       if (flushed[stage] && (flushed_source[stage] == SOURCE_REPLAY)) begin
         replay_rewind = 1'b1;
         replay_rewind_slot = flushed_slot[stage];
@@ -319,7 +326,6 @@ module ctrc_slice_pipe
   end
 
   // open the re-encryption entry
-  assign next_major = s4_major + 1'b1;
   assign reenc_open = overflow_with_entry;
   assign reenc_reuse = (s4_source == SOURCE_REPLAY);
   assign reenc_index = reenc_reuse ? replay_index : free_index;
@@ -327,26 +333,49 @@ module ctrc_slice_pipe
   assign reenc_way = s4_way;
   assign overflow_start = overflow_with_entry;
   assign overflow_line = s4_request.line[5:0];
-  assign overflow_major = next_major;
+  assign overflow_major = s4_major;
   assign replay_answer = s4_answer && (s4_source == SOURCE_REPLAY);
+
+  // The overflowing write is answered one cycle late, when the handler holds its major, because stage 4 is always empty then.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      overflow_answer <= 1'b0;
+    end else begin
+      overflow_answer <= overflow_with_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (overflow_with_entry) begin
+      overflow_port <= s4_request.port;
+      overflow_tag <= s4_request.tag;
+    end
+  end
 
   // register the response
   always_ff @(posedge clk) begin
     if (reset) begin
       rsp_valid_q <= 1'b0;
     end else begin
-      rsp_valid_q <= s4_answer;
+      rsp_valid_q <= (s4_answer && !s4_overflow) || overflow_answer;
     end
   end
 
-  // drop the response in the first cycle of a reset as well
-  assign rsp_valid = rsp_valid_q && !reset;
+  // drop the response as soon as rst_n falls
+  assign rsp_valid = rsp_valid_q && out_of_reset;
 
   always_ff @(posedge clk) begin
-    rsp_port <= s4_request.port;
-    rsp_tag <= s4_request.tag;
-    rsp_major <= s4_overflow ? next_major : s4_major;
-    rsp_minor <= s4_minor;
+    if (overflow_answer) begin
+      rsp_port <= overflow_port;
+      rsp_tag <= overflow_tag;
+      rsp_major <= overflow_new_major;
+      rsp_minor <= '0;
+    end else begin
+      rsp_port <= s4_request.port;
+      rsp_tag <= s4_request.tag;
+      rsp_major <= s4_major;
+      rsp_minor <= s4_minor;
+    end
   end
 
   assign event_hit = s4_answer && (s4_source != SOURCE_REPLAY);
@@ -357,10 +386,11 @@ module ctrc_slice_pipe
 
   // check the hazards the pipeline relies on
   always @(posedge clk) begin
-    if (!reset) begin
+    if (out_of_reset) begin
       assert (!(s2_valid && s2_replay && !s2_hit));
       assert (!(s2_valid && s2_hit && s2_matched && (lookup_state == ENTRY_FILL)));
       assert (!(overflow_without_entry && (s4_source == SOURCE_REPLAY)));
+      assert (!(overflow_answer && s4_valid));
       assert (!(s1_valid && s1_forward && match_valid));
     end
   end

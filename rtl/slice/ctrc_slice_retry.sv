@@ -4,71 +4,65 @@ module ctrc_slice_retry
   import ctrc_pkg::*;
   import ctrc_slice_pkg::*;
 (
-  input  logic          clk,
-  input  logic          reset,
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         out_of_reset,
   // flushed stages, index 0 is stage 1 (youngest) and index 3 is stage 4 (oldest)
-  input  logic [3:0]    push,
-  input  request_t      push_request [4],
-  input  logic          pop,
-  input  logic          wait_set,
-  input  logic          wait_clear,
-  output logic          valid,
-  output logic          empty,
-  output request_t      top_request
+  input  logic [3:0]                   store,
+  input  request_t                     store_request [4],
+  input  logic [3:0]                   restore,
+  input  logic [SLOT_INDEX_BITS-1:0]   restore_place [4],
+  input  logic                         in_flight,
+  input  logic                         pop,
+  input  logic                         wait_set,
+  input  logic                         wait_clear,
+  output logic                         valid,
+  output logic                         empty,
+  output request_t                     top_request,
+  output logic [SLOT_INDEX_BITS-1:0]   top_place
 );
 
-  localparam int COUNT_BITS = $clog2(RETRY_DEPTH + 1);
-  localparam int POSITION_BITS = $clog2(RETRY_DEPTH);
+  request_t               queue [RETRY_DEPTH];
+  logic [RETRY_DEPTH-1:0] held;
+  logic                   retry_wait;
+  logic                   clear_seen;
 
-  request_t              queue [RETRY_DEPTH];
-  logic [COUNT_BITS-1:0] count;
-  logic                  retry_wait;
-  logic                  clear_seen;
-
-  logic [COUNT_BITS-1:0]    position [4];
-  logic [COUNT_BITS-1:0]    pushed;
-  logic [POSITION_BITS-1:0] top_position;
-  logic [RETRY_DEPTH-1:0]   place_write;
-  request_t                 place_data [RETRY_DEPTH];
-
-  // A flush batch is always older than the queue content, so it goes on top, oldest highest.
-  always_comb begin
-    pushed = '0;
-    for (int stage = 0; stage < 4; stage++) begin
-      position[stage] = count + pushed;
-      pushed = pushed + COUNT_BITS'(push[stage]);
-    end
-  end
-
-  // Each queue place takes at most one flushed stage, so the write data is a plain AND-OR.
-  always_comb begin
+  // New requests are stored only into an empty queue with none of its requests in flight, each in the place of its stage, so a place never needs a multiplexer.
+  always_ff @(posedge clk) begin
     for (int place = 0; place < RETRY_DEPTH; place++) begin
-      place_write[place] = 1'b0;
-      place_data[place] = '0;
-      for (int stage = 0; stage < 4; stage++) begin
-        if (push[stage] && (position[stage] == COUNT_BITS'(place))) begin
-          place_write[place] = 1'b1;
-          place_data[place] = place_data[place] | push_request[stage];
-        end
+      if (store[place]) begin
+        queue[place] <= store_request[place];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Issue from the highest place, which holds the oldest request. A request flushed again after it issued takes its old place back, where its data still is.
+  always_comb begin
+    top_place = '0;
     for (int place = 0; place < RETRY_DEPTH; place++) begin
-      if (place_write[place]) begin
-        queue[place] <= place_data[place];
+      if (held[place]) begin
+        top_place = SLOT_INDEX_BITS'(place);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      count <= '0;
-    end else if (pop) begin
-      count <= count - 1'b1;
+      held <= '0;
     end else begin
-      count <= count + pushed;
+      for (int place = 0; place < RETRY_DEPTH; place++) begin
+        if (store[place]) begin
+          held[place] <= 1'b1;
+        end
+        for (int stage = 0; stage < 4; stage++) begin
+          if (restore[stage] && (restore_place[stage] == SLOT_INDEX_BITS'(place))) begin
+            held[place] <= 1'b1;
+          end
+        end
+        if (pop && (top_place == SLOT_INDEX_BITS'(place))) begin
+          held[place] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -87,17 +81,16 @@ module ctrc_slice_retry
     end
   end
 
-  assign top_position = POSITION_BITS'(count - 1'b1);
-  assign top_request = queue[top_position];
-  assign empty = (count == '0);
-  assign valid = !empty && !retry_wait;
+  assign top_request = queue[top_place];
+  assign valid = (held != '0) && !retry_wait;
+  assign empty = (held == '0) && !in_flight;
 
-  // check capacity and exclusive push and pop
+  // check that stores find the queue empty and places are not taken twice
   always @(posedge clk) begin
-    if (!reset) begin
-      assert (({1'b0, count} + {1'b0, pushed}) <= (COUNT_BITS + 1)'(RETRY_DEPTH));
-      assert (!(pop && (push != '0)));
-      assert (!(pop && empty));
+    if (out_of_reset) begin
+      assert (!((store != '0) && ((held != '0) || (restore != '0))));
+      assert (!(pop && (held == '0)));
+      assert (!(pop && ((store != '0) || (restore != '0))));
     end
   end
 

@@ -6,6 +6,7 @@ module ctrc_slice_tags
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  out_of_reset,
   // lookup
   input  logic                  read_enable,
   input  logic [SET_BITS-1:0]   read_set,
@@ -171,7 +172,7 @@ module ctrc_slice_tags
 
   // check that a page sits in one way only
   always @(posedge clk) begin
-    if (!reset) begin
+    if (out_of_reset) begin
       assert ($onehot0(way_match));
     end
   end

@@ -212,7 +212,8 @@ module ctrc_ahb_slave (
     end
   end
 
-  assign hreadyout = readyout_q;
+  // Hold the bus while the synchronised reset is asserted, so that no transfer is taken in reset
+  assign hreadyout = readyout_q & ahb_rst_n;
   assign hresp = resp_q;
   assign hrdata = rdata_q;
 

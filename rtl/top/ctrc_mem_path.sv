@@ -130,7 +130,7 @@ module ctrc_mem_path
   assign mem_req_data = head_data;
 
   // fill register, offered to the slice named by the id
-  assign fill_accept = mem_fill_valid & fill_ready_q;
+  assign fill_accept = mem_fill_valid & mem_fill_ready;
   assign fill_taken = |(fill_valid_q & fill_ready);
   assign fill_held = (|fill_valid_q) & ~fill_taken;
 
@@ -157,7 +157,8 @@ module ctrc_mem_path
     end
   end
 
-  assign mem_fill_ready = fill_ready_q;
+  // Drop ready as soon as the core reset asserts, since the register only clears at the next edge
+  assign mem_fill_ready = fill_ready_q & rst_n;
   assign fill_valid = fill_valid_q;
   assign fill_entry = fill_entry_q;
   assign fill_data = fill_data_q;

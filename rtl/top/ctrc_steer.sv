@@ -65,11 +65,12 @@ module ctrc_steer
   logic [1:0]                 request_event_q;
   logic [1:0]                 parked_event_q;
 
-  assign req_ready = ready_q;
+  // Drop ready as soon as the core reset asserts, since the register only clears at the next edge
+  assign req_ready = ready_q & {2{rst_n}};
 
   // park check and hash on the port inputs
   for (genvar p = 0; p < 2; p++) begin : g_port
-    assign accept[p] = req_valid[p] & ready_q[p];
+    assign accept[p] = req_valid[p] & req_ready[p];
     assign request_slice[p] = slice_of(req_data[p][41:6]);
 
     always_comb begin
