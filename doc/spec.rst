@@ -125,9 +125,10 @@ or merging, so two misses to one page in consecutive cycles share one entry and 
 correctly.
 
 A slice admits a request only while it holds a credit, a free place in its response queue, for
-each response port, because its ready cannot depend on the request. Responses that pass through
-the pipeline without being answered return their credit at once. An even hit stream of two
-requests a cycle gives each slice one request every other cycle, so it runs without stalls.
+each response port, because its ready cannot depend on the request. Each queue has six places
+(``RSP_QUEUE_DEPTH``). Requests that pass through the pipeline without being answered return
+their credit at once. An even hit stream of two requests a cycle gives each slice one request
+every other cycle, so it runs without stalls.
 Randomly hashed traffic makes collisions on the response ports, which the queues absorb. Each
 slice has a separate queue for each port, so responses for one port do not wait behind those
 for the other.
@@ -193,14 +194,14 @@ An overflow can also occur while an entry replays after its fill. The replaying 
 into the REENC entry itself, and its unanswered requests keep their merge slots, ahead of anything
 in the retry queue, so the order of requests to the page holds.
 
-Each slice has one message register in the top, which holds the page. The old block stays in the
-slice's outbound register until the command is issued, so the slice's later fill requests and
-evictions wait behind it. From the edge after a message reaches the register, the top parks each
-new request to the page in the park queue of its port. The top enters the page in its
-re-encryption table and issues the command when a table entry is free and all responses that were
-in that slice's response queues when the message arrived has left the block. While a port's park
-queue is not empty, all new requests of that port are parked behind it, so per-port order holds,
-and because a line always arrives on one port, per-line order holds too.
+Each slice has one message register in the top, which holds the page, entry and line. The old
+block stays in the slice's outbound register until the command is issued, so the slice's later
+fill requests and evictions wait behind it. From the edge after a message reaches the register,
+the top parks each new request to the page in the park queue of its port. The top enters the page
+in its re-encryption table and issues the command when a table entry is free and all responses
+that were in that slice's response queues when the message arrived have left the block. While a
+port's park queue is not empty, all new requests of that port are parked behind it, so per-port
+order holds, and because a line always arrives on one port, per-line order holds too.
 
 ``reenc_done`` pulses once per command, in command order. On it the top frees the table entry and
 releases the slice's REENC entry, which then replays its requests like a filled entry. The top
@@ -268,9 +269,11 @@ No port accepts a transfer while the logic behind it is in reset. ``req0_ready``
 and ``mem_fill_ready`` are low at every edge at which ``core_rst_n`` is low, and stay low until
 the core domain is out of reset. The first request or fill can be accepted at the fourth rising
 edge of ``core_clk`` after ``core_rst_n`` rises, or at the fifth when the release falls close to
-an edge. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low, as AHB requires. A transfer can
-start in the first cycle after ``ahb_hresetn`` rises and is answered as usual, with wait states
-while the slave is still leaving reset.
+an edge. ``ahb_hreadyout`` is low while the AHB slave is in reset, from the fall of
+``ahb_hresetn`` until the second rising edge of ``ahb_hclk`` after it rises. This departs from the
+AMBA recommendation that a slave drives HREADYOUT high in reset, because no port may accept a
+transfer while the logic behind it is in reset. A transfer started in the first cycle after
+``ahb_hresetn`` rises waits with ``ahb_hreadyout`` low and then completes as usual.
 
 =================  ==========================================================================
 Reset              Effect when it is asserted alone
@@ -362,8 +365,11 @@ Scan
 The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` with one ``scan_en``,
 shifted at 250 MHz from the ``core_clk`` pin in all domains. Each slice holds eight chain
 segments of equal length, and the top's scanned registers are split into 32 equal segments. Chain
-*k* runs from ``scan_in[k]`` through top segment *k* and then segment *k* mod 8 of slice *k* div 8
-to ``scan_out[k]``. Chains are stitched by placement after global placement, and each is within
+*k* runs from ``scan_in[k]`` through top segment *k* and then segment *k* mod 8 of one slice to
+``scan_out[k]``. Chains 0 to 15 have their ports on the west edge and pass through the two west
+slices (0 to 7 through slice 0, 8 to 15 through slice 2), and chains 16 to 31 have theirs on the east
+edge and pass through the east slices (16 to 23 through slice 1, 24 to 31 through slice 3), so no
+chain crosses the die. Chains are stitched by placement after global placement, and each is within
 5% of the longest. A lockup latch (``DLLx1``) is placed wherever a chain enters or leaves a slice
 and wherever it changes clock domain. No chain ends on the first stage of a synchronizer. The
 chain order is written out with the hand-off views.
@@ -556,8 +562,7 @@ Targets
 ========================================  ==========================================
 Target                                    Limit
 ========================================  ==========================================
-core clock                                1.0 GHz in ``func``, ``capture``, ``bist``;
-                                          250 MHz in ``shift``
+core clock                                1.0 GHz, 250 MHz in ``shift``
 uncertainty                               30 ps setup, 8 ps hold
 throughput on a hit stream                2.0 requests per cycle
 hit latency without contention            8 cycles (planned 7)

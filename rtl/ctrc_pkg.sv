@@ -3,7 +3,7 @@
 package ctrc_pkg;
 
   // sizing
-  localparam int MSHR_ENTRIES = 16;
+  localparam int MSHR_ENTRIES = 8;
   localparam int MERGE_SLOTS = 4;
   localparam int ENTRY_BITS = 5;
   localparam int IN_QUEUE_DEPTH = 6;

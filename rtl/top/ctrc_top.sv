@@ -402,8 +402,8 @@ module ctrc_top
     .bist_done     (slice_bist_done[1]),
     .bist_fail     (slice_bist_fail[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:8]),
-    .scan_out      (scan_out[15:8])
+    .scan_in       (scan_in[23:16]),
+    .scan_out      (scan_out[23:16])
   );
 
   ctrc_slice u_slice2 (
@@ -439,8 +439,8 @@ module ctrc_top
     .bist_done     (slice_bist_done[2]),
     .bist_fail     (slice_bist_fail[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[23:16]),
-    .scan_out      (scan_out[23:16])
+    .scan_in       (scan_in[15:8]),
+    .scan_out      (scan_out[15:8])
   );
 
   ctrc_slice u_slice3 (
