@@ -177,10 +177,11 @@ that has not yet been seen to pass.
        slice, all four queue heads want the same port in a quarter of the cycles and the other
        port idles, so throughput falls to about 1.75 requests per cycle.
      - serious
-     - Give each slice one response queue and one set of credits for each response port, deep
-       enough to absorb collisions, and measure throughput with randomly hashed traffic.
+     - Give each slice one response queue and one set of credits for each response port, with
+       six places in each to absorb collisions, and measure throughput with randomly hashed
+       traffic.
      - ``test=random,seed=1`` (randomly hashed hits on both ports, throughput printed),
-       ``test=workload`` (``requests_per_cycle``). Open until the random run reaches 2.0.
+       ``test=workload`` (``requests_per_cycle``), planned
    * - R19
      - A page overflows and waits for its re-encryption while a fill to the same set picks its
        way as victim. When the release arrives, the requests merged into the REENC entry replay

@@ -78,6 +78,13 @@ clocks running.
 An AHB access to a core-domain register during a core reset completes with an ERROR response, so
 firmware can poll STATUS bit 0 to learn when the core domain is out of reset.
 
+``ahb_hreadyout`` is low while the AHB slave is in reset, up to two ``ahb_hclk`` edges after
+``ahb_hresetn`` rises, so that no transfer is taken then. A master connected straight to the
+macro waits. In a fabric whose HREADY comes from another slave in that window, an address phase
+to the macro can be completed by the fabric before the macro leaves reset and is then missed.
+Release ``ahb_hresetn`` to the macro together with the fabric and start no transfer to it in the
+first two ``ahb_hclk`` cycles after the release.
+
 
 Neighbouring units
 ------------------

@@ -364,8 +364,9 @@ The AHB slave decodes ``ahb_haddr[11:0]``. Only aligned 32-bit accesses (``ahb_h
 supported. Any other size, a misaligned or unmapped address (0x01C, and 0x040 and above), or an
 access to a core-domain register while the core domain is in reset completes with the two-cycle
 ERROR response, a cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high followed by a cycle with
-both high. IDLE and BUSY transfers get a zero-wait OKAY response. ``ahb_hrdata`` is 0 except in the
-last cycle of a read.
+both high. IDLE and BUSY transfers get a zero-wait OKAY response. ``ahb_hreadyout`` is low while
+the slave is in reset, as given in the specification's section on resets, so a transfer started
+then waits. ``ahb_hrdata`` is 0 except in the last cycle of a read.
 
 ==========  ================  ======  =================================================
 Offset      Register          Access  Content
