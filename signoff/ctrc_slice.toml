@@ -37,6 +37,11 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# The top's park-queue macro, met by the top-level bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

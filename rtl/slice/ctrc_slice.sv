@@ -190,6 +190,7 @@ module ctrc_slice
   logic                       overflow_write;
   logic [7:0]                 overflow_block_address;
   logic [MAJOR_BITS-1:0]      overflow_new_major;
+  logic                       overflow_answer;
   logic                       overflow_mark;
   logic [SET_BITS-1:0]        overflow_mark_set;
   logic [1:0]                 overflow_mark_way;
@@ -336,6 +337,7 @@ module ctrc_slice
     .overflow_line      (overflow_line),
     .overflow_major     (overflow_major),
     .overflow_new_major (overflow_new_major),
+    .overflow_answer    (overflow_answer),
     .rsp_valid          (rsp_valid),
     .rsp_port           (rsp_port),
     .rsp_tag            (rsp_tag),
@@ -553,6 +555,7 @@ module ctrc_slice
     .block_write     (overflow_write),
     .block_address   (overflow_block_address),
     .new_major       (overflow_new_major),
+    .answer          (overflow_answer),
     .mark_dirty      (overflow_mark),
     .mark_set        (overflow_mark_set),
     .mark_way        (overflow_mark_way),

@@ -22,6 +22,7 @@ module ctrc_slice_overflow
   output logic                     block_write,
   output logic [7:0]               block_address,
   output logic [MAJOR_BITS-1:0]    new_major,
+  output logic                     answer,
   output logic                     mark_dirty,
   output logic [SET_BITS-1:0]      mark_set,
   output logic [1:0]               mark_way,
@@ -32,8 +33,13 @@ module ctrc_slice_overflow
   output logic [INDEX_BITS-1:0]    message_index
 );
 
-  typedef enum logic [1:0] {
+  localparam int CHUNK_BITS = 16;
+  localparam int CHUNKS = MAJOR_BITS / CHUNK_BITS;
+
+  typedef enum logic [2:0] {
     OVERFLOW_IDLE,
+    OVERFLOW_INCREMENT,
+    OVERFLOW_ANSWER,
     OVERFLOW_DRAIN,
     OVERFLOW_READ,
     OVERFLOW_WRITE
@@ -41,8 +47,9 @@ module ctrc_slice_overflow
 
   overflow_state_t      overflow_state;
   logic [1:0]           way;
-  logic [MAJOR_BITS-1:0] old_major;
-  logic [MAJOR_BITS-1:0] ones_below;
+  logic [MAJOR_BITS-1:0] major;
+  logic                 carry;
+  logic [1:0]           step;
 
   assign busy = (overflow_state != OVERFLOW_IDLE);
   assign reserve = (overflow_state == OVERFLOW_READ) || (overflow_state == OVERFLOW_WRITE);
@@ -54,19 +61,23 @@ module ctrc_slice_overflow
   assign mark_way = way;
   assign message_capture = block_write;
 
-  // Increment the major through a parallel prefix of its ones, so the carry takes six gate levels.
-  always_comb begin
-    ones_below = old_major;
-    for (int span = 1; span < MAJOR_BITS; span = span * 2) begin
-      for (int position = MAJOR_BITS - 1; position >= span; position--) begin
-        ones_below[position] = ones_below[position] & ones_below[position - span];
-      end
+  assign new_major = major;
+  assign answer = (overflow_state == OVERFLOW_ANSWER);
+
+  // The major is incremented 16 bits per cycle while the handler waits anyway, rotating each chunk to the top, so no long carry chain is timed.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      major <= start_major;
+      carry <= 1'b1;
+      step <= '0;
+    end else if (overflow_state == OVERFLOW_INCREMENT) begin
+      major <= {major[CHUNK_BITS-1:0] + CHUNK_BITS'(carry), major[MAJOR_BITS-1:CHUNK_BITS]};
+      carry <= carry && (&major[CHUNK_BITS-1:0]);
+      step <= step + 1'b1;
     end
   end
 
-  assign new_major = old_major ^ {ones_below[MAJOR_BITS-2:0], 1'b1};
-
-  // drain the buffers, read the old block, write the new one
+  // increment, answer the write, drain the buffers, read the old block, write the new one
   always_ff @(posedge clk) begin
     if (reset) begin
       overflow_state <= OVERFLOW_IDLE;
@@ -74,8 +85,16 @@ module ctrc_slice_overflow
       case (overflow_state)
         OVERFLOW_IDLE: begin
           if (start) begin
-            overflow_state <= OVERFLOW_DRAIN;
+            overflow_state <= OVERFLOW_INCREMENT;
           end
+        end
+        OVERFLOW_INCREMENT: begin
+          if (step == 2'(CHUNKS - 1)) begin
+            overflow_state <= OVERFLOW_ANSWER;
+          end
+        end
+        OVERFLOW_ANSWER: begin
+          overflow_state <= OVERFLOW_DRAIN;
         end
         OVERFLOW_DRAIN: begin
           if (buffers_empty) begin
@@ -99,7 +118,6 @@ module ctrc_slice_overflow
       message_page <= start_page;
       message_line <= start_line;
       message_index <= start_index;
-      old_major <= start_major;
       way <= start_way;
     end
   end

@@ -83,6 +83,7 @@ module ctrc_slice_pipe
   output logic [5:0]                   overflow_line,
   output logic [MAJOR_BITS-1:0]        overflow_major,
   input  logic [MAJOR_BITS-1:0]        overflow_new_major,
+  input  logic                         overflow_answer,
   // response
   output logic                         rsp_valid,
   output logic                         rsp_port,
@@ -146,7 +147,6 @@ module ctrc_slice_pipe
   source_t                      flushed_source [4];
   logic [SLOT_INDEX_BITS-1:0]   flushed_slot [4];
   logic                         rsp_valid_q;
-  logic                         overflow_answer;
   logic                         overflow_port;
   logic [REQ_TAG_BITS-1:0]      overflow_tag;
 
@@ -336,15 +336,7 @@ module ctrc_slice_pipe
   assign overflow_major = s4_major;
   assign replay_answer = s4_answer && (s4_source == SOURCE_REPLAY);
 
-  // The overflowing write is answered one cycle late, when the handler holds its major, because stage 4 is always empty then.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      overflow_answer <= 1'b0;
-    end else begin
-      overflow_answer <= overflow_with_entry;
-    end
-  end
-
+  // The overflowing write is answered by the handler once it has the new major. The front is stopped until then, so stage 4 is empty.
   always_ff @(posedge clk) begin
     if (overflow_with_entry) begin
       overflow_port <= s4_request.port;
