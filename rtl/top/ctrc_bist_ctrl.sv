@@ -127,7 +127,13 @@ module ctrc_bist_ctrl (
         end
         SLICE_WAIT: begin
           if (slice_finished) begin
-            fail_q[9*slice +: 9] <= slice_bist_fail[slice];
+            // Use constant offsets here. The synthesised form of a variable-offset part-select
+            // write is simulated wrongly by Verilator, which corrupts the captured fail bits.
+            for (int index = 0; index < 4; index++) begin
+              if (slice == 2'(index)) begin
+                fail_q[9*index +: 9] <= slice_bist_fail[index];
+              end
+            end
             if (slice == 2'd3) begin
               state <= PARK_WAIT;
               park_start_q <= 1'b1;
