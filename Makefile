@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 SIGNOFF ?= signoff
 BUILD ?= build
 
-.PHONY: all ci bench bench-slice early docs model signoff clean help
+.PHONY: all ci bench docs model signoff help picture
 
 all: help
 
@@ -30,3 +30,11 @@ docs:
 
 -include model/murphi/model.mk
 -include flow/flow.mk
+
+# Layout picture for the README, drawn from a placed or routed database
+PICTURE_ODB ?= $(BUILD)/flow/ctrc_slice/results/asap7/ctrc_slice/base/3_place.odb
+PICTURE ?= doc/images/slice_placed.png
+picture:
+	mkdir -p $(BUILD)/picture
+	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=$(BUILD)/picture/boxes.txt openroad -exit -no_splash scripts/layout_boxes.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/picture/boxes.txt $(PICTURE) 600

@@ -48,3 +48,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+
+# Port budgets of the slice, derived from the top's registers at the slice edge
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["in_ready"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["out_valid", "out_kind*"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["out_page*", "out_entry*", "out_line*", "out_data*"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["out_ready"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["fill_ready"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["slice_id*", "in_valid", "in_port", "in_data*", "rsp_credit*", "fill_valid", "fill_entry*", "fill_data*", "reenc_release", "reenc_entry*", "bist_start"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["stat_event*", "rsp_valid", "rsp_port", "rsp_tag*", "rsp_major*", "rsp_minor*", "bist_busy", "bist_done", "bist_fail*"]
+output_ns = [0.0, 0.3]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,76 @@
+# Muggy-CTRC
+
+Muggy-CTRC is the counter cache of a server memory-encryption controller. For every DRAM line that
+the controller reads or writes, it returns the line's encryption counter: a 64-bit page major and a
+7-bit line minor, incremented on every write. Two request ports (one per DDR5 channel) are steered
+by a page hash to four copies of one hardened slice (`ctrc_slice`), each a 256-block, 4-way cache
+with a miss-status table, inside a top level (`ctrc_top`) that holds the response merge, the
+memory path, the re-encryption sequencer and park queues, the neighbour's crossing bus, an
+AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7 at 1.0 GHz with
+38 SRAM macros, full scan on 32 chains and March C- BIST on every macro.
+
+**Status: not signed off.** The RTL passes its testbench at both levels, and both levels are
+placed on the designed floorplan. Clock trees, routing, GDS and the full sign-off run have not been
+run yet, so every layout, timing-after-placement and decks check is open (see `signoff/pending`).
+
+![Placed slice](doc/images/slice_placed.png)
+
+*The placed slice (run `slice-p3`, below): logic band along the north pin edge, the four minor
+macros in two facing pairs, the major and tag macros beside them.*
+
+## Targets and results
+
+Figures come from the runs named in the last column; runs are listed in `runs/index.rst`.
+Commit of the figures: the commit that last changed this table.
+
+| target | limit | measured | state | run |
+|---|---|---|---|---|
+| throughput, write-heavy hit stream | at least 2.0 requests per cycle | 2.000 | met | `signoff run --only bench`, `test=workload` (bench-5) |
+| throughput, randomly hashed hits | (2.0, review case) | 2.000 | met | `test=random,seed=1` (bench-5) |
+| hit latency without contention | at most 8 cycles | 7 | met | `test=latency` (bench-5) |
+| whole March C- run | under 20,000 cycles | 11,539 | met | `test=bist` (bench-5) |
+| slice cells | about 22,000 (planned 44,000 with 1.5 times margin) | 29,197 after placement, `MSHR_ENTRIES` = 8 | over the estimate | slice-p3 |
+| setup WNS at placement, slice, SS | within 5% of the period | +16.7 ps in func, capture and bist | met at placement | slice-p3 |
+| SLVT share, slice | at most 28% of cells | 15.8% | met at placement | slice-p3 |
+| slice utilisation | 52% | 49.7% at placement | open until the final layout | slice-p3 |
+| top | see `runs/index.rst` | | open | |
+| skew, hold buffers, channels, IR drop, DRC, LVS | specification | not measured | open | no run yet |
+| sign-off (`signoff run`, all four modes) | SIGNOFF PASS at both levels | not run | open | |
+
+## Using the repository
+
+The test command is:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench`
+on the slice, takes the slice through synthesis and global placement with the constraints of all
+four modes checked on the placed database, runs `signoff run --early` on both levels, and holds
+the placed slice to the floorplan and scan targets. Other targets:
+
+| target | what it does |
+|---|---|
+| `make bench` | the bench on the RTL through `signoff` at both levels |
+| `make model` | the two Murphi protocol models (needs Debian's `rumur`; not part of `make ci`) |
+| `make flow-place` | both levels through placement, slice first, with reports for every mode |
+| `make docs` | checks that the documents parse |
+
+Tools the project needs, all on the `chip` machine image: the `signoff` command (the project's
+sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its
+Python module (for the layout picture), and `rumur` for `make model`.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file (`slice/`, `top/`, `sram/` wrappers and March C- engine, `common/` synchronisers and clock mux) |
+| `sim/` | behavioural models of the four macro types |
+| `model/` | reference model used by the bench, and the Murphi protocol models |
+| `tb/` | the self-checking top-level testbench |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | the Tcl flow library and the per-block setup, floorplan, power grid, clock and ECO files |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | sign-off configurations, the locked limits and `pending` |
+| `doc/` | specification, interface, design review, protocol models, integration notes |
+| `runs/` | run table and run records |
