@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 SIGNOFF ?= signoff
 BUILD ?= build
 
-.PHONY: all ci bench docs model signoff help picture
+.PHONY: all ci flow-ci-top bench docs model signoff help picture
 
 all: help
 
@@ -15,6 +15,30 @@ help:
 	@echo "make bench     RTL testbench through signoff (both levels)"
 	@echo "make model     Murphi protocol models (needs rumur; not part of ci)"
 	@echo "make signoff   every level from a clean checkout to GDS, then signoff and the project's own checks"
+
+# Landing checks. Each signoff run gets its own folder, since a run empties it.
+CI_OUT = $(BUILD)/ci
+CI_SLICE_ODB = $(BUILD)/flow/ci/ctrc_slice/results/asap7/ctrc_slice/base/3_3_place_gp.odb
+CI_TOP_SYNTH = $(BUILD)/flow/ci/ctrc_top/results/asap7/ctrc_top/base/1_2_yosys.v
+
+ci: docs
+	@echo "ci: function checks of the top (lock, design, bench, mutants)"
+	$(SIGNOFF) run signoff/ctrc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+	@echo "ci: function checks of the slice (lock, design, bench)"
+	$(SIGNOFF) run signoff/ctrc_slice.toml --only lock,design,bench --out $(CI_OUT)/slice-function
+	@echo "ci: slice through global placement, with its constraints and floorplan checked"
+	$(MAKE) --no-print-directory flow-ci
+	@echo "ci: early sign-off of the placed slice"
+	$(SIGNOFF) run signoff/ctrc_slice.toml --early $(CI_SLICE_ODB) --out $(CI_OUT)/slice-early
+	@echo "ci: top synthesis against the slice's early abstract, and its early sign-off"
+	$(MAKE) --no-print-directory flow-ci-top
+	$(SIGNOFF) run signoff/ctrc_top.toml --early $(CI_TOP_SYNTH) -D slice_views=$(BUILD)/flow/ci/ctrc_slice/abstract --out $(CI_OUT)/top-early
+	@echo "ci: done"
+
+# The slice's views from its globally placed database, then the top's synthesis against them
+flow-ci-top:
+	CTRC_STAGE=3_3_place_gp $(MAKE) --no-print-directory FLOW_BUILD=$(CURDIR)/$(BUILD)/flow/ci flow-slice-abstract
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CURDIR)/$(BUILD)/flow/ci flow-top-synth
 
 # Sign-off groups on the sources alone
 bench:

@@ -3,6 +3,10 @@ include = "signoff/ctrc_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# Folder of the slice's abstract; CI points it at the views of its own placed slice
+[vars]
+slice_views = "build/flow/ctrc_slice/abstract"
+
 [files]
 synth = "build/flow/ctrc_top/results/asap7/ctrc_top/base/1_2_yosys.v"
 odb = "build/flow/ctrc_top/results/asap7/ctrc_top/base/6_final.odb"
@@ -25,12 +29,32 @@ sdc = ["constraints/ctrc_top/capture.sdc"]
 name = "bist"
 sdc = ["constraints/ctrc_top/bist.sdc"]
 
+# Port budgets that the specification leaves to the project: the scan ports in every mode, every
+# functional port in shift (40% of the 4 ns shift period, the tester's share), and AHB in capture,
+# where core_clk clocks the AHB domain
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["req0_*", "req1_*", "rsp0_*", "rsp1_*", "mem_*", "reenc_*", "xbus_*", "ahb_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 # Hardened slice, from its own run
 [[macro]]
 name = "ctrc_slice"
-lef = "build/flow/ctrc_slice/abstract/ctrc_slice.lef"
+lef = "$slice_views/ctrc_slice.lef"
 gds = "build/flow/ctrc_slice/results/asap7/ctrc_slice/base/6_final.gds"
-lib = { slow = "build/flow/ctrc_slice/abstract/ctrc_slice_slow.lib", fast = "build/flow/ctrc_slice/abstract/ctrc_slice_fast.lib" }
+lib = { slow = "$slice_views/ctrc_slice_slow.lib", typical = "$slice_views/ctrc_slice_typical.lib", fast = "$slice_views/ctrc_slice_fast.lib" }
 
 # Memories, in the slices and at the top
 [[macro]]
