@@ -116,12 +116,12 @@ if {$level eq "ctrc_slice"} {
     }
   }
   set stage_index 0
-  foreach stage $::env(CTRC_XBUS_STAGES) {
+  foreach xbus_stage $::env(CTRC_XBUS_STAGES) {
     incr stage_index
     set sum 0.0
     set count 0
     foreach inst [$block getInsts] {
-      if {[string match $stage.* [$inst getName]] && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      if {[string match $xbus_stage.* [$inst getName]] && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
         set box [$inst getBBox]
         set sum [expr {$sum + ([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
         incr count
@@ -129,13 +129,16 @@ if {$level eq "ctrc_slice"} {
     }
     set expected [expr {$die_width * $stage_index / 3.0}]
     if {$count == 0 || abs($sum / $count - $expected) > 10.0} {
-      fail [format "crossing stage %s is not placed around x = %.1f um" $stage $expected]
+      fail [format "crossing stage %s is not placed around x = %.1f um" $xbus_stage $expected]
     }
   }
   puts [format "check: channel %.2f um, strip %.2f um, margins %s um" $channel $strip [lmap value $margins {format %.2f $value}]]
 }
 
-# keep-outs: no cell in a macro's halo, and at the top no cell outside the strip
+# Keep-outs: no cell in a macro's halo, and at the top no cell outside the strip. Global
+# placement is not legal yet, so before detailed placement the cells in keep-outs are counted
+# and not failed.
+set legal [expr {![string match {3_[1-4]_*} $stage]}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -161,13 +164,14 @@ foreach inst [$block getInsts] {
   if {$level eq "ctrc_top" && ($y < [ord::microns_to_dbu $strip_bottom] || $y > [ord::microns_to_dbu $strip_top])} {
     set inside 1
   }
-  if {$inside && [incr intruders] <= 5} {
+  if {$inside && [incr intruders] <= 5 && $legal} {
     fail "[$inst getName] lies in a keep-out at ([format %.2f [microns $x]], [format %.2f [microns $y]]) um"
   }
 }
-if {$intruders > 5} {
+if {$intruders > 5 && $legal} {
   fail "[expr {$intruders - 5}] more cells lie in keep-outs"
 }
+puts "check: $intruders cells in keep-outs[expr {$legal ? {} : {, before legalisation}}]"
 
 # pin sides and layers
 proc pin_box {term} {

@@ -53,41 +53,48 @@ if {$mode eq "shift"} {
 set core [at_mean_arrival core_clk]
 set tck [at_mean_arrival tap_tck]
 
+# Give a functional port its budget at speed. In shift the functional ports only hold still, and
+# they get 40% of the shift period, the tester's share.
+proc port_budget {at_speed} {
+  upvar #0 mode mode core_period core_period
+  return [expr {$mode eq "shift" ? 0.4 * $core_period : $at_speed}]
+}
+
 # requests
 set requests_in [get_ports {req0_valid req0_data[*] req1_valid req1_data[*]}]
 set requests_out [get_ports {req0_ready req1_ready}]
-set_input_delay -max 400 {*}$core $requests_in
+set_input_delay -max [port_budget 400] {*}$core $requests_in
 set_input_delay -min 0 {*}$core $requests_in
-set_output_delay -max 400 {*}$core $requests_out
+set_output_delay -max [port_budget 400] {*}$core $requests_out
 set_output_delay -min 0 {*}$core $requests_out
 
 # responses
 set responses [get_ports {rsp0_* rsp1_*}]
-set_output_delay -max 450 {*}$core $responses
+set_output_delay -max [port_budget 450] {*}$core $responses
 set_output_delay -min 0 {*}$core $responses
 
 # fill and eviction
 set memory_in [get_ports {mem_req_ready mem_fill_valid mem_fill_id[*] mem_fill_data[*]}]
 set memory_out [get_ports {mem_req_valid mem_req_write mem_req_page[*] mem_req_id[*] mem_req_data[*] mem_fill_ready}]
-set_input_delay -max 500 {*}$core $memory_in
+set_input_delay -max [port_budget 500] {*}$core $memory_in
 set_input_delay -min 0 {*}$core $memory_in
-set_output_delay -max 500 {*}$core $memory_out
+set_output_delay -max [port_budget 500] {*}$core $memory_out
 set_output_delay -min 0 {*}$core $memory_out
 
 # re-encryption command
 set reenc_in [get_ports {reenc_ready reenc_done}]
 set reenc_out [get_ports {reenc_valid reenc_page[*] reenc_line[*] reenc_block[*]}]
-set_input_delay -max 450 {*}$core $reenc_in
+set_input_delay -max [port_budget 450] {*}$core $reenc_in
 set_input_delay -min 0 {*}$core $reenc_in
-set_output_delay -max 450 {*}$core $reenc_out
+set_output_delay -max [port_budget 450] {*}$core $reenc_out
 set_output_delay -min 0 {*}$core $reenc_out
 
 # crossing bus
 set xbus_in [get_ports {xbus_in_valid xbus_in_data[*]}]
 set xbus_out [get_ports {xbus_out_valid xbus_out_data[*]}]
-set_input_delay -max 400 {*}$core $xbus_in
+set_input_delay -max [port_budget 400] {*}$core $xbus_in
 set_input_delay -min 0 {*}$core $xbus_in
-set_output_delay -max 400 {*}$core $xbus_out
+set_output_delay -max [port_budget 400] {*}$core $xbus_out
 set_output_delay -min 0 {*}$core $xbus_out
 
 # AHB-Lite against ahb_hclk where it runs. In capture and shift the domain runs on core_clk,
@@ -138,13 +145,21 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
-if {$ahb_running} {
+
+# The flow runs both clocks through the test clock mux at once, which would join AHB ports timed
+# against ahb_hclk to AHB registers on core_clk. The flow takes the two clocks as exclusive; the
+# mode constraints bound the real crossings between them.
+if {$mode eq "flow"} {
+  set_clock_groups -logically_exclusive -group core_clk -group ahb_hclk
+} elseif {$ahb_running} {
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
-  set_max_delay 2500 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks tap_tck]
-  set_max_delay 2500 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks ahb_hclk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
   set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+}
+if {$ahb_running} {
+  set_max_delay 2500 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks tap_tck]
+  set_max_delay 2500 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks ahb_hclk]
   set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks tap_tck]
   set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks ahb_hclk]
 }

@@ -28,7 +28,8 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set text [sta::redirect_string_end]
 
 # A scan input waits for the chains, which are stitched after global placement, so an open one
-# is counted but not failed. Every other unconstrained endpoint fails.
+# is counted but not failed. A scan input with a driver would have an arrival and not be listed.
+# Every other unconstrained endpoint fails.
 set listing 0
 set open_inputs 0
 set unconstrained {}
@@ -40,8 +41,7 @@ foreach line [split $text "\n"] {
     set listing 0
     lappend failures "$mode: $line"
   } elseif {$listing && $line ne ""} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $line]]
-    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == output"]] && ![llength [get_ports -quiet -of_objects $net]]} {
+    if {[string match */SI $line]} {
       incr open_inputs
     } else {
       lappend unconstrained $line

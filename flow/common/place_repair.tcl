@@ -6,7 +6,10 @@ unset_dont_use [get_lib_cells */SDFH*]
 # Repair setup on the legal placement, then legalise the moved and resized cells again
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
-detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : {}}]
+if {[info exists ::env(CTRC_BEFORE_LEGALISE)]} {
+  source $::env(CTRC_BEFORE_LEGALISE)
+}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

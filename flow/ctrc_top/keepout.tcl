@@ -8,12 +8,39 @@ set slice [lindex [instances_of ctrc_slice] 0]
 set strip_bottom [expr {$::env(CTRC_MARGIN) + [macro_height $slice]}]
 set strip_top [expr {$strip_bottom + [grid_up $::env(CTRC_STRIP_HEIGHT) 2.16]}]
 
-# Keep the standard cells in the strip. Placement is blocked over the slice rows, whose channel
-# and margins are too narrow for tapped rows and stay free for wires. The rows themselves stay,
-# because the placement checker needs rows at every height of the core.
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_top [ord::dbu_to_microns [$core yMax]]
-foreach {bottom top} [list $core_bottom [expr {$strip_bottom + 1.08}] [expr {$strip_top - 1.08}] $core_top] {
-  odb::dbBlockage_create $block [$core xMin] [ord::microns_to_dbu $bottom] [$core xMax] [ord::microns_to_dbu $top]
+# Keep the standard cells in the strip, and the channel and margins beside the slices free for
+# wires. Beside the slices only the rows in the outer margins stay, because the placement checker
+# needs rows at every height of the core; the rows of the channel and under the slices go. The
+# blockages are soft, since hard ones would make the checker reject the taps in the margin rows.
+# Global placement still leaves cells over the slice rows, which into_strip.tcl moves before
+# each legalisation.
+set core_left [$core xMin]
+set core_right [$core xMax]
+set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set west_end [expr {[ord::microns_to_dbu $::env(CTRC_MARGIN)] - $halo}]
+set east_start [expr {[[$block getDieArea] xMax] - [ord::microns_to_dbu $::env(CTRC_MARGIN)] + $halo}]
+set row_bottom [ord::microns_to_dbu [expr {$strip_bottom + 1.08}]]
+set row_top [ord::microns_to_dbu [expr {$strip_top - 1.08}]]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $row_bottom && [$box yMax] <= $row_top} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($west_end - $core_left) / $site_width}]
+  set east_x [expr {$core_left + (($east_start - $core_left + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {($core_right - $east_x) / $site_width}]
+  odb::dbRow_create $block ${name}_west $site $core_left $y $orient HORIZONTAL $west_sites $site_width
+  odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  incr cut
 }
-puts [format "keep-out: placement blocked outside y = %.2f to %.2f um" [expr {$strip_bottom + 1.08}] [expr {$strip_top - 1.08}]]
+foreach {bottom top} [list [$core yMin] $row_bottom $row_top [$core yMax]] {
+  set blockage [odb::dbBlockage_create $block $core_left $bottom $core_right $top]
+  $blockage setSoft
+}
+puts [format "keep-out: %d rows cut to the margins, placement blocked outside y = %.2f to %.2f um" \
+  $cut [ord::dbu_to_microns $row_bottom] [ord::dbu_to_microns $row_top]]

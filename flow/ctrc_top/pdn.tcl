@@ -17,11 +17,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset [expr {25.0 - $core_y - 0.8}] \
-  -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset [expr {25.0 - $core_x - 0.8}] \
-  -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset [expr {25.0 - $core_y - 0.8}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset [expr {25.0 - $core_x - 0.8}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -54,16 +54,19 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
 export PLACE_PINS_ARGS = -min_distance 0.128
 
-# Placement. Global placement leaves some cells near the south pins, over the blocked slice rows;
-# detailed placement may move them up to the strip, about 160 um away.
+# Placement. Global placement leaves some cells near the south pins, over the blocked slice rows,
+# and they are moved into the strip before each legalisation.
 export PLACE_DENSITY = 0.50
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 700}
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR_BLOCK)/into_strip.tcl
+export CTRC_BEFORE_LEGALISE = $(FLOW_DIR_BLOCK)/into_strip.tcl
 export GPL_TIMING_DRIVEN = 1
 
 # Judge the strip's wiring at global route. Inflating cells cannot add tracks to the strip, and
 # the routability loop spent most of the placement time doing so.
 export GPL_ROUTABILITY_DRIVEN = 0
-export TNS_END_PERCENT = 100
+# Repair the worst tenth of the violating endpoints. The south request paths leave about ten
+# thousand, and a full pass over them at placement takes over an hour.
+export TNS_END_PERCENT = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_COMMON)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_COMMON)/place_repair.tcl
 
