@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by work
 cases through it and recomputing its budgets. Rows R1 to R18 are the faults that those cases
 showed, and rows R19 to R23 are counterexamples that the protocol models found in the fixed plan.
 Each row gives the fix that the design carries and the test or run that covers it. Cycles are
-counted in rising edges of ``core_clk`` from the accepting edge. A row marked planned names a run
-that has not yet been seen to pass.
+counted in rising edges of ``core_clk`` from the accepting edge. A row marked passing names bench
+runs that passed in run bench-5 of the run table (all eleven runs, on the RTL, at both levels) and
+models that ran clean in ``make model``. A row marked open names a run that has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ that has not yet been seen to pass.
        the slice input so that a slice admits a request only with a free place, and a bypass
        that keeps the uncontended latency.
      - ``test=random,seed=1`` (both ports into one slice, merged misses of four slices released
-       together, every tag answered once), ``test=workload``, planned
+       together, every tag answered once), ``test=workload``, passing
    * - R2
      - Six reads of one cold page at edges 0 to 5. The first allocates an entry and the next
        ones merge until it is full, and the following read finds it full after the input stall
@@ -37,7 +38,7 @@ that has not yet been seen to pass.
        ahead of new input, with a fresh tag lookup. The drain before an install does not wait
        for it.
      - ``test=misses`` (six reads of one cold page, more cold misses than entries in one slice
-       and in all four), pipeline model, planned
+       and in all four), pipeline model, passing
    * - R3
      - Two writes to a line at minor 127 at edges 0 and 1. The second reads the old major and
        takes the first's wrapped minor through the forward, so a counter is issued twice. A read
@@ -47,7 +48,7 @@ that has not yet been seen to pass.
        overflowing word, and let the flushed requests re-enter only once the page's REENC entry
        is open.
      - ``test=overflow`` (two writes to a line at minor 127 on consecutive edges, then reads and
-       a write of the page), pipeline model, planned
+       a write of the page), pipeline model, passing
    * - R4
      - Cold reads of lines 0 and 1 of one page at edges 0 and 1. The second is matched before the
        first's entry exists, two fills go out and the page is installed in two ways.
@@ -55,7 +56,7 @@ that has not yet been seen to pass.
      - The match stage also compares with the request one stage ahead that is allocating or
        merging, for the match and for the slot count.
      - ``test=misses`` (misses to one page on consecutive edges and in one cycle, one fill request
-       per page), pipeline model, planned
+       per page), pipeline model, passing
    * - R5
      - Writes to two words of minor macro 0 followed by three reads of that macro. The buffer
        still holds the first word when the second needs it, the stall raised at the input acts
@@ -64,7 +65,7 @@ that has not yet been seen to pass.
      - Decide the stall at the macro-read stage, hold stages 1 to 3 for one cycle and give that
        macro cycle to the buffer.
      - ``test=writeback`` (the sequence in each minor macro, then reads and writes of both
-       lines), planned
+       lines), passing
    * - R6
      - The re-encryption table holds four pages with parked requests for each on one port.
        After their ``reenc_done`` the first parked request needs slice 0, which is stalled on a
@@ -74,7 +75,7 @@ that has not yet been seen to pass.
        is not empty, and give each slice a message register in the top, so that a held message
        waits on the engine alone.
      - ``test=overflow`` (five overflows in four slices, parked requests on one port,
-       ``reenc_done`` delayed by 300 to 400 cycles), message model, planned
+       ``reenc_done`` delayed by 300 to 400 cycles), message model, passing
    * - R7
      - The AHB test clock mux was switched by scan enable between two asynchronous clocks, so
        each scan-enable edge could clip an AHB clock pulse and the AHB edges in a capture window
@@ -84,7 +85,7 @@ that has not yet been seen to pass.
        ``core_clk``, design the AHB domain for 1.0 ns, require a reset of all domains after
        test mode is left, and bind the AHB budget in ``func`` and ``bist`` only.
      - ``capture`` timing, shift simulation, ``test=scan`` (SCAN_MODE entered, left by IDCODE
-       and by TRST, then resets and traffic), planned
+       and by TRST, then resets and traffic), passing
    * - R8
      - ``tap_tdo`` is launched on the falling edge, and a 10 ns output budget against the rising
        edge leaves no time for the flop, buffer and wire inside the block.
@@ -92,35 +93,35 @@ that has not yet been seen to pass.
      - State the output delay against the falling edge that launches it, with the reason in the
        constraints.
      - timing in all four modes at both corners, and the bench's TAP driver, which samples TDO
-       before the rising edge (``test=bist``, ``test=resets``, ``test=scan``), planned
+       before the rising edge (``test=bist``, ``test=resets``, ``test=scan``); the bench part passes, the timing part is open
    * - R9
      - With VDD and VSS bumps alternating at 50 um, each rail has a bump every 5,000 um2, and
        the top's mesh drops about 2.0 to 2.3%, more than the 1.8% share it was given.
      - serious
      - Split 2.4% as 0.4% for the slice and 2.0% for the top, give sign-off the bump pads as
        sources, and widen M9 under each bump.
-     - IR at both levels, first top grid run with the real bump pattern, planned
+     - IR at both levels, first top grid run with the real bump pattern, open
    * - R10
      - With registers at edges 0 to 7 the controller samples the response at edge 8, the limit
        itself, with no spare cycle.
      - minor
      - Do the park check and slice hash on the port inputs in the accepting cycle, which leaves
        570 ps, for a latency of 7.
-     - ``test=latency`` (``hit_latency_cycles``), planned
+     - ``test=latency`` (``hit_latency_cycles``), passing
    * - R11
      - With only the slice rows mirrored, the four slice clock pins lie up to 143 um apart in
        distance from the strip's centre, about 40 ps on M5 against the 100 ps hierarchy skew.
      - minor
      - Orient the slices R0, MY, MX and R180 and put each slice clock pin at the midpoint of its
        edge.
-     - hierarchy skew measurement, shift mode included, planned
+     - hierarchy skew measurement, shift mode included, open
    * - R12
      - About 1,900 wires cross the strip's centre cut with about 26 usable tracks per um, so a
        strip of 60 to 90 um is short, and a park queue on the cut removes M1 to M4 over 33.6 um.
      - minor
      - Plan the strip at about 110 um, set finally by global routing, and place the park queues
        away from the centre cut.
-     - top-level global routing with no overflow, planned
+     - top-level global routing with no overflow, open
    * - R13
      - A write to line 3 is answered under minor 10 while its ciphertext still waits in the
        controller's write queue. An overflow of line 7 then starts re-encryption, and the engine
@@ -131,7 +132,7 @@ that has not yet been seen to pass.
        have completed.
      - every run (the engine model fails a response with the old major after the command),
        ``test=overflow`` (an overflow right behind a write to another line), message model,
-       planned
+       passing
    * - R14
      - An entry of four requests replays after its fill and the first, a write, overflows. The
        other three are flushed into a retry queue that already holds younger requests to the
@@ -141,7 +142,7 @@ that has not yet been seen to pass.
      - When a replay overflows, its entry becomes the REENC entry and keeps its unanswered
        requests in their slots, ahead of the retry queue.
      - ``test=overflow`` (overflow during replay, with two requests retried), pipeline model,
-       planned
+       passing
    * - R15
      - Each read slot of a controller is held by outstanding fills. A fill whose victim is
        dirty waits for its eviction to leave, while the eviction waits for a slot that only an
@@ -151,7 +152,7 @@ that has not yet been seen to pass.
        fill requests without waiting for any fill data to be accepted. The top does not make a
        fill request or eviction wait for fill data.
      - every run (the memory model takes evictions and fill requests without waiting for fill
-       data to be taken), planned. No run models a controller with fewer read slots.
+       data to be taken), passing. No run models a controller with fewer read slots.
    * - R16
      - All entries of a slice wait for fills when a hit write overflows. With no entry for the
        REENC state, the write either blocks the drain that the installs need, or leaves while
@@ -161,7 +162,7 @@ that has not yet been seen to pass.
      - Check for a free entry before the block is changed or the message sent. Without one, move
        the write and its younger requests in order to the retry queue and let installs proceed.
      - ``test=overflow`` (overflow with all entries waiting for a fill, then with four more
-       misses retried), pipeline model, planned
+       misses retried), pipeline model, passing
    * - R17
      - BIST started over AHB or BIST_RUN while the cache holds valid dirty blocks overwrites
        tags, majors and minors while valid and dirty bits survive in flops. Later hits return
@@ -171,7 +172,7 @@ that has not yet been seen to pass.
        keep ``reqN_ready`` and ``mem_fill_ready`` low from the start to the next core reset,
        and require that core reset.
      - ``test=bist`` (a second start and a start after a request rejected, ports closed until
-       the core reset, requests served from DRAM afterwards), planned
+       the core reset, requests served from DRAM afterwards), passing
    * - R18
      - Hits at random slices from both ports every cycle. With one mixed response queue per
        slice, all four queue heads want the same port in a quarter of the cycles and the other
@@ -181,7 +182,7 @@ that has not yet been seen to pass.
        six places in each to absorb collisions, and measure throughput with randomly hashed
        traffic.
      - ``test=random,seed=1`` (randomly hashed hits on both ports, throughput printed),
-       ``test=workload`` (``requests_per_cycle``), planned
+       ``test=workload`` (``requests_per_cycle``), passing
    * - R19
      - A page overflows and waits for its re-encryption while a fill to the same set picks its
        way as victim. When the release arrives, the requests merged into the REENC entry replay
@@ -190,7 +191,7 @@ that has not yet been seen to pass.
      - Do not choose as victim a way whose page has an entry waiting for re-encryption or
        replaying. A fill whose set has no other way waits, bounded by the engine alone.
      - message model, ``test=overflow`` (four misses into a set whose page is being
-       re-encrypted, ``reenc_done`` after 400 cycles), planned
+       re-encrypted, ``reenc_done`` after 400 cycles), passing
    * - R20
      - A read of an overflowing page is classified as a merge into the REENC entry in the same
        cycle in which the release frees that entry, so it merges into a free entry and is lost.
@@ -201,7 +202,7 @@ that has not yet been seen to pass.
        replay, even if its tag hits. A release always passes through replay, and an entry frees
        only at the end of a cycle with no request merging into it.
      - pipeline model, ``test=overflow`` (reads and writes of the page at 11 offsets around
-       ``reenc_done`` and the release), planned
+       ``reenc_done`` and the release), passing
    * - R21
      - A read in stage 3 reads a stale word while the new word waits in the write-back buffer. A
        write-back stall then writes that buffer into the macro and refills it with another word,
@@ -211,14 +212,14 @@ that has not yet been seen to pass.
        edge 3 gives way to the buffer's write. A request that has read the macro goes on and
        takes its forwards before the buffer changes.
      - pipeline model, ``test=writeback`` (a read of A:0 one cycle behind the write to B:0, in
-       each minor macro), planned
+       each minor macro), passing
    * - R22
      - A write's word waits in the write-back buffer when a fill evicts that page. The eviction
        sends the stale word, and the buffer later writes it over the installed page's minors.
      - serious
      - The drain before an install waits until all write-back buffers of the slice are empty.
      - pipeline model, ``test=misses`` (writes to the victim at 12 offsets around its install,
-       eviction data checked), planned
+       eviction data checked), passing
    * - R23
      - The table is full when two reads of one line arrive back to back. The first fails its
        lookup and heads for the retry queue, a release frees an entry in that cycle, and the
@@ -229,4 +230,4 @@ that has not yet been seen to pass.
        and puts them at the head of the retry queue in pipeline order. New input is taken only
        while the retry queue is empty, and replays stay in their slots.
      - pipeline model, ``test=misses`` (requests to one line of a new page with the table full,
-       a fill released at 13 offsets around their arrival), planned
+       a fill released at 13 offsets around their arrival), passing

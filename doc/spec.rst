@@ -546,14 +546,24 @@ logic, about 103,000 in all. ``MSHR_ENTRIES`` moves the slice's size most. It is
 and any setting from 8 to 24 is accepted, with the merge capacity following it. It is set at the
 first synthesis to bring the slice nearest 22,000 cells.
 
-======================  ===========  ============
-Figure                  Planned      Measured
-======================  ===========  ============
-cells of one slice      22,000
-cells of the top's own  15,000
-cells in all            103,000
-``MSHR_ENTRIES``        16
-======================  ===========  ============
+======================  ===========  ==========================================
+Figure                  Planned      Measured (flow synthesis, run slice-p3)
+======================  ===========  ==========================================
+cells of one slice      22,000       29,163 (29,197 after placement)
+cells of the top's own  15,000       51,754, buffers and ties aside (57,026 in all)
+cells in all            103,000      168,406
+``MSHR_ENTRIES``        16           8
+======================  ===========  ==========================================
+
+At the first synthesis a plain Yosys mapping of the slice gave 25,136 cells with 8 entries and
+31,847 with 16, and the flow's first placement with 16 entries gave 39,182, so ``MSHR_ENTRIES`` is
+set to 8, the accepted setting nearest 22,000 cells. The merge capacity is then 32 requests for
+each slice. Even so the slice is 33% over the estimate, and the top's own logic is over three
+times it. Most of the top is registers with enables (eight response queues, four input queues of
+two write ports, the memory path and the crossing stages), and ASAP7 has no enable flop, so each
+such bit costs a flop and a multiplexer. The top is over the 45,000 cells that sign-off allows
+for the planned 30,000, and this stands as a miss. Clock gating of the queue registers in
+synthesis is the planned remedy; neither the function nor the size of any unit is cut.
 
 
 Targets

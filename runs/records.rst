@@ -1,0 +1,161 @@
+Muggy-CTRC run records
+======================
+
+Each record gives what was run, the tool's own lines, the cause, the fix and the figures before and
+after. Run names are those of the run table. Commands are run from the repository's root.
+
+bench-1 and bench-2: readies open in the first cycle of a reset
+---------------------------------------------------------------
+
+``signoff run signoff/ctrc_top.toml --only lock,design,bench`` on the first integrated RTL. Besides
+two slice faults that the slice fixed (a merge counted one short, an assertion that fired before
+reset had acted), the bench's reset monitors found two faults at the top::
+
+    req0_ready, req1_ready and mem_fill_ready high at the first rising edge after core_rst_n falls
+    AHB NONSEQ read of 0x000 taken with HREADYOUT 1 in the first ahb_hclk cycle after ahb_hresetn
+    rises, data phase OKAY with 00000000
+
+The readies were registers that the synchronous reset clears only at the next edge, so a transfer
+could be taken in reset. They are now gated by the synchronised reset, which asserts at once.
+HREADYOUT was high while the AHB domain's synchronised reset was still asserted, so the slave
+ignored an address phase that it had signalled as taken. It is now held low while that reset is
+asserted. After both fixes all eleven runs pass (bench-2), and again with ``MSHR_ENTRIES`` at 8 at
+both levels (bench-5).
+
+mut-1: the mutant baseline fails on the RTL as Yosys reads it
+--------------------------------------------------------------
+
+``signoff run signoff/ctrc_top.toml --only mutants`` stopped before drawing a mutant::
+
+    error run: with no mutant on, run test=bist of ctrc_tb does not pass on the RTL as Yosys reads it:
+    BENCH FAIL (6 errors), after: ERROR cycle 16524: STATUS after the TAP run: expected running 0,
+    done 1, pass 1, seen 00000004
+
+The macro pins of all 38 macros were logged in both forms and were the same, so the engines saw
+the same traffic. Only the captured fail word differed, and only for slices 1 to 3. The BIST
+controller wrote it as ``fail_q[9*slice +: 9]``, which Yosys emits as a part-select with a
+negative variable offset, and Verilator returns unknown bits for a partly out-of-range select of
+that kind (random under ``--x-assign unique``). The write now uses constant offsets, one for each
+slice, which behaves the same and leaves plain multiplexers. The run then drew its mutants (mut-2).
+
+mut-2: four mutants short in the draw over all modules
+------------------------------------------------------
+
+The first complete mutant run caught 24 of 30 mutants over all modules (at least 26 needed) and 17
+of 20 in control logic (at least 14 needed), in 677 s. The survivors, each still to get a better
+test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Mutant
+   * - ``ctrc_march.sv`` (park-queue engine 1)
+     - ``!busy`` inverted in the logic of ``done``
+   * - ``ctrc_slice_mshr.sv`` (slice 1)
+     - a bit of ``ENTRY_REENC`` inverted in the logic of ``pinned``
+   * - ``ctrc_park_queue.sv`` (queue 1)
+     - bit 17 of the prefetched request inverted in the blocked-page compare
+   * - ``ctrc_slice_tags.sv`` (slice 2)
+     - the clear of a dirty bit stuck at 0
+   * - ``ctrc_stats.sv``
+     - bit 1 of the two-port request increment stuck at 1
+   * - ``ctrc_sram_major.sv`` (slice 1)
+     - the major macro's ``ce_in`` stuck at 1
+   * - ``ctrc_slice_fill.sv`` (slice 3, control draw)
+     - the value after ``install_wait <= 1'b0`` stuck at 0
+   * - ``ctrc_slice_pipe.sv`` (slice 3, control draw)
+     - ``s1_source == SOURCE_RETRY`` inverted
+   * - ``ctrc_slice_fill.sv`` (slice 1, control draw)
+     - ``victim_stop`` stuck at 0
+
+The miss stands in the pending list with its figure.
+
+slice-p1 to slice-p3: the slice placed
+--------------------------------------
+
+``make -f flow/flow.mk flow-slice-place``, slow corner, 5% derate, 30 ps setup uncertainty, scan
+flops in, ideal clocks. The first RTL with 16 miss-status entries placed at 39,182 cells with
+0.4 ps of slack. The outline came out at 157.68 um square against the plan's estimate of 143 um,
+because the synthesised cell area was 4,774 um2 against the 4,000 um2 that the plan assumed.
+
+The second RTL (slice-p2) gated ``in_ready`` and ``out_valid`` with the ``rst_n`` port itself, so
+both became paths from an input to an output::
+
+    report: ctrc_slice 3_place func slow: setup WNS -57.9 ps, TNS -97.3 ps
+    Startpoint: rst_n (input port clocked by core_clk)
+    Endpoint: out_valid (output port clocked by core_clk)
+
+``rst_n`` comes straight from the top's reset synchroniser, so its budget was cut from 300 ps to
+200 ps, which gave +42.1 ps. With ``MSHR_ENTRIES`` at 8 (slice-p3) the slice placed as follows::
+
+    report: ctrc_slice 3_place func slow: setup WNS 16.7 ps, TNS 0.0 ps
+    report: ctrc_slice 3_place cells 29197, SLVT 4604 (15.8%), scan flops 4431, plain flops 0
+    report: ctrc_slice 3_place cell area 4047 um2, macro area 6671 um2, utilisation 49.7%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - WNS func, capture, bist (ps)
+     - SLVT
+     - Utilisation
+     - Core (um)
+   * - slice-p1
+     - 39,182
+     - +0.4
+     - 5.0%
+     - 48.4%
+     - 157.68
+   * - slice-p2, ``rst_n`` at 200 ps
+     - 38,174
+     - +42.1
+     - 12.0%
+     - 48.3%
+     - 157.68
+   * - slice-p3
+     - 29,197
+     - +16.7
+     - 15.8%
+     - 49.7%
+     - 146.88
+
+Hold, skew and the final utilisation were not measured, because no clock tree has been built.
+
+top-p1 and top-p2: the top misses timing at placement
+-----------------------------------------------------
+
+``make -f flow/flow.mk flow-top-place`` on the real top RTL. The floorplan took several rounds: the
+mirrored slices are placed with ``-exact`` because ``place_macro`` refused their M5 pins on the
+track grid (MPL-0005), every row is kept because the placement checker indexes rows from the
+core's bottom, soft blockages keep cells out of the slice rows, a hook moves stray cells into the
+strip before each legalisation, and the two crossing stages are placed as fixed columns of
+registers at one third and two thirds of the die width. Routability-driven placement is off at
+the top, because its loop ran 25 minutes at a weighted congestion of 1.2 to 1.9.
+
+Placement repair stopped at WNS -679 ps (top-p1) on paths into the AHB read data register, and
+then at -215 ps with -53 ns of TNS (top-p2) on the input queues and the request ready registers::
+
+    814* | ... | -213.277 | -53259.9 | ... | u_steer.ready_q\[1\]$_SDFF_PN0_/D
+    830* | ... | -215.509 | -53241.8 | ... | g_in_queue\[3\].u_in_queue.slot\[173\]$_DFFE_PP_/D
+
+An earlier run with a stub slice shows the cause: the worst path starts at ``req0_data[16]`` with
+its 400 ps budget, spends 315 ps crossing the south slice from the pin to the strip, and then goes
+through the park check into the input queue. The plan's 570 ps for the park check and hash leaves
+out that crossing. The top therefore misses the placement target of -50 ps, and the fix (a
+register at each request port, which uses the spare cycle of the latency limit, or moving the
+park check behind the queue write) is not made yet.
+
+ci-1: the landing checks
+------------------------
+
+``make -f flow/flow.mk FLOW_CORES=4 flow-ci`` took 11 min 48 s (synthesis 1.5 min, global placement
+2 min). Its first pass failed in the floorplan check on 82 cells in macro halos, which global
+placement allows, so halos are judged only from detailed placement on. The CI timing check first
+listed every open scan input as an unconstrained endpoint; it now counts them apart (5,744) and
+fails on any other. The floorplan check was seen to fail on a bad input (the slice with
+``MAX_ROUTING_LAYER=M7``)::
+
+    check: FAIL MAX_ROUTING_LAYER is M7, expected M6

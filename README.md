@@ -9,33 +9,40 @@ memory path, the re-encryption sequencer and park queues, the neighbour's crossi
 AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7 at 1.0 GHz with
 38 SRAM macros, full scan on 32 chains and March C- BIST on every macro.
 
-**Status: not signed off.** The RTL passes its testbench at both levels, and both levels are
-placed on the designed floorplan. Clock trees, routing, GDS and the full sign-off run have not been
-run yet, so every layout, timing-after-placement and decks check is open (see `signoff/pending`).
+**Status: not signed off.** The RTL passes all eleven testbench runs at both levels. The slice is
+placed on its designed floorplan and meets its placement timing. The top is globally placed on its
+floorplan, but its timing repair stops 215 ps short on the request input paths, and it is over its
+cell limit. Clock trees, routing, GDS and
+the full sign-off run have not been made yet, so every later check is open. Each miss stands in
+`signoff/pending` with its figure.
 
 ![Placed slice](doc/images/slice_placed.png)
 
-*The placed slice (run `slice-p3`, below): logic band along the north pin edge, the four minor
-macros in two facing pairs, the major and tag macros beside them.*
+*The placed slice (run slice-p3), drawn by `make picture`: cells in green and flops in red in the
+logic band along the north pin edge, the four minor macros in two facing pairs with logic columns
+between them, and the major and tag macros at the east side, all in blue.*
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs are listed in `runs/index.rst`.
-Commit of the figures: the commit that last changed this table.
+Figures come from the runs named in the last column, which are listed in `runs/index.rst` with
+their records in `runs/records.rst`. They were made on the commit that last changed this table.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
-| throughput, write-heavy hit stream | at least 2.0 requests per cycle | 2.000 | met | `signoff run --only bench`, `test=workload` (bench-5) |
-| throughput, randomly hashed hits | (2.0, review case) | 2.000 | met | `test=random,seed=1` (bench-5) |
-| hit latency without contention | at most 8 cycles | 7 | met | `test=latency` (bench-5) |
-| whole March C- run | under 20,000 cycles | 11,539 | met | `test=bist` (bench-5) |
-| slice cells | about 22,000 (planned 44,000 with 1.5 times margin) | 29,197 after placement, `MSHR_ENTRIES` = 8 | over the estimate | slice-p3 |
-| setup WNS at placement, slice, SS | within 5% of the period | +16.7 ps in func, capture and bist | met at placement | slice-p3 |
-| SLVT share, slice | at most 28% of cells | 15.8% | met at placement | slice-p3 |
+| throughput, write-heavy hit stream | at least 2.0 requests per cycle | 2.000 | met on RTL | `test=workload` in bench-5 |
+| throughput, randomly hashed hits | 2.0 (review table) | 2.000 | met on RTL | `test=random,seed=1` in bench-5 |
+| hit latency without contention | at most 8 cycles | 7 | met on RTL | `test=latency` in bench-5 |
+| whole March C- run | under 20,000 cycles | 11,539 | met on RTL | `test=bist` in bench-5 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, 17 of 20 | open | mut-2 |
+| slice cells | about 22,000 (size check: 66,000) | 29,163 after synthesis, `MSHR_ENTRIES` 8 | over the estimate, within the check | slice-p3 |
+| top's own cells | about 15,000 (size check: 45,000) | 51,754 after synthesis | open | top-p2 |
+| slice setup WNS after placement, SS | no worse than -50 ps | +16.7 ps in func, capture and bist | met at placement | slice-p3 |
+| top setup WNS after placement, SS | no worse than -50 ps | -215 ps, TNS -53 ns (func) | open | top-p2 |
+| SLVT share | at most 28% of cells | slice 15.8% | met at placement (slice) | slice-p3 |
 | slice utilisation | 52% | 49.7% at placement | open until the final layout | slice-p3 |
-| top | see `runs/index.rst` | | open | |
-| skew, hold buffers, channels, IR drop, DRC, LVS | specification | not measured | open | no run yet |
-| sign-off (`signoff run`, all four modes) | SIGNOFF PASS at both levels | not run | open | |
+| early sign-off (`--early`) | PARTIAL at both levels | PARTIAL at both levels | met | ci-1 |
+| skew, hold buffers, channel width, IR drop | the specification's | not measured | open | no clock tree or routing yet |
+| sign-off in all four modes | SIGNOFF PASS at both levels | not run | open | |
 
 ## Using the repository
 
