@@ -64,6 +64,24 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - \-
      - \-
      - \-
+   * - top-p3
+     - top, placed, no setup repair
+     - -342.8
+     - -993,161
+     - \-
+     - \-
+     - \-
+     - 66,938
+     - die 318.0 x 416.9 um
+   * - top-g1
+     - top, trial global route, stub slice
+     - \-
+     - \-
+     - \-
+     - 389,451
+     - \-
+     - \-
+     - \-
 
 Function runs (``signoff run --only``) on the RTL:
 
@@ -92,5 +110,4 @@ Function runs (``signoff run --only``) on the RTL:
      - top and slice: lock, design, bench, ``MSHR_ENTRIES`` 8
      - 11 of 11 passed at both levels; the slice is tested in place as its four copies
 
-The records of the runs that decided something are in this folder: see the Muggy-CTRC run
-records document.
+The runs that decided something have records in the Muggy-CTRC run records document.

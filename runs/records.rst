@@ -141,12 +141,57 @@ then at -215 ps with -53 ns of TNS (top-p2) on the input queues and the request 
     814* | ... | -213.277 | -53259.9 | ... | u_steer.ready_q\[1\]$_SDFF_PN0_/D
     830* | ... | -215.509 | -53241.8 | ... | g_in_queue\[3\].u_in_queue.slot\[173\]$_DFFE_PP_/D
 
-An earlier run with a stub slice shows the cause: the worst path starts at ``req0_data[16]`` with
+Setup repair then held at -215 ps through 1,340 passes and 40 minutes, with every endpoint or
+with the worst alone, so it is left out at the top (``CTRC_PLACE_REPAIR = 0``), and the placed top
+(top-p3) stands at -342.8 ps in func, capture and bist and +1457.2 ps in shift, with
+66,938 cells, 11.3% SLVT and 10,261 scan flops (80 plain flops, all in the TAP). The die is
+318.0 x 416.9 um, with a strip of 110.16 um, a channel of 11.16 um and margins of 4.32 um, and the
+floorplan check passes. The failing endpoints in func fall into four groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Endpoints
+     - Worst path
+   * - input queues
+     - 1,596
+     - ``req0_data`` (400 ps budget) at the south edge, about 315 ps across the south slice, then
+       the park check
+   * - response queues
+     - 4,453
+     - reset synchroniser, then the slice's ``rst_n`` to ``rsp_valid`` gate (184 ps), then the
+       queue write enables
+   * - memory path
+     - 1,027
+     - ``mem_fill_valid`` (500 ps budget) across the south slice into the enable of the 512-bit
+       fill register
+   * - re-encryption
+     - 754
+     - reset, then the slice's ``rst_n`` to ``out_valid`` gate, then the enable of the 512-bit
+       block register
+
+An earlier run with a stub slice shows the first cause in detail: the worst path starts at ``req0_data[16]`` with
 its 400 ps budget, spends 315 ps crossing the south slice from the pin to the strip, and then goes
 through the park check into the input queue. The plan's 570 ps for the park check and hash leaves
 out that crossing. The top therefore misses the placement target of -50 ps, and the fix (a
 register at each request port, which uses the spare cycle of the latency limit, or moving the
-park check behind the queue write) is not made yet.
+park check behind the queue write) is not made yet. A register behind each request port was
+tried in a separate branch: all eleven bench runs pass at both levels with the hit latency at 8
+(the limit) and ``IN_QUEUE_DEPTH`` raised to 8 to keep 2.000 requests per cycle on random hashing,
+but it adds about 4,000 cells to the top and was not placed, so it has not landed. The fill port
+and the slice's combinational reset gates of ``in_ready``, ``out_valid`` and ``rsp_valid`` need the
+same treatment.
+
+top-g1: the south edge has too few tracks
+-----------------------------------------
+
+A trial global route of the top, built against a stub slice, overflowed by 389,451, nearly all of
+it vertical over the south slices. There only M7 is open to the top for the 1,955 south-edge
+signals that the plan routes over the slices to the strip. Horizontal overflow in the strip was
+small, so the 110 um strip is not the limit. The pin plan of the south edge, or the layers open
+over the slices, has to change before the top can route.
 
 ci-1: the landing checks
 ------------------------

@@ -135,9 +135,9 @@ if {$level eq "ctrc_slice"} {
   puts [format "check: channel %.2f um, strip %.2f um, margins %s um" $channel $strip [lmap value $margins {format %.2f $value}]]
 }
 
-# Keep-outs: no cell in a macro's halo, and at the top no cell outside the strip. Global
-# placement is not legal yet, so before detailed placement the cells in keep-outs are counted
-# and not failed.
+# Keep-outs: no cell in a macro's halo, and at the top no cell outside the strip, taps and
+# endcaps aside. Global placement is not legal yet, so before detailed placement the cells in
+# keep-outs are counted and not failed.
 set legal [expr {![string match {3_[1-4]_*} $stage]}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -150,6 +150,7 @@ set intruders 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  if {[string match TAPCELL* [$master getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

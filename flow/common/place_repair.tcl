@@ -5,13 +5,15 @@ unset_dont_use [get_lib_cells */SDFH*]
 
 # Repair setup on the legal placement, then legalise the moved and resized cells again
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
-if {[info exists ::env(CTRC_BEFORE_LEGALISE)]} {
-  source $::env(CTRC_BEFORE_LEGALISE)
+if {![info exists ::env(CTRC_PLACE_REPAIR)] || $::env(CTRC_PLACE_REPAIR)} {
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+  if {[info exists ::env(CTRC_BEFORE_LEGALISE)]} {
+    source $::env(CTRC_BEFORE_LEGALISE)
+  }
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
 }
-detailed_placement
-optimize_mirroring
-check_placement -verbose
 
 # Connect the supply pins of the added buffers
 global_connect

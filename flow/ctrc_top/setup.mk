@@ -64,9 +64,13 @@ export GPL_TIMING_DRIVEN = 1
 # Judge the strip's wiring at global route. Inflating cells cannot add tracks to the strip, and
 # the routability loop spent most of the placement time doing so.
 export GPL_ROUTABILITY_DRIVEN = 0
-# Repair the worst tenth of the violating endpoints. The south request paths leave about ten
-# thousand, and a full pass over them at placement takes over an hour.
-export TNS_END_PERCENT = 10
+
+# Leave out the setup repair after detailed placement. The south request paths leave about ten
+# thousand violating endpoints. Repair brought the worst slack from -343 ps to -215 ps and held
+# it there through 1,340 passes and 40 minutes, with every endpoint or with the worst alone; the
+# paths need a change of RTL or pins first.
+export TNS_END_PERCENT = 100
+export CTRC_PLACE_REPAIR = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_COMMON)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_COMMON)/place_repair.tcl
 

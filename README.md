@@ -10,11 +10,12 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 38 SRAM macros, full scan on 32 chains and March C- BIST on every macro.
 
 **Status: not signed off.** The RTL passes all eleven testbench runs at both levels. The slice is
-placed on its designed floorplan and meets its placement timing. The top is globally placed on its
-floorplan, but its timing repair stops 215 ps short on the request input paths, and it is over its
-cell limit. Clock trees, routing, GDS and
-the full sign-off run have not been made yet, so every later check is open. Each miss stands in
-`signoff/pending` with its figure.
+placed on its designed floorplan and meets its placement timing. The top is placed on its floorplan
+(slices R0, MY, MX and R180 around a 110 um strip) but misses its placement timing by 343 ps on the
+south-edge inputs and the slice's reset gates, a trial global route overflows over the south
+slices, and it is over its cell limit. Clock trees, routing, GDS and the full sign-off run have
+not been made yet, so every later check is open. Each miss stands in `signoff/pending` with its
+figure.
 
 ![Placed slice](doc/images/slice_placed.png)
 
@@ -35,13 +36,15 @@ their records in `runs/records.rst`. They were made on the commit that last chan
 | whole March C- run | under 20,000 cycles | 11,539 | met on RTL | `test=bist` in bench-5 |
 | mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, 17 of 20 | open | mut-2 |
 | slice cells | about 22,000 (size check: 66,000) | 29,163 after synthesis, `MSHR_ENTRIES` 8 | over the estimate, within the check | slice-p3 |
-| top's own cells | about 15,000 (size check: 45,000) | 51,754 after synthesis | open | top-p2 |
+| top's own cells | about 15,000 (size check: 45,000) | 51,754 after synthesis, 66,938 placed | open | top-p3 |
 | slice setup WNS after placement, SS | no worse than -50 ps | +16.7 ps in func, capture and bist | met at placement | slice-p3 |
-| top setup WNS after placement, SS | no worse than -50 ps | -215 ps, TNS -53 ns (func) | open | top-p2 |
-| SLVT share | at most 28% of cells | slice 15.8% | met at placement (slice) | slice-p3 |
+| top setup WNS after placement, SS | no worse than -50 ps | -342.8 ps in func, capture and bist without setup repair (repair stalls at -215 ps) | open | top-p3, top-p2 |
+| top global route | no overflow | 389,451 overflow over the south slices (trial, stub slice) | open | top-g1 |
+| SLVT share | at most 28% of cells | slice 15.8%, top 11.3% | met at placement | slice-p3, top-p3 |
+| channel between slice columns, margins | at most 12 um | 11.16 um, 4.32 um | met at placement | top-p3 |
 | slice utilisation | 52% | 49.7% at placement | open until the final layout | slice-p3 |
 | early sign-off (`--early`) | PARTIAL at both levels | PARTIAL at both levels | met | ci-1 |
-| skew, hold buffers, channel width, IR drop | the specification's | not measured | open | no clock tree or routing yet |
+| skew, hold buffers, IR drop | the specification's | not measured | open | no clock tree or routing yet |
 | sign-off in all four modes | SIGNOFF PASS at both levels | not run | open | |
 
 ## Using the repository
