@@ -180,7 +180,10 @@ register at each request port, which uses the spare cycle of the latency limit, 
 park check behind the queue write) is not made yet. A register behind each request port was
 tried in a separate branch: all eleven bench runs pass at both levels with the hit latency at 8
 (the limit) and ``IN_QUEUE_DEPTH`` raised to 8 to keep 2.000 requests per cycle on random hashing,
-but it adds about 4,000 cells to the top and was not placed, so it has not landed. The fill port
+but it adds about 4,000 cells to the top. After global placement and resizing on that branch the
+paths from the request pins have +256.9 ps (against -321.0 ps on the same stage of the main line),
+while ``req0_ready`` misses by 81.5 ps through the synchronised reset's gate and the memory request
+path by 504 ps, so it has not landed. The fill port
 and the slice's combinational reset gates of ``in_ready``, ``out_valid`` and ``rsp_valid`` need the
 same treatment.
 

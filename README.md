@@ -25,8 +25,9 @@ between them, and the major and tag macros at the east side, all in blue.*
 
 ## Targets and results
 
-Figures come from the runs named in the last column, which are listed in `runs/index.rst` with
-their records in `runs/records.rst`. They were made on the commit that last changed this table.
+Figures come from the runs named in the last column, which are listed in the Muggy-CTRC runs table
+with their records in the Muggy-CTRC run records (both in `runs/`). They were made on the commit
+that last changed this table.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
