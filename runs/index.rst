@@ -106,6 +106,9 @@ Function runs (``signoff run --only``) on the RTL:
    * - mut-2
      - top: mutants
      - all draw 24 of 30 caught (limit 26), control draw 17 of 20 (limit 14), 677 s
+   * - mut-3
+     - top: mutants, with the bench's new phases
+     - all draw 27 of 30 caught, control draw 19 of 20; the eleven runs take 5.4 s together
    * - bench-5
      - top and slice: lock, design, bench, ``MSHR_ENTRIES`` 8
      - 11 of 11 passed at both levels; the slice is tested in place as its four copies

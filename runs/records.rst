@@ -70,7 +70,24 @@ test:
    * - ``ctrc_slice_fill.sv`` (slice 1, control draw)
      - ``victim_stop`` stuck at 0
 
-The miss stands in the pending list with its figure.
+mut-3: the survivors answered with better tests
+------------------------------------------------
+
+Five survivors got tests. ``test=overflow`` now gives every miss-status entry of every slice the
+re-encryption role and then misses into its set, fails any eviction of a page whose re-encryption
+command is still outstanding, pins all four ways of a set before a miss into it, and parks
+requests of both ports behind a slice's waiting message with the table full. ``test=ahb`` checks
+STAT_RETRIES at every statistics point, and ``test=random`` requires at least 1.95 requests per
+cycle on random hashing and 0.95 into each slice alone. The run then caught 27 of 30 and 19 of 20.
+Four survivors change no output in any reachable state, by the reasoning below, and stand as
+survivors within the bars:
+
+- the park-queue engine's ``!busy`` inverted: its start comes once per core reset, so it never
+  meets busy, and done is already low when it comes;
+- the clear of a dirty bit stuck at 0: a dirty bit is read only while its way is valid, and the
+  install that makes the way valid writes the bit in the same cycle;
+- the major macro's ``ce_in`` stuck at 1: it adds reads in idle cycles whose data nothing uses;
+- ``install_wait``'s hold value stuck at 0 in the one state where it is always 0 already.
 
 slice-p1 to slice-p3: the slice placed
 --------------------------------------

@@ -620,6 +620,7 @@ module ctrc_tb;
         end
         mem_req_last = cycle;
         if (mem_req_write) begin
+          check_eviction_pinned(mem_req_page);
           model.eviction(mem_req_page, mem_req_data);
           dram.write(mem_req_page, mem_req_data);
           evictions_seen++;
@@ -664,6 +665,21 @@ module ctrc_tb;
     mem_fill_id = 7'(fill_current.id);
     mem_fill_data = fill_current.data;
   endtask
+
+  // A page's way is pinned from its overflow until its release, so the page is never evicted
+  // while the engine has its command, nor while the command waits for reenc_ready.
+  function automatic void check_eviction_pinned(page_t page);
+    bit held;
+    held = reenc_valid === 1'b1 && reenc_page == page;
+    foreach (commands[k]) begin
+      if (commands[k].page == page) begin
+        held = 1;
+      end
+    end
+    if (held) begin
+      fail($sformatf("eviction of page %09h while its re-encryption command is outstanding", page));
+    end
+  endfunction
 
   // Take a fill request. The block is read from DRAM now, so an eviction accepted earlier is seen.
   function automatic void fill_request(page_t page, int id);

@@ -34,6 +34,12 @@
     end
   endtask
 
+  task automatic read_counter(input logic [11:0] address, output int value);
+    logic [31:0] data;
+    ahb_read(address, data);
+    value = int'(data);
+  endtask
+
   // Sustained write-heavy hit stream, two requests a cycle, each slice fed every other cycle.
   // The port-to-slice pattern stays collision-free even when one port slips a cycle behind.
 
@@ -334,6 +340,136 @@
 
   // Minor overflow, re-encryption, parking and replay
 
+  // Miss to a cold page whose first request overflows in replay, with the lower miss-status
+  // entries held by slow fills, so that the page's re-encryption entry has the given index. Then
+  // miss into its set until every other way has been the victim. Misses to other sets first take
+  // over the free entries of the warm-up, because a free entry still holds its last page and way.
+  task automatic pinned_way_case(int slice, int set, int entry);
+    page_t page;
+    page_t group[$];
+    longint base;
+    for (int k = 0; k < 3; k++) begin
+      group.push_back(new_page(slice, set));
+    end
+    fill_latency_min = 20;
+    fill_latency_max = 40;
+    warm(group, "pinned-entry warm-up");
+    base = cycle + 4;
+    for (int k = 0; k < MSHR_ENTRIES; k++) begin
+      issue(new_page(slice, (set + 1 + k) % 64), k % 2, 0, base + k);
+    end
+    wait_idle("pinned-entry flush");
+
+    // hold the entries below the chosen one
+    fill_latency_min = 150;
+    fill_latency_max = 150;
+    base = cycle + 4;
+    for (int k = 0; k < entry; k++) begin
+      issue(new_page(slice, (set + 1 + k) % 64), 2 * k + 1, 0, base + k);
+    end
+    wait_cycles(entry + 20);
+
+    // overflow in replay, then five misses into the set on the other port
+    fill_latency_min = 20;
+    fill_latency_max = 40;
+    reenc_delay_min = 700;
+    reenc_delay_max = 700;
+    page = new_page(slice, set);
+    dram.preset_minor(page, 2, 7'd127);
+    base = cycle + 4;
+    issue(page, 2, 1, base);
+    issue(page, 4, 0, base + 1);
+    for (int k = 0; k < 5; k++) begin
+      issue(new_page(slice, set), 2 * k + 1, 1, base + 60 + 90 * k);
+    end
+    issue(page, 6, 0, base + 600);
+    wait_idle("pinned entry");
+    group.delete();
+    group.push_back(page);
+    read_back(group, "pinned-entry read-back");
+  endtask
+
+  // Fill the re-encryption table from the other slices, then overflow a page of the given slice,
+  // so that its message waits in the slice's message register. Later requests to the page stay
+  // parked on both ports until its own re-encryption is done, so none reaches the slice as a merge.
+  task automatic waiting_message_case(int slice, int set);
+    page_t page;
+    page_t group[$];
+    longint base;
+    int merges_before;
+    int merges_after;
+    reenc_delay_min = 400;
+    reenc_delay_max = 400;
+    for (int k = 1; k <= 4; k++) begin
+      group.push_back(new_page(k == 4 ? (slice + 1) % 4 : (slice + k) % 4, set + k));
+    end
+    page = new_page(slice, set);
+    group.push_back(page);
+    foreach (group[k]) begin
+      dram.preset_minor(group[k], 1, 7'd127);
+    end
+    warm(group, "waiting-message warm-up");
+    read_counter(REG_STAT_MERGES, merges_before);
+    base = cycle + 4;
+    for (int k = 0; k < 5; k++) begin
+      issue(group[k], 1, 1, base + 4 * k);
+    end
+    for (int k = 0; k < 3; k++) begin
+      issue(page, 2 * k + 3, k % 2 == 0, base + 120 + k);
+      issue(page, 2 * k + 2, 0, base + 120 + k);
+    end
+    wait_idle("waiting message");
+    read_counter(REG_STAT_MERGES, merges_after);
+    if (merges_after != merges_before) begin
+      fail($sformatf("requests parked behind a message waiting for a table entry reached slice %0d as %0d merges", slice,
+                     merges_after - merges_before));
+    end
+  endtask
+
+  // Overflow all four pages of a set, so that every way is pinned, then miss into the set. The
+  // fill must wait for a way without evicting a pinned page, and it must not stop the slice's
+  // input meanwhile, so hits to other sets keep one request a cycle.
+  task automatic blocked_fill_case(int slice, int set);
+    page_t group[$];
+    page_t others[$];
+    page_t cold;
+    longint base;
+    real rate;
+    for (int k = 0; k < 4; k++) begin
+      group.push_back(new_page(slice, set));
+      dram.preset_minor(group[k], 2, 7'd127);
+    end
+    for (int k = 0; k < 8; k++) begin
+      others.push_back(new_page(slice, set + 1 + k));
+    end
+    fill_latency_min = 20;
+    fill_latency_max = 40;
+    warm(group, "blocked-fill warm-up");
+    warm(others, "blocked-fill warm-up");
+    reenc_delay_min = 800;
+    reenc_delay_max = 800;
+    base = cycle + 4;
+    for (int k = 0; k < 4; k++) begin
+      issue(group[k], 2, 1, base + k);
+    end
+    cold = new_page(slice, set);
+    issue(cold, 1, 0, base + 60);
+    measure_window(base + 200, 400);
+    for (int k = 0; k < 500; k++) begin
+      for (int port = 0; port < 2; port++) begin
+        issue(others[random_below(8)], 2 * random_below(32) + port, chance(50), base + 150);
+      end
+    end
+    wait_idle("blocked fill");
+    rate = real'(window_accepted) / real'(window_end - window_start);
+    $display("overflow: slice %0d took %.3f hits a cycle while its fill waited for a way", slice, rate);
+    if (rate < 0.95) begin
+      fail($sformatf("slice %0d took %.3f hits a cycle while a fill waited for a way, expected one a cycle", slice, rate));
+    end
+    group.push_back(cold);
+    read_back(group, "blocked-fill read-back");
+  endtask
+
   task automatic test_overflow();
     page_t page;
     page_t group[$];
@@ -603,6 +739,25 @@
     end
     wait_idle("overflow storm");
     read_back(group, "overflow storm read-back");
+    reenc_ready_percent = 100;
+
+    // every miss-status entry of every slice as the pinned re-encryption entry
+    $display("overflow: misses into a set whose page is being re-encrypted, each entry of each slice");
+    for (int s = 0; s < 4; s++) begin
+      for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+        pinned_way_case(s, 2 + entry, entry);
+      end
+    end
+
+    $display("overflow: a message waiting for a table entry, requests parked on both ports, each slice");
+    for (int s = 0; s < 4; s++) begin
+      waiting_message_case(s, 20 + 6 * s);
+    end
+
+    $display("overflow: a fill into a set with every way pinned, each slice");
+    for (int s = 0; s < 4; s++) begin
+      blocked_fill_case(s, 50);
+    end
     $display("overflow: %0d overflows, %0d re-encryption commands", model.overflows, model.commands);
   endtask
 
@@ -730,6 +885,9 @@
     wait_idle("random hits");
     rate = real'(window_accepted) / real'(window_end - window_start);
     $display("random hashed hit throughput %.3f requests per cycle", rate);
+    if (rate < 1.95) begin
+      fail($sformatf("randomly hashed hits: %.3f requests per cycle, expected two", rate));
+    end
 
     $display("random: both ports into slice 2");
     base = cycle + 4;
@@ -742,6 +900,29 @@
     wait_idle("one slice");
     rate = real'(window_accepted) / real'(window_end - window_start);
     $display("random: both ports into one slice, %.3f requests per cycle", rate);
+    if (rate < 0.95) begin
+      fail($sformatf("both ports into slice 2: %.3f requests per cycle, expected one", rate));
+    end
+
+    // each other slice alone at one request a cycle
+    for (int s = 0; s < 4; s++) begin
+      if (s == 2) begin
+        continue;
+      end
+      base = cycle + 4;
+      measure_window(base + 50, 300);
+      for (int k = 0; k < 200; k++) begin
+        for (int port = 0; port < 2; port++) begin
+          issue(slice_pages[s][random_below(32)], 2 * random_below(32) + port, chance(50), base);
+        end
+      end
+      wait_idle("one slice");
+      rate = real'(window_accepted) / real'(window_end - window_start);
+      $display("random: both ports into slice %0d, %.3f requests per cycle", s, rate);
+      if (rate < 0.95) begin
+        fail($sformatf("both ports into slice %0d: %.3f requests per cycle, expected one", s, rate));
+      end
+    end
 
     // merged misses in every slice released together, under hit traffic
     $display("random: misses replayed from four slices at once under hit traffic");
@@ -1396,7 +1577,7 @@
   // AHB registers: ID, errors, statistics
 
   task automatic check_statistics(input string when, input int hits_min, input int hits_max, input int misses,
-                                  input int merges, input bit merges_exact, input int parked_min);
+                                  input int merges, input bit merges_exact, input int parked_min, input int retries = 0);
     logic [31:0] count[8];
     logic [11:0] address;
     for (int k = 0; k < 8; k++) begin
@@ -1416,6 +1597,9 @@
     end
     if (merges_exact ? count[3] != merges : count[3] < merges) begin
       fail($sformatf("STAT_MERGES %s: %0d, expected %s%0d", when, count[3], merges_exact ? "" : "at least ", merges));
+    end
+    if (count[4] != retries) begin
+      fail($sformatf("STAT_RETRIES %s: %0d, expected %0d", when, count[4], retries));
     end
     if (count[5] != stat_evictions) begin
       fail($sformatf("STAT_EVICTIONS %s: %0d, expected %0d", when, count[5], stat_evictions));
@@ -1537,6 +1721,21 @@
       fail($sformatf("six written pages in one set gave %0d evictions", stat_evictions));
     end
     check_statistics("after evictions", 0, 0, 6, 0, 1, 0);
+
+    // Five reads of a cold page on consecutive edges fill its entry's four slots, so the fifth is
+    // retried once and hits when it re-enters after the entry frees.
+    $display("ahb: statistics of retries, one in each slice");
+    fill_latency_min = 100;
+    fill_latency_max = 100;
+    for (int s = 0; s < 4; s++) begin
+      page = new_page(s, 14);
+      base = cycle + 4;
+      for (int k = 0; k < 5; k++) begin
+        issue(page, k, 0, base + k);
+      end
+      wait_idle("statistics retries");
+    end
+    check_statistics("after retries", 4, 4, 10, 12, 1, 0, 4);
 
     // writes to read-only registers change nothing, and reserved bits read 0
     $display("ahb: read-only registers, reserved bits, IDLE and BUSY");

@@ -35,7 +35,7 @@ that last changed this table.
 | throughput, randomly hashed hits | 2.0 (review table) | 2.000 | met on RTL | `test=random,seed=1` in bench-5 |
 | hit latency without contention | at most 8 cycles | 7 | met on RTL | `test=latency` in bench-5 |
 | whole March C- run | under 20,000 cycles | 11,539 | met on RTL | `test=bist` in bench-5 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 24 of 30, 17 of 20 | open | mut-2 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | met | mut-3 |
 | slice cells | about 22,000 (size check: 66,000) | 29,163 after synthesis, `MSHR_ENTRIES` 8 | over the estimate, within the check | slice-p3 |
 | top's own cells | about 15,000 (size check: 45,000) | 51,754 after synthesis, 66,938 placed | open | top-p3 |
 | slice setup WNS after placement, SS | no worse than -50 ps | +16.7 ps in func, capture and bist | met at placement | slice-p3 |
