@@ -29,42 +29,11 @@ flow_script = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/$(2) RUN_LOG_NA
 flow_modes = for mode in $(FLOW_MODES); do \
   CTRC_MODE=$$mode CTRC_STAGE=$(2) $(call flow_script,$(1),flow/common/report_mode.tcl,report_$(2)_$$mode) || exit 1; done
 
-.PHONY: flow-slice-synth flow-slice-floorplan flow-slice-place flow-slice-report flow-slice-abstract
-.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-report flow-place flow-check flow-ci
+.PHONY: flow-place flow-check flow-ci
 
-# slice
-flow-slice-synth:
-	$(call flow_orfs,ctrc_slice) synth
-
-flow-slice-floorplan:
-	$(call flow_orfs,ctrc_slice) floorplan
-
-flow-slice-place:
-	$(call flow_orfs,ctrc_slice) place
-	$(call flow_modes,ctrc_slice,3_place)
-
-flow-slice-report:
-	$(call flow_modes,ctrc_slice,3_place)
-
-# Write the slice's abstract, each timing view in a session of its own
-flow-slice-abstract:
-	for corner in slow typical fast; do \
-	  CTRC_CORNER=$$corner $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_$$corner) || exit 1; \
-	done
-
-# top
-flow-top-synth:
-	$(call flow_orfs,ctrc_top) synth
-
-flow-top-floorplan:
-	$(call flow_orfs,ctrc_top) floorplan
-
-flow-top-place:
-	$(call flow_orfs,ctrc_top) place
-	$(call flow_modes,ctrc_top,3_place)
-
-flow-top-report:
-	$(call flow_modes,ctrc_top,3_place)
+# Targets of each level
+include $(FLOW_ROOT)/flow/ctrc_slice/targets.mk
+include $(FLOW_ROOT)/flow/ctrc_top/targets.mk
 
 # Place both levels, the slice first
 flow-place: flow-slice-place flow-slice-abstract

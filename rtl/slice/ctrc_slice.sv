@@ -50,7 +50,10 @@ module ctrc_slice
 
   assign reset = !rst_q;
 
-  // The handshakes and the assertions also watch rst_n itself, so that they stop in the first cycle of a reset and before the first one.
+  // The assertions also watch rst_n itself, so that they stop in the first cycle of a reset.
+  // The port handshakes follow the registered reset alone: in that first cycle the top's logic,
+  // reset at the same edge by the same synchronised reset, discards whatever crosses, and no
+  // path runs from rst_n to a port.
   logic out_of_reset;
 
   assign out_of_reset = rst_q && rst_n;

@@ -136,8 +136,8 @@ module ctrc_slice_entry
     end
   end
 
-  // drop ready as soon as rst_n falls
-  assign in_ready = ready_q && out_of_reset;
+  // drop ready from the edge after rst_n falls
+  assign in_ready = ready_q && !reset;
 
   // check credit bounds
   always @(posedge clk) begin

@@ -60,7 +60,7 @@ module ctrc_slice_fill
   logic [PAGE_BITS-1:2] page;
 
   assign busy = (fill_state != FILL_IDLE);
-  assign fill_ready = ready_q && out_of_reset;
+  assign fill_ready = ready_q && !reset;
   assign reserve = (fill_state == FILL_READ) || (fill_state == FILL_WRITE);
   assign install_set = page[PAGE_SET_LSB +: SET_BITS];
   assign install_tag = page[PAGE_BITS-1:8];

@@ -49,8 +49,8 @@ module ctrc_slice_out
     end
   end
 
-  // drop the message as soon as rst_n falls
-  assign out_valid = valid_q && out_of_reset;
+  // drop the message from the edge after rst_n falls
+  assign out_valid = valid_q && !reset;
 
   // load a block message or a fill request
   always_ff @(posedge clk) begin

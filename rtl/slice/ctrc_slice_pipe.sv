@@ -353,8 +353,8 @@ module ctrc_slice_pipe
     end
   end
 
-  // drop the response as soon as rst_n falls
-  assign rsp_valid = rsp_valid_q && out_of_reset;
+  // drop the response from the edge after rst_n falls
+  assign rsp_valid = rsp_valid_q && !reset;
 
   always_ff @(posedge clk) begin
     if (overflow_answer) begin
