@@ -22,10 +22,10 @@ CI_SLICE_ODB = $(BUILD)/flow/ci/ctrc_slice/results/asap7/ctrc_slice/base/3_3_pla
 CI_TOP_SYNTH = $(BUILD)/flow/ci/ctrc_top/results/asap7/ctrc_top/base/1_2_yosys.v
 
 ci: docs
-	@echo "ci: function checks of the top (lock, design, bench, mutants)"
-	$(SIGNOFF) run signoff/ctrc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
-	@echo "ci: function checks of the slice (lock, design, bench)"
-	$(SIGNOFF) run signoff/ctrc_slice.toml --only lock,design,bench --out $(CI_OUT)/slice-function
+	@echo "ci: function checks of the top (lock, design, bench, coverage, mutants)"
+	$(SIGNOFF) run signoff/ctrc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function
+	@echo "ci: function checks of the slice (lock, design, bench, coverage)"
+	$(SIGNOFF) run signoff/ctrc_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/slice-function
 	@echo "ci: slice through global placement, with its constraints and floorplan checked"
 	$(MAKE) --no-print-directory flow-ci
 	@echo "ci: early sign-off of the placed slice"
