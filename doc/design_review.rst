@@ -105,9 +105,11 @@ models that ran clean in ``make model``. A row marked open names a run that has 
      - With registers at edges 0 to 7 the controller samples the response at edge 8, the limit
        itself, with no spare cycle.
      - minor
-     - Do the park check and slice hash on the port inputs in the accepting cycle, which leaves
-       570 ps, for a latency of 7.
-     - ``test=latency`` (``hit_latency_cycles``), passing
+     - None in cycles. The plan did the park check and slice hash in the accepting cycle for a
+       latency of 7, but the request pins are a south slice away from the strip (about 315 ps),
+       and that path missed by 321 ps at placement. The request is registered at the port, the
+       check and hash run in the next cycle, and the latency is 8, the limit itself.
+     - ``test=latency`` (``hit_latency_cycles`` 8), passing
    * - R11
      - With only the slice rows mirrored, the four slice clock pins lie up to 143 um apart in
        distance from the strip's centre, about 40 ps on M5 against the 100 ps hierarchy skew.
@@ -208,8 +210,8 @@ models that ran clean in ``make model``. A row marked open names a run that has 
        write-back stall then writes that buffer into the macro and refills it with another word,
        so the held read loses its forward and returns the old minor.
      - serious
-     - The stall holds only the requests that have not yet read the macro, and the macro read at
-       edge 3 gives way to the buffer's write. A request that has read the macro goes on and
+     - The stall holds only the requests that have not yet read the macro, and the macro read in
+       stage 3 gives way to the buffer's write. A request that has read the macro goes on and
        takes its forwards before the buffer changes.
      - pipeline model, ``test=writeback`` (a read of A:0 one cycle behind the write to B:0, in
        each minor macro), passing

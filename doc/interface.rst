@@ -188,8 +188,9 @@ are high.
 
 - the core domain is out of reset, as given in the specification's section on resets
 - no BIST run has been started since the last core reset
-- the park queue of that port has room for one more request
-- the input queue of each slice has room for two more requests after this edge
+- the park queue of that port has room for two more requests
+- the input queue of each slice has room for four more requests after this edge, because a request
+  is written into its input queue at the edge after the one that accepts it
 
 ``mem_fill_ready`` is high while the top's fill register is empty, the core domain is out of reset
 and no BIST run has been started since the last core reset. The block takes at most one fill every
@@ -217,7 +218,7 @@ free. Responses on one port can leave in any order except that responses to one 
 the order of their requests.
 
 A request whose counter block is cached and that meets no contention is answered with
-``rspN_valid`` sampled high 7 edges after its accepting edge. When both ports send to one slice
+``rspN_valid`` sampled high 8 edges after its accepting edge. When both ports send to one slice
 at the same edge, the second request is answered one cycle later. A response can be delayed by
 misses, stalls and contention for the response port, and there is no upper bound on that delay
 while the memory controller or the re-encryption engine holds back.
@@ -284,13 +285,14 @@ The outcomes below follow from the ordering rule above, and list what the rule l
        retry queue, and fills go on installing. The write is then answered as an ordinary
        overflow.
    * - A request to a page that is being re-encrypted
-     - From the cycle the page's re-encryption message reaches the top, a new request to the page
-       is written into the park queue of its port. While that queue is not empty, each new
-       request of the port is parked behind it. Parked requests are replayed in port order, each
-       once its page is no longer being re-encrypted, and are answered with counters under the
-       new major. A port's ready falls while its park queue holds 127 or more requests in its
-       macro. A request written to an empty park queue reaches its slice 4 cycles later at the
-       earliest, and a port whose queue is not empty keeps parking until the queue drains.
+     - A request to the page that is accepted at or after the edge at which the page's
+       re-encryption message reaches the top is written into the park queue of its port. While that
+       queue is not empty, each new request of the port is parked behind it. Parked requests are
+       replayed in port order, each once its page is no longer being re-encrypted, and are answered
+       with counters under the new major. A port's ready falls while its park queue holds 126 or
+       more requests in its macro. A request parked in an empty park queue reaches its slice's
+       input queue 5 edges after its accepting edge at the earliest, and a port whose queue is not
+       empty keeps parking until the queue drains.
    * - Two overflows of one slice in quick succession, or more pages than table entries
      - A message waits in its slice's message register until the 4-entry re-encryption table
        has a free entry. A slice that overflows again while its register is occupied stalls

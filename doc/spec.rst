@@ -55,8 +55,8 @@ Units
 ====================  =======  ===========================================================================
 Unit                  Level    Function
 ====================  =======  ===========================================================================
-request steering      top      park check and slice hash in the accepting cycle, one input queue per slice
-                               (two writes and one read a cycle)
+request steering      top      a port register per request port, park check and slice hash in the next
+                               cycle, one input queue per slice (two writes and one read a cycle)
 response merge        top      a response queue per slice and per response port, credits to the slices,
                                one arbiter per response port
 memory path           top      round-robin of the four slices' outbound channels onto ``mem_req_*``,
@@ -88,39 +88,49 @@ within the word is ``L[3:0]``.
 Hit pipeline
 ------------
 
-Each slice takes at most one request a cycle. Stages are counted in rising edges of
-``core_clk`` from the edge that accepts the request (``reqN_valid`` and ``reqN_ready`` high).
+Each slice takes at most one request a cycle. Edges are rising edges of ``core_clk`` counted from
+the edge that accepts the request (``reqN_valid`` and ``reqN_ready`` high). Stages 1 to 5 are the
+slice's own and keep these numbers in the rest of this document.
 
-====  =================================================================================
-Edge  Stage
-====  =================================================================================
-0     park check and slice hash on the port inputs, request written into the slice's
-      input queue (top)
-1     slice input register, the four tag macros capture the set
-2     tag compare, valid bits and miss-status match registered
-3     major macro and one minor macro capture ``{set, way}``
-4     minor selected, incremented for a write, forward applied, overflow detected
-5     slice response register
-6     response port register (top), through the response queue's bypass when it is empty
-====  =================================================================================
+====  ========  ===========================================================================
+Edge  Stage     Work
+====  ========  ===========================================================================
+0     port      request port register (top), loaded at every edge
+1     steering  park check and slice hash on the port register, request written into the
+                slice's input queue (top)
+2     1         slice input register, the four tag macros capture the set
+3     2         tag compare, valid bits and miss-status match registered
+4     3         major macro and one minor macro capture ``{set, way}``
+5     4         minor selected, incremented for a write, forward applied, overflow detected
+6     5         slice response register
+7     response  response port register (top), through the response queue's bypass when it is
+                empty
+====  ========  ===========================================================================
 
 The hit latency is counted from the accepting edge to the first edge at which the controller
-samples ``rspN_valid`` high with that response. The response register at edge 6 drives the port,
-so the controller samples it at edge 7, which gives a latency of 7 cycles against the limit of 8.
-The park check and the hash fit in the accepting cycle because the 400 ps request budget and the
-30 ps setup uncertainty leave 570 ps of the 1.0 ns period.
+samples ``rspN_valid`` high with that response. The response port register at edge 7 drives the
+port, so the controller samples it at edge 8, which gives a latency of 8 cycles, the limit itself.
+The request pins are on the south edge, and a request crosses a south slice (about 315 ps of wire
+and buffers) before it reaches the strip. With the 400 ps input budget and the 30 ps setup
+uncertainty, nothing but a register fits behind that crossing, so the park check and the hash
+run in the cycle after the accepting edge.
 
-Back-to-back writes to one minor word take the incremented word from the edge-4 register instead
+Each slice's input queue has eight places (``IN_QUEUE_DEPTH``). A port's ready is a register, and a
+request is written into its input queue one edge after it is accepted, so ready is raised only
+while every input queue can take four more writes, two from each port over two edges. With eight
+places the randomly hashed hit run keeps 1.998 requests a cycle, while six places lose about 4%.
+
+Back-to-back writes to one minor word take the incremented word from the stage-4 register instead
 of the stale macro data. This loop closes in one cycle. Each minor macro has a one-word write-back
 buffer, which is written into the macro when that macro is idle and forwards to reads of the same
 word. When a write-back finds the buffer holding another word of the same macro while a hit is
-about to read that macro, the stall is decided at the macro-read stage. The requests before edge 3
-hold for one cycle, no read of that macro takes place at edge 3, and that macro cycle writes the
+about to read that macro, the stall is decided at the macro-read stage. The requests before stage 3
+hold for one cycle, no read of that macro takes place at stage 3, and that macro cycle writes the
 buffer's word, so no incremented word is lost. A request that has already read the macro is not
 held, because the macro write in the stall cycle would end its read data. It completes with the
 forwards as usual.
 
-The miss-status match at edge 2 also compares with the request one stage ahead that is allocating
+The miss-status match at stage 2 also compares with the request one stage ahead that is allocating
 or merging, so two misses to one page in consecutive cycles share one entry and count its slots
 correctly.
 
@@ -172,6 +182,13 @@ of that page, and the memory controller must keep that order.
 Fill requests carry the identifier ``{slice[1:0], entry[4:0]}``, and fills may return in any
 order.
 
+In the top, the valid and kind of each slice's outbound channel are registered before the
+round-robin that shares ``mem_req_*``, so no slice output reaches the enable of a 512-bit register
+in the cycle it changes. A fill request or eviction is loaded into the memory request register
+at the second edge after its slice loads it, at the earliest. The top's fill register samples
+``mem_fill_*`` at every edge while it is empty and offers the fill to the slice named by
+``mem_fill_id`` until that slice takes it.
+
 
 Minor overflow and parking
 --------------------------
@@ -194,22 +211,22 @@ An overflow can also occur while an entry replays after its fill. The replaying 
 into the REENC entry itself, and its unanswered requests keep their merge slots, ahead of anything
 in the retry queue, so the order of requests to the page holds.
 
-Each slice has one message register in the top, which holds the page, entry and line. The old
-block stays in the slice's outbound register until the command is issued, so the slice's later
-fill requests and evictions wait behind it. From the edge after a message reaches the register,
-the top parks each new request to the page in the park queue of its port. The top enters the page
-in its re-encryption table and issues the command when a table entry is free and all responses
-that were in that slice's response queues when the message arrived have left the block. While a
-port's park queue is not empty, all new requests of that port are parked behind it, so per-port
-order holds, and because a line always arrives on one port, per-line order holds too.
+Each slice has one message register in the top, which holds the page, entry and line. The old block
+stays in the slice's outbound register until the command is issued, so the slice's later fill
+requests and evictions wait behind it. Each request to the page that is accepted at or after the
+edge at which the message reaches the register is parked in the park queue of its port. The top
+enters the page in its re-encryption table and issues the command when a table entry is free and
+all responses that were in that slice's response queues when the message arrived have left the
+block. While a port's park queue is not empty, all new requests of that port are parked behind it,
+so per-port order holds, and because a line always arrives on one port, per-line order holds too.
 
 ``reenc_done`` pulses once per command, in command order. On it the top frees the table entry and
 releases the slice's REENC entry, which then replays its requests like a filled entry. The top
-replays parked requests from the head of each queue, one a cycle for each port, whenever the
-head's page is in neither the table nor a message register. A request parked in an empty queue
-reaches its slice's input queue 4 cycles later at the earliest. A table entry is held only while
-the engine works, so a held message waits on the engine alone. A port's ready falls when its park
-queue's macro could not take one more request.
+replays parked requests from the head of each queue, one a cycle for each port, whenever the head's
+page is in neither the table nor a message register. A request parked in an empty queue reaches its
+slice's input queue 5 edges after its accepting edge at the earliest. A table entry is held only
+while the engine works, so a held message waits on the engine alone. A port's ready falls when its
+park queue's macro could not take two more requests.
 
 
 Protocol models
@@ -257,13 +274,17 @@ its test clock mux, and its logic is designed to meet 1.0 ns.
 Resets
 ~~~~~~
 
-Each reset (``core_rst_n``, ``ahb_hresetn``, ``tap_trst_n``) is active low, asserts
-asynchronously and is released through a two-flop synchronizer in its own domain. Functional
-registers take the synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The slice registers the top's synchronized core reset once more before it
-fans out. The TAP is not scanned and is cleared asynchronously, and it stays in Test-Logic-Reset
-for two rising edges of TCK after ``tap_trst_n`` rises. ``core_rst_n`` and ``ahb_hresetn`` have no
-effect in test mode, as described under modes below.
+Each reset (``core_rst_n``, ``ahb_hresetn``, ``tap_trst_n``) is active low, asserts asynchronously
+and is released through a two-flop synchronizer in its own domain. Functional registers take the
+synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The slice
+registers the top's synchronized core reset once more before it fans out. The three readies are
+gated by copies of the synchronized core reset that stand next to the ports. Each copy is cleared
+asynchronously by ``core_rst_n`` and set by the first edge that finds the synchronized reset
+released, so a ready falls as soon as ``core_rst_n`` falls and the reset tree stays off the ready
+outputs. Like the synchronizers, these copies are not scanned. The TAP is not scanned and is
+cleared asynchronously, and it stays in Test-Logic-Reset for two rising edges of TCK after
+``tap_trst_n`` rises. ``core_rst_n`` and ``ahb_hresetn`` have no effect in test mode, as described
+under modes below.
 
 No port accepts a transfer while the logic behind it is in reset. ``req0_ready``, ``req1_ready``
 and ``mem_fill_ready`` are low at every edge at which ``core_rst_n`` is low, and stay low until

@@ -6,7 +6,7 @@ package ctrc_pkg;
   localparam int MSHR_ENTRIES = 8;
   localparam int MERGE_SLOTS = 4;
   localparam int ENTRY_BITS = 5;
-  localparam int IN_QUEUE_DEPTH = 6;
+  localparam int IN_QUEUE_DEPTH = 8;
   localparam int RSP_QUEUE_DEPTH = 6;
   localparam int REENC_TABLE_ENTRIES = 4;
   localparam int PARK_QUEUE_DEPTH = 128;

@@ -27,6 +27,7 @@ module ctrc_in_queue
   logic [COUNT_BITS-1:0]       count_q;
   logic                        occupied;
   logic [COUNT_BITS-1:0]       first_index;
+  logic [DEPTH-1:0]            first_at;
   logic [DEPTH-1:0]            first_here;
   logic [DEPTH-1:0]            second_here;
 
@@ -38,16 +39,20 @@ module ctrc_in_queue
   assign pop = occupied & (cancelled[0] | head_ready);
   assign count = count_q;
 
-  // place the writes behind the entries that stay
+  // Place the writes behind the entries that stay. Both positions are decoded from the count
+  // alone and pop only selects between them, because pop follows the slice's in_ready.
   assign first_index = count_q - COUNT_BITS'(pop);
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      first_here[i] = first_valid & (first_index == COUNT_BITS'(i));
+      first_at[i] = pop ? (count_q == COUNT_BITS'(i + 1)) : (count_q == COUNT_BITS'(i));
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      first_here[i] = first_valid & first_at[i];
       if (i == 0) begin
-        second_here[i] = second_valid & ~first_valid & (first_index == '0);
+        second_here[i] = second_valid & ~first_valid & first_at[0];
       end else begin
-        second_here[i] = second_valid & (first_valid ? (first_index == COUNT_BITS'(i - 1)) : (first_index == COUNT_BITS'(i)));
+        second_here[i] = second_valid & (first_valid ? first_at[i-1] : first_at[i]);
       end
     end
   end

@@ -46,6 +46,8 @@ module ctrc_mem_path
   output logic [BLOCK_BITS-1:0]             fill_data
 );
 
+  logic [3:0]              offered_q;
+  logic [3:0][1:0]         offered_kind;
   logic [3:0]              request;
   logic [3:0]              candidate;
   logic [1:0]              priority_q;
@@ -61,17 +63,33 @@ module ctrc_mem_path
   logic                    fill_accept;
   logic                    fill_taken;
   logic                    fill_held;
+  logic                    fill_empty;
   logic                    fill_ready_q;
   logic [3:0]              fill_valid_q;
   logic [ENTRY_BITS-1:0]   fill_entry_q;
   logic [BLOCK_BITS-1:0]   fill_data_q;
 
+  // Register each slice's outbound valid and kind before the round-robin, so that no slice output
+  // reaches the enables of the 512-bit registers in the same cycle. A slice holds its outbound
+  // register until out_ready, so the copy stays true until the grant, which clears it at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offered_q <= 4'b0000;
+    end else begin
+      offered_q <= out_valid & ~out_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offered_kind <= out_kind;
+  end
+
   // One round-robin serves every outbound kind, so a single selected bus feeds both the memory
   // request register and the re-encryption command register.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      request[s] = out_kind[s] == OUT_FILL | out_kind[s] == OUT_EVICT;
-      candidate[s] = out_valid[s] & ((request[s] & ~head_valid_q) | ((out_kind[s] == OUT_REENC) & message_go[s]));
+      request[s] = offered_kind[s] == OUT_FILL | offered_kind[s] == OUT_EVICT;
+      candidate[s] = offered_q[s] & ((request[s] & ~head_valid_q) | ((offered_kind[s] == OUT_REENC) & message_go[s]));
     end
     any_grant = 1'b0;
     granted_slice = priority_q;
@@ -86,7 +104,7 @@ module ctrc_mem_path
     end
   end
 
-  assign granted_message = out_kind[granted_slice] == OUT_REENC;
+  assign granted_message = offered_kind[granted_slice] == OUT_REENC;
   assign take_request = any_grant & ~granted_message;
   assign message_take = any_grant & granted_message;
   assign taken_slice = granted_slice;
@@ -116,7 +134,7 @@ module ctrc_mem_path
 
   always_ff @(posedge clk) begin
     if (take_request) begin
-      head_write <= out_kind[granted_slice] == OUT_EVICT;
+      head_write <= offered_kind[granted_slice] == OUT_EVICT;
       head_page <= taken_page;
       head_id <= {granted_slice, taken_entry};
       head_data <= taken_data;
@@ -129,10 +147,11 @@ module ctrc_mem_path
   assign mem_req_id = head_id;
   assign mem_req_data = head_data;
 
-  // fill register, offered to the slice named by the id
-  assign fill_accept = mem_fill_valid & mem_fill_ready;
+  // fill handshake, offered to the slice named by the id
+  assign fill_accept = mem_fill_valid & fill_ready_q;
   assign fill_taken = |(fill_valid_q & fill_ready);
   assign fill_held = (|fill_valid_q) & ~fill_taken;
+  assign fill_empty = ~(|fill_valid_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,15 +169,17 @@ module ctrc_mem_path
     end
   end
 
+  // The fill register samples the port at every edge while it holds no fill, so the port pins
+  // reach only data inputs. Ready is high only while the register is empty, so an accepted fill
+  // is always the one sampled.
   always_ff @(posedge clk) begin
-    if (fill_accept) begin
+    if (fill_empty) begin
       fill_entry_q <= mem_fill_id[ENTRY_BITS-1:0];
       fill_data_q <= mem_fill_data;
     end
   end
 
-  // Drop ready as soon as the core reset asserts, since the register only clears at the next edge
-  assign mem_fill_ready = fill_ready_q & rst_n;
+  assign mem_fill_ready = fill_ready_q;
   assign fill_valid = fill_valid_q;
   assign fill_entry = fill_entry_q;
   assign fill_data = fill_data_q;

@@ -84,8 +84,10 @@ module ctrc_park_queue
     end
   end
 
-  // The macro holds at most its depth, and the staged push and a possible new one must fit.
-  assign room_next = ({1'b0, stored} + (COUNT_BITS + 1)'(staged_q) + (COUNT_BITS + 1)'(push_possible) - (COUNT_BITS + 1)'(read_issue)) <= (COUNT_BITS + 1)'(PARK_QUEUE_DEPTH - 1);
+  // The macro holds at most its depth. Besides the staged push and a possible one at this edge,
+  // two more must fit, because requests are pushed from the port register a cycle after they are
+  // accepted.
+  assign room_next = ({1'b0, stored} + (COUNT_BITS + 1)'(staged_q) + (COUNT_BITS + 1)'(push_possible) - (COUNT_BITS + 1)'(read_issue)) <= (COUNT_BITS + 1)'(PARK_QUEUE_DEPTH - 2);
 
   assign not_empty = staged_q | (stored != '0) | read_pending | (prefetch_count != 2'd0);
 

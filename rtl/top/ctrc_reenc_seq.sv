@@ -92,9 +92,11 @@ module ctrc_reenc_seq
     end
   end
 
+  // Sample the page at every edge while the register is empty, so the slice outputs reach no
+  // enable. A slice holds its outbound register until it is taken, so the page is stable.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (arrive[s]) begin
+      if (!message_valid_q[s]) begin
         message_page[s] <= out_page[s];
       end
     end

@@ -34,6 +34,7 @@ module ctrc_rsp_merge
   logic [1:0][1:0]             priority_q;
   logic [1:0]                  any_grant;
   logic [1:0][1:0]             granted_slice;
+  logic [1:0][3:0][WIDTH-1:0]  offer;
   logic [1:0][WIDTH-1:0]       selected;
   logic [1:0]                  port_valid_q;
   logic [1:0][WIDTH-1:0]       port_payload_q;
@@ -79,7 +80,17 @@ module ctrc_rsp_merge
       assign grant[p][s] = any_grant[p] & (granted_slice[p] == 2'(s));
     end
 
-    assign selected[p] = head_valid[p][granted_slice[p]] ? head_data[p][granted_slice[p]] : slice_payload[granted_slice[p]];
+    // Choose each slice's offer from registers first, so the grant is the last select.
+    for (genvar s = 0; s < 4; s++) begin : g_offer
+      assign offer[p][s] = head_valid[p][s] ? head_data[p][s] : slice_payload[s];
+    end
+
+    always_comb begin
+      selected[p] = '0;
+      for (int s = 0; s < 4; s++) begin
+        selected[p] = selected[p] | ({WIDTH{grant[p][s]}} & offer[p][s]);
+      end
+    end
 
     // port register
     always_ff @(posedge clk) begin

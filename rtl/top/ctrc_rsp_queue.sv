@@ -22,6 +22,7 @@ module ctrc_rsp_queue
   logic [COUNT_BITS-1:0]       count_q;
   logic [INDEX_BITS-1:0]       write_index;
   logic [INDEX_BITS-1:0]       read_index;
+  logic                        free;
 
   assign head_valid = count_q != '0;
   assign head_data = slot[read_index];
@@ -44,9 +45,13 @@ module ctrc_rsp_queue
     end
   end
 
+  // Write the free slot at every edge and let push only advance the index, so the slice's
+  // response valid reaches no slot enable. The credits keep a full queue from taking a push.
+  assign free = count_q != COUNT_BITS'(DEPTH);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_index == INDEX_BITS'(i)) begin
+      if (free && write_index == INDEX_BITS'(i)) begin
         slot[i] <= push_data;
       end
     end

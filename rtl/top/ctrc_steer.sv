@@ -25,6 +25,7 @@ module ctrc_steer
   input  logic [1:0]                        park_not_empty,
   input  logic [1:0]                        park_room_next,
   output logic [1:0]                        park_push,
+  output logic [1:0][63:0]                  park_push_data,
   output logic [1:0]                        park_push_possible,
   input  logic [1:0]                        park_head_valid,
   input  logic [1:0]                        park_head_clear,
@@ -49,7 +50,10 @@ module ctrc_steer
 
   logic [1:0]                 ready_q;
   logic                       room_q;
-  logic [1:0]                 accept;
+  logic [1:0]                 port_valid_q;
+  logic [1:0]                 port_ready_q;
+  logic [1:0][63:0]           port_data_q;
+  logic [1:0]                 port_request;
   logic [1:0]                 page_blocked;
   logic [1:0]                 park;
   logic [1:0]                 write;
@@ -61,29 +65,45 @@ module ctrc_steer
   logic [1:0][64:0]           port_data;
   logic [3:0][ROOM_BITS-1:0]  queue_next;
   logic [3:0]                 queue_room;
+  logic [3:0]                 queue_room_ahead;
   logic                       room_next;
-  logic [1:0]                 request_event_q;
+  logic                       room_ahead;
   logic [1:0]                 parked_event_q;
 
-  // Drop ready as soon as the core reset asserts, since the register only clears at the next edge
-  assign req_ready = ready_q & {2{rst_n}};
+  assign req_ready = ready_q;
 
-  // park check and hash on the port inputs
+  // Load the port registers at every edge with no logic in front, because the pins are a slice
+  // away. The register holds a request when valid was high while ready was.
+  always_ff @(posedge clk) begin
+    port_valid_q <= req_valid;
+    port_data_q <= req_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ready_q <= 2'b00;
+    end else begin
+      port_ready_q <= ready_q;
+    end
+  end
+
+  assign port_request = port_valid_q & port_ready_q;
+
+  // park check and hash on the port registers
   for (genvar p = 0; p < 2; p++) begin : g_port
-    assign accept[p] = req_valid[p] & req_ready[p];
-    assign request_slice[p] = slice_of(req_data[p][41:6]);
+    assign request_slice[p] = slice_of(port_data_q[p][41:6]);
 
     always_comb begin
       page_blocked[p] = 1'b0;
       for (int i = 0; i < BLOCKED; i++) begin
-        if (blocked_valid[i] && blocked_page[i] == req_data[p][41:6]) begin
+        if (blocked_valid[i] && blocked_page[i] == port_data_q[p][41:6]) begin
           page_blocked[p] = 1'b1;
         end
       end
     end
 
-    assign park[p] = accept[p] & (park_not_empty[p] | page_blocked[p]);
-    assign write[p] = accept[p] & ~park_not_empty[p];
+    assign park[p] = port_request[p] & (park_not_empty[p] | page_blocked[p]);
+    assign write[p] = port_request[p] & ~park_not_empty[p];
 
     // Replay a park queue head whose page was free in the last cycle, unless a message arrived
     // at the last edge.
@@ -93,16 +113,17 @@ module ctrc_steer
     // A port writes its new request or its replayed head, never both, because a port with a
     // non-empty park queue parks every new request. A new request is written before its park
     // check settles and is cancelled in the queue when it was parked.
-    assign port_data[p] = replay[p] ? {1'(p), park_head_data[p]} : {1'(p), req_data[p]};
+    assign port_data[p] = replay[p] ? {1'(p), park_head_data[p]} : {1'(p), port_data_q[p]};
 
     for (genvar s = 0; s < 4; s++) begin : g_slice
       assign port_write[p][s] = (write[p] & request_slice[p] == 2'(s)) | (replay[p] & head_slice[p] == 2'(s));
-      assign port_estimate[p][s] = (accept[p] & request_slice[p] == 2'(s)) | (replay[p] & head_slice[p] == 2'(s));
+      assign port_estimate[p][s] = (port_request[p] & request_slice[p] == 2'(s)) | (replay[p] & head_slice[p] == 2'(s));
     end
   end
 
   assign park_push = park;
-  assign park_push_possible = accept;
+  assign park_push_data = port_data_q;
+  assign park_push_possible = port_request;
   assign park_pop = replay;
 
   assign first_valid = port_write[0];
@@ -112,13 +133,17 @@ module ctrc_steer
   assign second_cancel = ~replay[1] & page_blocked[1];
   assign second_data = port_data[1];
 
-  // keep room for two writes in every input queue
+  // A replay needs room for two writes at the next edge. Ready needs room for four, because the
+  // requests accepted at this edge are written at the next one and those that ready admits at the
+  // edge after.
   for (genvar s = 0; s < 4; s++) begin : g_room
     assign queue_next[s] = {1'b0, queue_count[s]} - ROOM_BITS'(queue_pop[s]) + ROOM_BITS'(port_estimate[0][s]) + ROOM_BITS'(port_estimate[1][s]);
     assign queue_room[s] = queue_next[s] <= ROOM_BITS'(IN_QUEUE_DEPTH - 2);
+    assign queue_room_ahead[s] = queue_next[s] <= ROOM_BITS'(IN_QUEUE_DEPTH - 4);
   end
 
   assign room_next = &queue_room;
+  assign room_ahead = &queue_room_ahead;
 
   // ready from registers only
   always_ff @(posedge clk) begin
@@ -128,7 +153,7 @@ module ctrc_steer
     end else begin
       room_q <= room_next;
       for (int p = 0; p < 2; p++) begin
-        ready_q[p] <= room_next & park_room_next[p] & ~ports_blocked;
+        ready_q[p] <= room_ahead & park_room_next[p] & ~ports_blocked;
       end
     end
   end
@@ -136,16 +161,14 @@ module ctrc_steer
   // count accepted and parked requests
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_event_q <= 2'b00;
       parked_event_q <= 2'b00;
     end else begin
-      request_event_q <= accept;
       parked_event_q <= park;
     end
   end
 
-  assign request_event = request_event_q;
+  assign request_event = port_request;
   assign parked_event = parked_event_q;
-  assign request_accepted = |request_event_q;
+  assign request_accepted = |port_request;
 
 endmodule

@@ -79,9 +79,11 @@ module ctrc_top
   logic core_rst_sync_n;
   logic ahb_clk;
   logic ahb_rst_sync_n;
+  logic [2:0] port_reset_q;
 
   // request steering and input queues
   logic                             ports_blocked;
+  logic [1:0]                       request_ready;
   logic [3:0]                       first_valid;
   logic                             first_cancel;
   logic [64:0]                      first_data;
@@ -100,6 +102,7 @@ module ctrc_top
 
   // park queues
   logic [1:0]                       park_push;
+  logic [1:0][63:0]                 park_push_data;
   logic [1:0]                       park_push_possible;
   logic [1:0]                       park_room_next;
   logic [1:0]                       park_not_empty;
@@ -139,6 +142,7 @@ module ctrc_top
   logic [ENTRY_BITS-1:0]            taken_entry;
   logic [5:0]                       taken_line;
   logic [BLOCK_BITS-1:0]            taken_data;
+  logic                             fill_port_ready;
   logic [3:0]                       fill_valid;
   logic [3:0]                       fill_ready;
   logic [ENTRY_BITS-1:0]            fill_entry;
@@ -197,6 +201,21 @@ module ctrc_top
     .rst_sync_n (core_rst_sync_n)
   );
 
+  // Gate each ready with its own copy of the core reset, cleared at once by the reset pin and set
+  // by the first edge that finds the synchronised reset released. This keeps the reset tree off
+  // the ready outputs. The copies are left out of scan, like the synchronisers.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_reset_q <= 3'b000;
+    end else begin
+      port_reset_q <= {3{core_rst_sync_n}};
+    end
+  end
+
+  assign req0_ready = request_ready[0] & port_reset_q[0];
+  assign req1_ready = request_ready[1] & port_reset_q[1];
+  assign mem_fill_ready = fill_port_ready & port_reset_q[2];
+
   // AHB clock and reset
   ctrc_clock_mux u_ahb_clock_mux (
     .clk_func  (ahb_hclk),
@@ -219,13 +238,14 @@ module ctrc_top
     .ports_blocked      (ports_blocked),
     .req_valid          ({req1_valid, req0_valid}),
     .req_data           ({req1_data, req0_data}),
-    .req_ready          ({req1_ready, req0_ready}),
+    .req_ready          (request_ready),
     .blocked_valid      (blocked_valid),
     .blocked_page       (blocked_page),
     .blocked_grew       (blocked_grew),
     .park_not_empty     (park_not_empty),
     .park_room_next     (park_room_next),
     .park_push          (park_push),
+    .park_push_data     (park_push_data),
     .park_push_possible (park_push_possible),
     .park_head_valid    (park_head_valid),
     .park_head_clear    (park_head_clear),
@@ -268,7 +288,7 @@ module ctrc_top
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .push               (park_push[0]),
-    .push_data          (req0_data),
+    .push_data          (park_push_data[0]),
     .push_possible      (park_push_possible[0]),
     .room_next          (park_room_next[0]),
     .not_empty          (park_not_empty[0]),
@@ -290,7 +310,7 @@ module ctrc_top
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .push               (park_push[1]),
-    .push_data          (req1_data),
+    .push_data          (park_push_data[1]),
     .push_possible      (park_push_possible[1]),
     .room_next          (park_room_next[1]),
     .not_empty          (park_not_empty[1]),
@@ -531,7 +551,7 @@ module ctrc_top
     .mem_req_id     (mem_req_id),
     .mem_req_data   (mem_req_data),
     .mem_fill_valid (mem_fill_valid),
-    .mem_fill_ready (mem_fill_ready),
+    .mem_fill_ready (fill_port_ready),
     .mem_fill_id    (mem_fill_id),
     .mem_fill_data  (mem_fill_data),
     .fill_valid     (fill_valid),
