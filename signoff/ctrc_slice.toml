@@ -49,6 +49,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends on a lockup latch that holds the last scan bit through the high phase of core_clk"
+
+[[allow]]
+what = "constant_output"
+names = ["out_entry[3]", "out_entry[4]"]
+reason = "the entry fields are five bits wide for up to 24 entries, and MSHR_ENTRIES = 8 drives the upper two bits low"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_entry[3]", "fill_entry[4]", "reenc_entry[3]", "reenc_entry[4]"]
+reason = "the entry fields are five bits wide for up to 24 entries, and MSHR_ENTRIES = 8 reads the lower three bits only"
+
 # Port budgets of the slice, derived from the top's registers at the slice edge
 [[timing.port]]
 name = ["rst_n"]

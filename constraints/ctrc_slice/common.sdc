@@ -93,3 +93,11 @@ set_input_delay -max $scan_delay {*}$core [get_ports {scan_en scan_in[*]}]
 set_input_delay -min 0 {*}$core [get_ports {scan_en scan_in[*]}]
 set_output_delay -max $scan_delay {*}$core [get_ports {scan_out[*]}]
 set_output_delay -min 0 {*}$core [get_ports {scan_out[*]}]
+
+# Leave out the setup check on the scan outputs at speed. Each is driven by a lockup latch
+# that opens on the falling edge, so its bit leaves half a cycle after the flops' edge, and
+# the tester strobes the scan outputs only in shift, which is timed in full at 4 ns. The hold
+# check stays.
+if {$mode in {func capture bist flow}} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}

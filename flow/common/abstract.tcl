@@ -12,10 +12,23 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
+set built [expr {[string index $stage 0] >= 4}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CTRC_ROOT)/flow/$level/views.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-if {[string index $stage 0] >= 4} {
+
+# Time a routed level on its extracted parasitics, an earlier one on estimates
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[string index $stage 0] >= 6 && [file exists $spef]} {
+  read_spef $spef
+} elseif {[string index $stage 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+if {$built} {
   set_propagated_clock [all_clocks]
 }
 

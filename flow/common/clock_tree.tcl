@@ -57,6 +57,11 @@ proc repair_after_tree {sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
   estimate_parasitics -placement
+
+  # Free the delay cells for hold repair, which the platform bars with every *xp* cell. A
+  # scan input needs about 25 ps of hold at the fast corner, and HB1xp67 gives it in two
+  # thirds of the area of a BUFx2.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing_helper
   detailed_placement
   check_placement -verbose

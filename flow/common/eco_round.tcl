@@ -1,12 +1,14 @@
 # ECO round on a routed database
 
-# Load the routed level with sign-off's parasitics for each corner
-proc eco_load {database spef_dir sdc} {
+# Load the routed level with sign-off's parasitics, one SPEF for each corner of the flow
+proc eco_load {database spefs sdc} {
+  source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $database
+  set ::clock_tree_built 1
   read_sdc $sdc
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef_dir/$corner.spef
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
   }
   set_propagated_clock [all_clocks]
 }
@@ -41,7 +43,7 @@ proc eco_route {edits} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 0
   filler_placement $::env(FILL_CELLS)
   global_connect
   puts "eco: [dict size $touched] nets routed again"

@@ -56,12 +56,22 @@ export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_COMMON)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_COMMON)/place_repair.tcl
+
+# Stitch the scan chains by location after global placement. The stitch also connects the
+# supplies of the buffers that placement added. The reset register may not end a chain.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_COMMON)/scan_stitch.tcl
+export CTRC_SCAN_CHAINS = 8
+export CTRC_SCAN_SPLIT = x
+export CTRC_SCAN_NOT_LAST = rst_q*
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR_BLOCK)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR_BLOCK)/clock.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

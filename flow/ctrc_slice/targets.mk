@@ -1,6 +1,7 @@
 # Slice targets
 
-.PHONY: flow-slice-synth flow-slice-floorplan flow-slice-place flow-slice-report flow-slice-abstract
+.PHONY: flow-slice flow-slice-synth flow-slice-floorplan flow-slice-place flow-slice-report \
+  flow-slice-cts flow-slice-grt flow-slice-route flow-slice-finish flow-slice-abstract flow-slice-eco
 
 flow-slice-synth:
 	$(call flow_orfs,ctrc_slice) synth
@@ -15,9 +16,40 @@ flow-slice-place:
 flow-slice-report:
 	$(call flow_modes,ctrc_slice,3_place)
 
-# Write the slice's abstract, each timing view in a session of its own
+flow-slice-cts:
+	$(call flow_orfs,ctrc_slice) cts
+
+# Global route alone, to judge overflow before the detailed route
+flow-slice-grt:
+	$(call flow_orfs,ctrc_slice) grt
+
+flow-slice-route:
+	$(call flow_orfs,ctrc_slice) route
+
+# Fill, final report and GDS
+flow-slice-finish:
+	$(call flow_orfs,ctrc_slice) finish
+
+# Write the slice's abstract from the routed database, each timing view in a session of its own
 flow-slice-abstract:
 	for corner in slow typical fast; do \
-	  CTRC_CORNER=$$corner $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_$$corner) || exit 1; \
+	  CTRC_CORNER=$$corner CTRC_STAGE=6_final $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_$$corner) || exit 1; \
 	done
 
+# From RTL to GDS and the timing views
+flow-slice: flow-slice-finish
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-slice-abstract
+
+# Repair the routed slice on sign-off's parasitics as the flow variant eco, then write its final
+# report, GDS and timing views
+SLICE_ECO_RESULTS = $(FLOW_WORK)/ctrc_slice/results/asap7/ctrc_slice
+CTRC_SPEF_DIR ?= $(FLOW_ROOT)/build/signoff-runs/slice-full/parasitics
+flow-slice-eco:
+	mkdir -p $(SLICE_ECO_RESULTS)/eco
+	cp $(SLICE_ECO_RESULTS)/base/5_route.sdc $(SLICE_ECO_RESULTS)/eco/
+	CTRC_SPEF_DIR=$(CTRC_SPEF_DIR) CTRC_ECO_START=$(SLICE_ECO_RESULTS)/base/6_final.odb CTRC_ECO_HOLD_MARGIN=6 \
+	  $(call flow_orfs,ctrc_slice) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/ctrc_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call flow_orfs,ctrc_slice) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	for corner in slow typical fast; do \
+	  CTRC_CORNER=$$corner CTRC_STAGE=6_final $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_$$corner) FLOW_VARIANT=eco || exit 1; \
+	done
