@@ -54,6 +54,8 @@ docs:
 
 -include model/murphi/model.mk
 -include flow/flow.mk
+-include scripts/signoff.mk
+-include scripts/gate.mk
 
 # Layout picture for the README, drawn from a placed or routed database
 PICTURE_ODB ?= $(BUILD)/flow/ctrc_slice/results/asap7/ctrc_slice/base/3_place.odb

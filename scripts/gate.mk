@@ -1,0 +1,23 @@
+# Gate-level simulation checks
+
+BUILD ?= build
+GATE_SLICE_NETLIST ?= $(BUILD)/flow/ctrc_slice/results/asap7/ctrc_slice/base/6_final.v
+GATE_TOP_NETLIST ?= $(BUILD)/flow/ctrc_top/results/asap7/ctrc_top/base/6_final.v
+GATE_WORK ?= $(BUILD)/gate-sim
+GATE_SIM = GATE_WORK=$(GATE_WORK) scripts/gate/gate_sim.sh
+
+.PHONY: check-x-reset check-march
+
+# No control output unknown after the resets, at both levels
+check-x-reset:
+	@status=0; \
+	$(GATE_SIM) x_after_reset slice $(GATE_SLICE_NETLIST) || status=1; \
+	$(GATE_SIM) x_after_reset top $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) || status=1; \
+	exit $$status
+
+# March C- on every macro of the final netlists, started over the TAP at the top
+check-march:
+	@status=0; \
+	$(GATE_SIM) march_on_final_netlist slice $(GATE_SLICE_NETLIST) || status=1; \
+	$(GATE_SIM) march_on_final_netlist top $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) || status=1; \
+	exit $$status
