@@ -298,6 +298,99 @@ if {$scan == 0} {
 }
 puts "check: $scan scan flops, $plain plain flops outside the exclusions"
 
+# scan chains: trace each chain back from its end to its scan input
+proc chain_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [list pin $term]
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      return [list port $term]
+    }
+  }
+  return NULL
+}
+
+proc trace_chain {sink_net} {
+  set flops 0
+  set lockup_last 0
+  set first 1
+  set last_flop ""
+  set net $sink_net
+  for {set step 0} {$step < 100000} {incr step} {
+    set found [chain_driver $net]
+    if {$found eq "NULL"} {
+      return [list $flops "" $lockup_last $last_flop]
+    }
+    lassign $found kind driver
+    if {$kind eq "port"} {
+      return [list $flops [$driver getName] $lockup_last $last_flop]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match DLL* $master]} {
+      set lockup_last [expr {$lockup_last || $first}]
+      set net [[$inst findITerm D] getNet]
+    } elseif {[string match SDFH* $master]} {
+      if {$last_flop eq ""} {
+        set last_flop [$inst getName]
+      }
+      incr flops
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    } else {
+      return [list $flops "" $lockup_last $last_flop]
+    }
+    set first 0
+  }
+  return [list $flops "" $lockup_last $last_flop]
+}
+
+set chain_count $::env(CTRC_SCAN_CHAINS)
+set sinks [expr {[info exists ::env(CTRC_SCAN_SINKS)] ? $::env(CTRC_SCAN_SINKS) : {}}]
+set not_last [expr {[info exists ::env(CTRC_SCAN_NOT_LAST)] ? $::env(CTRC_SCAN_NOT_LAST) : {}}]
+set lengths {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  if {[llength $sinks]} {
+    lassign [split [lindex $sinks $k] /] sink_inst sink_pin
+    set term [[$block findInst $sink_inst] findITerm $sink_pin]
+  } else {
+    set term [$block findBTerm "scan_out\[$k\]"]
+  }
+  if {$term eq "NULL"} {
+    fail "chain $k has no end pin"
+    continue
+  }
+  lassign [trace_chain [$term getNet]] flops start lockup last_flop
+  if {$start ne "scan_in\[$k\]"} {
+    fail "chain $k starts at '$start', expected scan_in\[$k\]"
+  }
+  if {!$lockup} {
+    fail "chain $k does not end on a lockup latch"
+  }
+  foreach pattern $not_last {
+    if {[string match $pattern $last_flop]} {
+      fail "chain $k ends on $last_flop"
+    }
+  }
+  lappend lengths $flops
+}
+if {[llength $lengths]} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$shortest < 0.95 * $longest} {
+    fail "chains of $shortest to $longest flops, more than 5% apart"
+  }
+  puts "check: $chain_count chains of $shortest to $longest flops"
+}
+
 # routing layers: the setting, signal wires and supply pins
 set top_layers [dict create ctrc_slice {M6 M6} ctrc_top {M7 M9}]
 lassign [dict get $top_layers $level] signal_top supply_top
