@@ -80,6 +80,68 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
 
+# Supply feeds: the bumps on the 50 um pitch from 25 um inside the die, VDD and VSS in alternate
+# columns, each given as five points along its M9 strap over the pad's 16 um
+[power]
+sources.VDD = [
+  ["M9", 25.00, 17.50], ["M9", 25.00, 21.25], ["M9", 25.00, 25.00], ["M9", 25.00, 28.75], ["M9", 25.00, 32.50],
+  ["M9", 25.00, 67.50], ["M9", 25.00, 71.25], ["M9", 25.00, 75.00], ["M9", 25.00, 78.75], ["M9", 25.00, 82.50],
+  ["M9", 25.00, 117.50], ["M9", 25.00, 121.25], ["M9", 25.00, 125.00], ["M9", 25.00, 128.75], ["M9", 25.00, 132.50],
+  ["M9", 25.00, 167.50], ["M9", 25.00, 171.25], ["M9", 25.00, 175.00], ["M9", 25.00, 178.75], ["M9", 25.00, 182.50],
+  ["M9", 25.00, 217.50], ["M9", 25.00, 221.25], ["M9", 25.00, 225.00], ["M9", 25.00, 228.75], ["M9", 25.00, 232.50],
+  ["M9", 25.00, 267.50], ["M9", 25.00, 271.25], ["M9", 25.00, 275.00], ["M9", 25.00, 278.75], ["M9", 25.00, 282.50],
+  ["M9", 25.00, 317.50], ["M9", 25.00, 321.25], ["M9", 25.00, 325.00], ["M9", 25.00, 328.75], ["M9", 25.00, 332.50],
+  ["M9", 25.00, 367.50], ["M9", 25.00, 371.25], ["M9", 25.00, 375.00], ["M9", 25.00, 378.75], ["M9", 25.00, 382.50],
+  ["M9", 125.00, 17.50], ["M9", 125.00, 21.25], ["M9", 125.00, 25.00], ["M9", 125.00, 28.75], ["M9", 125.00, 32.50],
+  ["M9", 125.00, 67.50], ["M9", 125.00, 71.25], ["M9", 125.00, 75.00], ["M9", 125.00, 78.75], ["M9", 125.00, 82.50],
+  ["M9", 125.00, 117.50], ["M9", 125.00, 121.25], ["M9", 125.00, 125.00], ["M9", 125.00, 128.75], ["M9", 125.00, 132.50],
+  ["M9", 125.00, 167.50], ["M9", 125.00, 171.25], ["M9", 125.00, 175.00], ["M9", 125.00, 178.75], ["M9", 125.00, 182.50],
+  ["M9", 125.00, 217.50], ["M9", 125.00, 221.25], ["M9", 125.00, 225.00], ["M9", 125.00, 228.75], ["M9", 125.00, 232.50],
+  ["M9", 125.00, 267.50], ["M9", 125.00, 271.25], ["M9", 125.00, 275.00], ["M9", 125.00, 278.75], ["M9", 125.00, 282.50],
+  ["M9", 125.00, 317.50], ["M9", 125.00, 321.25], ["M9", 125.00, 325.00], ["M9", 125.00, 328.75], ["M9", 125.00, 332.50],
+  ["M9", 125.00, 367.50], ["M9", 125.00, 371.25], ["M9", 125.00, 375.00], ["M9", 125.00, 378.75], ["M9", 125.00, 382.50],
+  ["M9", 225.00, 17.50], ["M9", 225.00, 21.25], ["M9", 225.00, 25.00], ["M9", 225.00, 28.75], ["M9", 225.00, 32.50],
+  ["M9", 225.00, 67.50], ["M9", 225.00, 71.25], ["M9", 225.00, 75.00], ["M9", 225.00, 78.75], ["M9", 225.00, 82.50],
+  ["M9", 225.00, 117.50], ["M9", 225.00, 121.25], ["M9", 225.00, 125.00], ["M9", 225.00, 128.75], ["M9", 225.00, 132.50],
+  ["M9", 225.00, 167.50], ["M9", 225.00, 171.25], ["M9", 225.00, 175.00], ["M9", 225.00, 178.75], ["M9", 225.00, 182.50],
+  ["M9", 225.00, 217.50], ["M9", 225.00, 221.25], ["M9", 225.00, 225.00], ["M9", 225.00, 228.75], ["M9", 225.00, 232.50],
+  ["M9", 225.00, 267.50], ["M9", 225.00, 271.25], ["M9", 225.00, 275.00], ["M9", 225.00, 278.75], ["M9", 225.00, 282.50],
+  ["M9", 225.00, 317.50], ["M9", 225.00, 321.25], ["M9", 225.00, 325.00], ["M9", 225.00, 328.75], ["M9", 225.00, 332.50],
+  ["M9", 225.00, 367.50], ["M9", 225.00, 371.25], ["M9", 225.00, 375.00], ["M9", 225.00, 378.75], ["M9", 225.00, 382.50],
+]
+sources.VSS = [
+  ["M9", 75.00, 17.50], ["M9", 75.00, 21.25], ["M9", 75.00, 25.00], ["M9", 75.00, 28.75], ["M9", 75.00, 32.50],
+  ["M9", 75.00, 67.50], ["M9", 75.00, 71.25], ["M9", 75.00, 75.00], ["M9", 75.00, 78.75], ["M9", 75.00, 82.50],
+  ["M9", 75.00, 117.50], ["M9", 75.00, 121.25], ["M9", 75.00, 125.00], ["M9", 75.00, 128.75], ["M9", 75.00, 132.50],
+  ["M9", 75.00, 167.50], ["M9", 75.00, 171.25], ["M9", 75.00, 175.00], ["M9", 75.00, 178.75], ["M9", 75.00, 182.50],
+  ["M9", 75.00, 217.50], ["M9", 75.00, 221.25], ["M9", 75.00, 225.00], ["M9", 75.00, 228.75], ["M9", 75.00, 232.50],
+  ["M9", 75.00, 267.50], ["M9", 75.00, 271.25], ["M9", 75.00, 275.00], ["M9", 75.00, 278.75], ["M9", 75.00, 282.50],
+  ["M9", 75.00, 317.50], ["M9", 75.00, 321.25], ["M9", 75.00, 325.00], ["M9", 75.00, 328.75], ["M9", 75.00, 332.50],
+  ["M9", 75.00, 367.50], ["M9", 75.00, 371.25], ["M9", 75.00, 375.00], ["M9", 75.00, 378.75], ["M9", 75.00, 382.50],
+  ["M9", 175.00, 17.50], ["M9", 175.00, 21.25], ["M9", 175.00, 25.00], ["M9", 175.00, 28.75], ["M9", 175.00, 32.50],
+  ["M9", 175.00, 67.50], ["M9", 175.00, 71.25], ["M9", 175.00, 75.00], ["M9", 175.00, 78.75], ["M9", 175.00, 82.50],
+  ["M9", 175.00, 117.50], ["M9", 175.00, 121.25], ["M9", 175.00, 125.00], ["M9", 175.00, 128.75], ["M9", 175.00, 132.50],
+  ["M9", 175.00, 167.50], ["M9", 175.00, 171.25], ["M9", 175.00, 175.00], ["M9", 175.00, 178.75], ["M9", 175.00, 182.50],
+  ["M9", 175.00, 217.50], ["M9", 175.00, 221.25], ["M9", 175.00, 225.00], ["M9", 175.00, 228.75], ["M9", 175.00, 232.50],
+  ["M9", 175.00, 267.50], ["M9", 175.00, 271.25], ["M9", 175.00, 275.00], ["M9", 175.00, 278.75], ["M9", 175.00, 282.50],
+  ["M9", 175.00, 317.50], ["M9", 175.00, 321.25], ["M9", 175.00, 325.00], ["M9", 175.00, 328.75], ["M9", 175.00, 332.50],
+  ["M9", 175.00, 367.50], ["M9", 175.00, 371.25], ["M9", 175.00, 375.00], ["M9", 175.00, 378.75], ["M9", 175.00, 382.50],
+  ["M9", 275.00, 17.50], ["M9", 275.00, 21.25], ["M9", 275.00, 25.00], ["M9", 275.00, 28.75], ["M9", 275.00, 32.50],
+  ["M9", 275.00, 67.50], ["M9", 275.00, 71.25], ["M9", 275.00, 75.00], ["M9", 275.00, 78.75], ["M9", 275.00, 82.50],
+  ["M9", 275.00, 117.50], ["M9", 275.00, 121.25], ["M9", 275.00, 125.00], ["M9", 275.00, 128.75], ["M9", 275.00, 132.50],
+  ["M9", 275.00, 167.50], ["M9", 275.00, 171.25], ["M9", 275.00, 175.00], ["M9", 275.00, 178.75], ["M9", 275.00, 182.50],
+  ["M9", 275.00, 217.50], ["M9", 275.00, 221.25], ["M9", 275.00, 225.00], ["M9", 275.00, 228.75], ["M9", 275.00, 232.50],
+  ["M9", 275.00, 267.50], ["M9", 275.00, 271.25], ["M9", 275.00, 275.00], ["M9", 275.00, 278.75], ["M9", 275.00, 282.50],
+  ["M9", 275.00, 317.50], ["M9", 275.00, 321.25], ["M9", 275.00, 325.00], ["M9", 275.00, 328.75], ["M9", 275.00, 332.50],
+  ["M9", 275.00, 367.50], ["M9", 275.00, 371.25], ["M9", 275.00, 375.00], ["M9", 275.00, 378.75], ["M9", 275.00, 382.50],
+]
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top segment ends on a lockup latch before its slice, and one stands wherever a segment changes clock domain"
+
 # Inputs that no register reads
 [[allow]]
 what = "unread_input"

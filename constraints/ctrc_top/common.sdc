@@ -133,6 +133,20 @@ set_input_delay -min 0 {*}$core [get_ports {scan_en scan_in[*]}]
 set_output_delay -max $scan_delay {*}$core [get_ports {scan_out[*]}]
 set_output_delay -min 0 {*}$core [get_ports {scan_out[*]}]
 
+# Time the scan ports at the shift rate in the flow, which runs core_clk at 1 GHz. Every
+# at-speed mode holds scan_en by case analysis, scan_en changes only around a shift, and the
+# chains move data only in shift, so these paths get four core cycles and the shift budget, as
+# in shift mode.
+if {$mode eq "flow"} {
+  set shift_budget [expr {0.4 * 4000.0}]
+  set_input_delay -max $shift_budget {*}$core [get_ports {scan_en scan_in[*]}]
+  set_output_delay -max $shift_budget {*}$core [get_ports {scan_out[*]}]
+  set_multicycle_path -setup 4 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -hold 3 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -setup 4 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 3 -to [get_ports {scan_out[*]}]
+}
+
 # Bound the core reset, which is asserted asynchronously and released through the reset
 # synchroniser, by one core period to every register it reaches, and drop its hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]

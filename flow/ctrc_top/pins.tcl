@@ -29,6 +29,46 @@ place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] -pin_size {0.
 set clear [format "bottom:%.3f-%.3f" [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
 set ::env(PLACE_PINS_ARGS) "$::env(PLACE_PINS_ARGS) -exclude $clear"
 
+# Keep every pin off the straps that reach its edge. Over the slices M7 is the only open layer,
+# so a south pin under an M7 strap has no track to leave by, and the router then overflows on
+# the slices' blocked layers.
+set die_height [ord::dbu_to_microns [$die yMax]]
+set reach 5.0
+set clearance 0.2
+set kept_off 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach special_wire [$net getSWires] {
+    foreach box [$special_wire getWires] {
+      if {[$box getTechLayer] eq "NULL"} continue
+      set layer [[$box getTechLayer] getName]
+      lassign [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $edge}] x0 y0 x1 y1
+      set sides {}
+      if {$layer eq "M7" && $y0 < $reach} {
+        lappend sides bottom
+      }
+      if {$layer eq "M7" && $y1 > $die_height - $reach} {
+        lappend sides top
+      }
+      if {$layer in {M4 M6} && $x0 < $reach} {
+        lappend sides left
+      }
+      if {$layer in {M4 M6} && $x1 > $die_width - $reach} {
+        lappend sides right
+      }
+      foreach side $sides {
+        if {$side in {bottom top}} {
+          set span [format "%.3f-%.3f" [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
+        } else {
+          set span [format "%.3f-%.3f" [expr {$y0 - $clearance}] [expr {$y1 + $clearance}]]
+        }
+        append ::env(PLACE_PINS_ARGS) " -exclude $side:$span"
+        incr kept_off
+      }
+    }
+  }
+}
+
 # Put the functional ports on the south edge, AHB and TAP on the north edge
 set south [ports_matching {core_rst_n req* rsp* mem_* reenc_*}]
 set north [ports_matching {ahb_* tap_*}]
@@ -49,4 +89,5 @@ for {set chain 0} {$chain < 32} {incr chain} {
 }
 set_io_pin_constraint -pin_names $west -region left:$strip_span
 set_io_pin_constraint -pin_names $east -region right:$strip_span
+puts "pins: $kept_off strap spans kept free of pins"
 puts "pins: core_clk at x = [format %.3f $clock_x] um, [llength $south] south, [llength $north] north, [llength $west] west, [llength $east] east"

@@ -16,6 +16,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 SLICE_ABSTRACT = $(CTRC_WORK)/ctrc_slice/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(SLICE_ABSTRACT)/ctrc_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SLICE_ABSTRACT)/ctrc_slice_slow.lib
+export ADDITIONAL_GDS = $(CTRC_WORK)/ctrc_slice/results/asap7/ctrc_slice/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # corners
@@ -30,6 +31,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
+# Gate the clocks of enable registers, in groups of at least four, with the flow's own script
+export SYNTH_SCRIPT = $(FLOW_DIR_BLOCK)/synth.tcl
+export CTRC_GATE_MIN_FLOPS = 4
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR_BLOCK)/outline.tcl
 export CTRC_STRIP_HEIGHT = 110
@@ -41,7 +46,7 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
-export CTRC_SCAN_EXCLUDE = u_tap.*
+export CTRC_SCAN_EXCLUDE = u_tap.* u_core_reset_sync.* u_ahb_reset_sync.* port_reset_q*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR_BLOCK)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR_BLOCK)/keepout.tcl
@@ -65,18 +70,48 @@ export GPL_TIMING_DRIVEN = 1
 # the routability loop spent most of the placement time doing so.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Leave out the setup repair after detailed placement. The south request paths leave about ten
-# thousand violating endpoints. Repair brought the worst slack from -343 ps to -215 ps and held
-# it there through 1,340 passes and 40 minutes, with every endpoint or with the worst alone; the
-# paths need a change of RTL or pins first.
+# Repair setup after detailed placement for a bounded number of passes. An unbounded repair
+# of the first placement held its worst slack for 40 minutes without progress.
 export TNS_END_PERCENT = 100
-export CTRC_PLACE_REPAIR = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_COMMON)/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_COMMON)/place_repair.tcl
+export CTRC_PLACE_REPAIR_PASSES = 150
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR_BLOCK)/place_repair.tcl
+
+# Stitch 32 chains by location after global placement. Chains 0 to 7 end on slice 0 (south-west),
+# 8 to 15 on slice 2 (north-west), 16 to 23 on slice 1 (south-east) and 24 to 31 on slice 3
+# (north-east), each through a lockup latch, and each slice's scan outputs drive the scan output
+# ports of its chains. The stitch also connects the supplies of the buffers that placement added.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_COMMON)/scan_stitch.tcl
+export CTRC_SCAN_CHAINS = 32
+export CTRC_SCAN_SPLIT = x
+export CTRC_SCAN_SINKS = $(foreach slice,0 2 1 3,$(foreach bit,0 1 2 3 4 5 6 7,u_slice$(slice)/scan_in[$(bit)]))
+export CTRC_SCAN_FEEDS = $(foreach slice,0 2 1 3,$(foreach bit,0 1 2 3 4 5 6 7,u_slice$(slice)/scan_out[$(bit)]))
+export CTRC_SCAN_NOT_LAST = *_sync.stage1*
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR_BLOCK)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR_BLOCK)/clock.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
+export CTRC_HOLD_BUFFER_PERCENT = 12
 export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR_BLOCK)/route.tcl
+export FASTROUTE_TCL = $(FLOW_DIR_BLOCK)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR_BLOCK)/route_end.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Route without timing-driven net ordering. With it, the router's timing update stopped on an
+# input delay's reference pin (ORD-2018) thirty minutes into the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR_BLOCK)/final.tcl
+
+# ECO: the slices' clock insertion at the slow corner, between the routed view's shortest and
+# longest path, and the cell that delays their clock pins
+export CTRC_SLICE_INSERTION = 165
+export CTRC_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CTRC_CLOCK_DELAY_PS = 15

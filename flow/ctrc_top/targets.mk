@@ -1,6 +1,7 @@
 # Top targets
 
-.PHONY: flow-top-synth flow-top-floorplan flow-top-place flow-top-report
+.PHONY: flow-top flow-top-synth flow-top-floorplan flow-top-place flow-top-cts flow-top-grt flow-top-eco \
+  flow-top-route flow-top-finish flow-top-report
 
 flow-top-synth:
 	$(call flow_orfs,ctrc_top) synth
@@ -12,6 +13,34 @@ flow-top-place:
 	$(call flow_orfs,ctrc_top) place
 	$(call flow_modes,ctrc_top,3_place)
 
+flow-top-cts:
+	$(call flow_orfs,ctrc_top) cts
+
+# Global route alone, to judge overflow before the detailed route
+flow-top-grt:
+	$(call flow_orfs,ctrc_top) grt
+
+flow-top-route:
+	$(call flow_orfs,ctrc_top) route
+
+# Fill, final report and GDS with the slices' GDS merged
+flow-top-finish:
+	$(call flow_orfs,ctrc_top) finish
+
 flow-top-report:
 	$(call flow_modes,ctrc_top,3_place)
 
+# From RTL to GDS, after the slice and its views
+flow-top: flow-slice flow-slice-abstract
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk flow-top-finish
+
+# Repair the routed top on sign-off's parasitics as the flow variant eco, then write its final
+# report and GDS
+TOP_ECO_RESULTS = $(FLOW_WORK)/ctrc_top/results/asap7/ctrc_top
+TOP_SPEF_DIR ?= $(FLOW_ROOT)/build/signoff-runs/top-full/parasitics
+flow-top-eco:
+	mkdir -p $(TOP_ECO_RESULTS)/eco
+	cp $(TOP_ECO_RESULTS)/base/5_route.sdc $(TOP_ECO_RESULTS)/eco/
+	CTRC_SPEF_DIR=$(TOP_SPEF_DIR) CTRC_ECO_START=$(TOP_ECO_RESULTS)/base/6_final.odb \
+	  $(call flow_orfs,ctrc_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/ctrc_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call flow_orfs,ctrc_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
