@@ -57,10 +57,13 @@ docs:
 -include scripts/signoff.mk
 -include scripts/gate.mk
 
-# Layout picture for the README, drawn from a placed or routed database
-PICTURE_ODB ?= $(BUILD)/flow/ctrc_slice/results/asap7/ctrc_slice/base/3_place.odb
-PICTURE ?= doc/images/slice_placed.png
+# Layout picture for the README: the top with each slice drawn from its own layout
+PICTURE_STAGE ?= 6_final
+PICTURE_ODB ?= $(BUILD)/flow/ctrc_top/results/asap7/ctrc_top/base/$(PICTURE_STAGE).odb
+PICTURE_SLICE_ODB ?= $(BUILD)/flow/ctrc_slice/results/asap7/ctrc_slice/base/6_final.odb
+PICTURE ?= doc/images/ctrc_top.png
 picture:
 	mkdir -p $(BUILD)/picture
-	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=$(BUILD)/picture/boxes.txt openroad -exit -no_splash scripts/layout_boxes.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/picture/boxes.txt $(PICTURE) 600
+	LAYOUT_ODB=$(PICTURE_SLICE_ODB) LAYOUT_BOXES=$(BUILD)/picture/slice.txt openroad -exit -no_splash scripts/layout_boxes.tcl
+	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=$(BUILD)/picture/top.txt openroad -exit -no_splash scripts/layout_boxes.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/picture/top.txt $(PICTURE) 700 ctrc_slice=$(BUILD)/picture/slice.txt

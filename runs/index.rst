@@ -82,6 +82,42 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - \-
      - \-
      - \-
+   * - top-s1
+     - top, synthesis with clock gating
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 38,866 logic
+     - 97 clock gates
+   * - top-p4
+     - top, placed, port registers and clock gating
+     - +5.0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 49,239
+     - 8,127 cells, 89,456 macros
+   * - top-g2
+     - top, trial global route, router reaches M8 at no capacity
+     - \-
+     - \-
+     - \-
+     - 548
+     - \-
+     - \-
+     - \-
+   * - slice-r1
+     - slice, routed (stitched scan, clock tree, M2 to M6)
+     - +35.6
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 30,642
+     - 4,213 cells, 6,671 macros
 
 Function runs (``signoff run --only``) on the RTL:
 
@@ -112,5 +148,24 @@ Function runs (``signoff run --only``) on the RTL:
    * - bench-5
      - top and slice: lock, design, bench, ``MSHR_ENTRIES`` 8
      - 11 of 11 passed at both levels; the slice is tested in place as its four copies
+   * - bench-6
+     - top: lock, design, bench, after the slice's port handshakes moved to its registered reset
+     - 11 of 11 passed; a first attempt that also took ``rst_n`` out of the slice's assertions
+       failed ``test=resets`` on an entry-number assertion in the first cycle of a reset
+   * - cov-1
+     - top and slice: coverage
+     - top 99.6% of lines and 97.2% of branches, slice 100% and 99.4% (bar 90%)
+   * - bench-7
+     - top and slice: lock, design, bench, mutants, with the port registers
+     - 11 of 11 passed at both levels: requests_per_cycle 2.000, hit_latency_cycles 8,
+       bist_cycles 11,539; mutants 28 of 30 and 19 of 20
+   * - gate-1
+     - slice and top: gatesim and the own netlist simulations on the synthesised netlists
+     - 11 of 11 runs pass from four starts on each; reset X check and March C- pass (38 of 38 at
+       the top, started over the TAP and over AHB)
+   * - slice-so1
+     - slice: every check on the routed slice (run slice-full)
+     - FAIL: ir 1.33% (limit 0.4%), two slew pins at 333 and 329 ps (limit 320 ps), four
+       entry bits flagged constant or unread, no record row; every other check passes
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -224,3 +224,174 @@ fails on any other. The floorplan check was seen to fail on a bad input (the sli
 ``MAX_ROUTING_LAYER=M7``)::
 
     check: FAIL MAX_ROUTING_LAYER is M7, expected M6
+
+bench-6: the slice's port handshakes follow its registered reset
+----------------------------------------------------------------
+
+The placed top (top-p3) had the top's reset synchroniser in front of the response-queue, fill
+and re-encryption enables, because the slice ANDed ``in_ready``, ``fill_ready``, ``out_valid``
+and ``rsp_valid`` with its ``rst_n`` input. The gates now use the slice's registered reset. In the
+first cycle of a reset the top, reset at the same edge by the same synchronised reset, discards
+whatever crosses. A first attempt also took ``rst_n`` out of the slice's assertions and failed::
+
+    fail run/test=resets,verilator+rand+reset+2: %Error: ctrc_slice.sv:600: Assertion failed in
+    ctrc_tb.dut.u_slice1
+
+The entry-number assertion then fired on the top's random register values in the first cycle of
+a reset. The assertions watch ``rst_n`` again, and all eleven runs pass.
+
+top-s1 and top-p4: port registers and clock gating
+--------------------------------------------------
+
+Each request port now ends in a register loaded at every edge, so the hash, the park check and
+the input-queue write happen one edge later (hit latency 8, the limit; ``IN_QUEUE_DEPTH`` 8 keeps
+2.000 requests per cycle on random hashing). The readies are gated by three port-side reset flops
+that ``core_rst_n`` clears at once, the fill register samples the fill port while it is empty,
+the memory path's round-robin works on registered slice valids, and the response-queue and
+message-register enables come from registers only.
+
+The top's synthesis runs Yosys ``clockgate`` with ``ICGx1_ASAP7_75t_R`` ahead of ``dfflibmap``
+(groups of at least four flops, SE on ``scan_en``): 97 gates over 8,694 enable flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-p3
+     - top-p4
+   * - logic cells after synthesis (buffers and ties aside)
+     - 51,754
+     - 38,866 (54,797 without clock gating)
+   * - placed cells
+     - 66,938
+     - 49,239
+   * - setup WNS at SS, func / capture / bist
+     - -342.8 / -342.8 / -342.8 ps
+     - +5.0 / +19.5 / +5.0 ps
+   * - SLVT share
+     - 11.3%
+     - 10.4%
+
+``signoff run signoff/ctrc_top.toml --only size`` passes on the gated netlist (42,201 cells).
+
+top-g2: the router closed M7 over the slices
+--------------------------------------------
+
+The global router blocks its top layer over any macro that obstructs the layer below. The slices
+obstruct M1 to M6 and the top's top layer was M7, so the router took M7 as closed over all four
+slices (M7 resources 1.08 million with the slices, 3.21 million without) and the 1,955 south
+nets had no vertical layer over the south slices. About a tenth of the south pins also sat under
+M7 straps. The router's range now reaches M8 at zero capacity (detailed routing stays on M7),
+the pins keep off every strap that reaches their edge, and M7 is adjusted by 0.1. A ten-iteration
+trial on the new placement left an overflow of 548, against 328,481 before.
+
+The mirrored slices' M3 pins then sat half a pitch off the top's M3 grid, which stopped pin
+access (``DRT-0073 No access point for u_slice1/bist_done``): no slice width keeps both M3 and M5
+on grid when mirrored. Extra M3 tracks under those pins (518 tracks in 16 runs) give them access.
+
+slice-r1 and slice-so1: the slice to GDS and its first whole sign-off run
+-------------------------------------------------------------------------
+
+Scan flops are stitched after global placement into eight chains of 553 and 554 flops, each
+starting at the flop nearest its ``scan_in`` pin and ending on a DLLx1 lockup at its ``scan_out``
+pin. The SRAM clock pins are taken off before the clock tree and hung on register leaves after
+it. Global routing had no overflow (24.7% of resources) and detailed routing ended with no
+violation after four passes (11,201, 1,729, 1,128, 27, 0).
+
+Each lockup opens on the falling edge, so at 1 GHz ``scan_out`` missed its 400 ps budget by 17.6
+ps. The setup check on ``scan_out`` is left out in func, capture and bist, where the tester does
+not strobe it, and shift is timed in full (+274.6 ps).
+
+``signoff run signoff/ctrc_slice.toml`` (run slice-full) passed lock, design, bench, coverage,
+mutants (93.3%, 80.0%), gatesim, size, equiv, rtl, crossings, placement, macros, grid, routing,
+antenna, power, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained and exceptions.
+Its misses::
+
+    fail drop/VDD: 1.3279 % (at most 0.4), 9.29 mV at u_tags.g_way[1].u_sram.u_macro (140.641, 74.4)
+    fail slew/func/SS: 2 pins over; worst input180/A 0.3334 ns (at most 0.32), hold6019/Y 0.3289 ns
+    fail constant_output: 2 constant outputs not listed under [[allow]]: out_entry[3], out_entry[4]
+    fail unread_input: 4 unread inputs not listed: fill_entry[3], fill_entry[4], reenc_entry[3], reenc_entry[4]
+
+The entry fields are five bits wide for up to 24 entries, and with ``MSHR_ENTRIES`` at 8 the top
+two bits are constant or unread; they are now listed with that reason. The IR drop is worst at the
+tag macros' supply, and the worst standard cell (a clock buffer) reads 0.52%. Closing it needs
+denser M5 and M6 straps over the tag stack and the logic band, which means a new floorplan run.
+The slew misses are a hold delay cell driving a port buffer over a long wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run slice-full)
+     - Value
+     - Limit
+   * - setup slack, SS, func / capture / bist / shift
+     - +35.6 / +35.6 / +35.6 / +274.6 ps
+     - 0
+   * - hold slack, FF, every mode
+     - +3.7 ps
+     - 0
+   * - skew (registers, lockups and SRAM clock pins)
+     - 38.5 ps
+     - 80 ps
+   * - SLVT share
+     - 12.6% (3,867 of 30,642 cells)
+     - 28%
+   * - hold-repair cells
+     - 996 cells, 98.4 um2, 2.34% of cell area
+     - under 10%
+   * - utilisation (cells, taps and macros over the core)
+     - 50.85%
+     - 52%
+   * - power in the workload window
+     - 61.4 mW, of which 45.2 mW in the macros
+     -
+
+The project's own checks
+------------------------
+
+Each check ends with one PASS or FAIL line and was seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result on it
+   * - skew
+     - placed databases (no clock tree)
+     - FAIL at 1,396 ps
+   * - slvt_share
+     - 5,000 cells swapped to SLVT
+     - FAIL at 45.87%
+   * - hold_buffer_area
+     - 7,000 added hold buffers
+     - FAIL at 11.41%
+   * - channel_width
+     - ``u_slice1`` moved 5 um
+     - FAIL at 16.16 um and -0.68 um
+   * - slice_utilisation
+     - the placed slice
+     - FAIL at 49.68%
+   * - clock_pin_slew
+     - a scratch copy of the constraints with a 60 ps clock-path limit
+     - FAIL on the slice's root buffer at 78.8 ps
+   * - flat_timing
+     - placed netlists without parasitics
+     - FAIL on 187,865 unannotated drivers
+   * - scan_shift
+     - a chain file with one flop removed
+     - FAIL: chain 3 found at 554 flops, not 553
+   * - x_after_reset
+     - no core reset (``+core_reset_cycles=0``)
+     - FAIL on 17,449 unknowns at the top, 1,602 at the slice
+   * - march_on_final_netlist
+     - bit 5 of every 256x128 model stuck at 0
+     - FAIL on macros 5 to 8
+   * - floorplan check, chains
+     - ``CTRC_SCAN_CHAINS=9``, and the last flop of chain 0 named as a first stage
+     - FAIL: chain 8 has no end pin; chain 0 ends on the named flop
+
+On the routed slice, the scan shift passes through all eight chains, the reset X check passes
+(200 cycles) and March C- passes on all nine macros in 2,561 cycles. signoff's gatesim passes
+from four starts on the synthesised and final netlists (22 of 23 items; the 23rd was the stale
+pending row).

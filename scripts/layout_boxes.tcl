@@ -20,7 +20,11 @@ foreach inst [$block getInsts] {
     set kind cell
   }
   set box [$inst getBBox]
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {$kind eq "macro"} {
+    puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name [$inst getOrient]"
+  } else {
+    puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
 }
 close $out
 puts "layout_boxes: wrote $::env(LAYOUT_BOXES)"

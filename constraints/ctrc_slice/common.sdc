@@ -8,6 +8,9 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# Limit the slew on the clock tree to a tenth of the at-speed period
+set_max_transition -clock_path 100 [get_clocks core_clk]
+
 # Leave drivers and derates out of the slice's timing views. A view would count the clock
 # port's driver into every arc, and the top derates the slice's arcs itself.
 if {$mode ne "views"} {
@@ -40,7 +43,7 @@ set core [at_mean_arrival core_clk]
 # the top's logic behind them is deeper, as noted for each.
 
 # Reset, identity and statistics. The reset comes straight from the top's reset synchroniser
-# and is given 200 ps, because the slice also gates in_ready and out_valid with it.
+# and is given 200 ps.
 set_input_delay -max 200 {*}$core [get_ports rst_n]
 set_input_delay -min 0 {*}$core [get_ports rst_n]
 set_input_delay -max 300 {*}$core [get_ports {slice_id[*]}]

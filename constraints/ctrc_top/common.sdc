@@ -19,6 +19,9 @@ create_clock -name tap_tck -period 20000 [get_ports tap_tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Limit the slew on the clock trees to a tenth of the core clock's at-speed period
+set_max_transition -clock_path 100 [all_clocks]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -148,14 +151,17 @@ if {$mode eq "flow"} {
 }
 
 # Bound the core reset, which is asserted asynchronously and released through the reset
-# synchroniser, by one core period to every register it reaches, and drop its hold check.
+# synchroniser, by one core period to every register it reaches
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+
+# Drop the reset's hold check, since its assertion is asynchronous to every clock
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Bound each crossing between unrelated clocks by the faster clock's period, so that a
 # synchroniser sees settled data within one of its cycles, and drop the hold checks, which
 # have no meaning between unrelated clocks.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tap_tck]
+# Bound the TAP to core crossing alike
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
