@@ -37,7 +37,7 @@ ci: docs
 
 # The slice's views from its globally placed database, then the top's synthesis against them
 flow-ci-top:
-	CTRC_STAGE=3_3_place_gp $(MAKE) --no-print-directory FLOW_BUILD=$(CURDIR)/$(BUILD)/flow/ci flow-slice-abstract
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CURDIR)/$(BUILD)/flow/ci SLICE_VIEW_STAGE=3_3_place_gp flow-slice-abstract
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CURDIR)/$(BUILD)/flow/ci flow-top-synth
 
 # Sign-off groups on the sources alone

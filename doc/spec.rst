@@ -523,6 +523,31 @@ slices of a column, and the re-encryption sequencer sits near the strip's centre
 
 Slices route M1 to M6 and the top routes to M7. M8 and M9 carry power only.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen with the outlines that 52% utilization gives on the areas measured on the
+routed slice (run slice-full). The slice was routed on the 146.88 um core derived before the
+measurement, where it reads 50.85%.
+
+==========================================  ====================================  ================
+Item                                        Derivation                            Figure
+==========================================  ====================================  ================
+macros                                      measured                              6,671.3 um2
+cells and taps                              measured, after scan, tree and        4,298.6 um2
+                                            repair
+slice core                                  10,969.9 / 0.52, rounded up to        145.26 x 145.26 um
+                                            538 rows of 0.27 um
+slice outline                               core and the 1.116 um and 1.08 um     147.492 x 147.420 um
+                                            rings of the current floorplan
+die width                                   4.32 + 147.492 + 11.16 + 147.492      314.784 um
+                                            + 4.32
+die height                                  4.32 + 147.420 + 110.16 + 147.420     413.640 um
+                                            + 4.32
+==========================================  ====================================  ================
+
+After the freeze, an RTL change needs a reason from a report, a review finding or a failing test.
+
 
 Power and clock distribution
 ----------------------------

@@ -30,10 +30,12 @@ flow-slice-route:
 flow-slice-finish:
 	$(call flow_orfs,ctrc_slice) finish
 
-# Write the slice's abstract from the routed database, each timing view in a session of its own
+# Write the slice's abstract from the routed database, each timing view in a session of its own.
+# CI writes early views from its globally placed slice with SLICE_VIEW_STAGE=3_3_place_gp.
+SLICE_VIEW_STAGE ?= 6_final
 flow-slice-abstract:
 	for corner in slow typical fast; do \
-	  CTRC_CORNER=$$corner CTRC_STAGE=6_final $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_$$corner) || exit 1; \
+	  CTRC_CORNER=$$corner CTRC_STAGE=$(SLICE_VIEW_STAGE) $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_$$corner) || exit 1; \
 	done
 
 # From RTL to GDS and the timing views
