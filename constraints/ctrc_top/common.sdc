@@ -177,9 +177,3 @@ if {$mode eq "flow"} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
   set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 }
-if {$ahb_running} {
-  set_max_delay 2500 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks tap_tck]
-  set_max_delay 2500 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks ahb_hclk]
-  set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks tap_tck]
-  set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks ahb_hclk]
-}
