@@ -6,7 +6,7 @@ cases through it and recomputing its budgets. Rows R1 to R18 are the faults that
 showed, and rows R19 to R23 are counterexamples that the protocol models found in the fixed plan.
 Each row gives the fix that the design carries and the test or run that covers it. Cycles are
 counted in rising edges of ``core_clk`` from the accepting edge. A row marked passing names bench
-runs that passed in run bench-5 of the run table (all eleven runs, on the RTL, at both levels) and
+runs that passed in run bench-7 of the run table (all eleven runs, on the RTL, at both levels) and
 models that ran clean in ``make model``. A row marked open names a run that has not been made yet.
 
 .. list-table::
@@ -93,14 +93,17 @@ models that ran clean in ``make model``. A row marked open names a run that has 
      - State the output delay against the falling edge that launches it, with the reason in the
        constraints.
      - timing in all four modes at both corners, and the bench's TAP driver, which samples TDO
-       before the rising edge (``test=bist``, ``test=resets``, ``test=scan``); the bench part passes, the timing part is open
+       before the rising edge (``test=bist``, ``test=resets``, ``test=scan``); the bench part
+       passes, and the constraints check and early sign-off of the top pass with the falling-edge
+       budget (run top-c1); timing on a final top layout is open
    * - R9
      - With VDD and VSS bumps alternating at 50 um, each rail has a bump every 5,000 um2, and
        the top's mesh drops about 2.0 to 2.3%, more than the 1.8% share it was given.
      - serious
      - Split 2.4% as 0.4% for the slice and 2.0% for the top, give sign-off the bump pads as
        sources, and widen M9 under each bump.
-     - IR at both levels, first top grid run with the real bump pattern, open
+     - IR at both levels: the slice reads 1.33% against its 0.4% share (run slice-full), so the
+       split needs a denser slice grid; the top's grid has not been routed, open
    * - R10
      - With registers at edges 0 to 7 the controller samples the response at edge 8, the limit
        itself, with no spare cycle.
@@ -116,14 +119,16 @@ models that ran clean in ``make model``. A row marked open names a run that has 
      - minor
      - Orient the slices R0, MY, MX and R180 and put each slice clock pin at the midpoint of its
        edge.
-     - hierarchy skew measurement, shift mode included, open
+     - hierarchy skew measurement: about 160 ps after the top's first tree (run top-c1), from
+       the tree's balance rather than the pin distances, open
    * - R12
      - About 1,900 wires cross the strip's centre cut with about 26 usable tracks per um, so a
        strip of 60 to 90 um is short, and a park queue on the cut removes M1 to M4 over 33.6 um.
      - minor
      - Plan the strip at about 110 um, set finally by global routing, and place the park queues
        away from the centre cut.
-     - top-level global routing with no overflow, open
+     - top-level global routing with no overflow: the strip is nearly clean (about 23) but the
+       south slices overflow (2,871, run top-g3), open
    * - R13
      - A write to line 3 is answered under minor 10 while its ciphertext still waits in the
        controller's write queue. An overflow of line 7 then starts re-encryption, and the engine

@@ -109,6 +109,24 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - \-
      - \-
      - \-
+   * - top-c1
+     - top, clock tree, placement estimates
+     - -46.8
+     - \-
+     - -33.0 (FF)
+     - \-
+     - \-
+     - 58,428
+     - 7,136 hold buffers
+   * - top-g3
+     - top, global route of the clock-tree database (iteration 15 of 30)
+     - \-
+     - \-
+     - \-
+     - 2,871
+     - \-
+     - \-
+     - \-
    * - slice-r1
      - slice, routed (stitched scan, clock tree, M2 to M6)
      - +35.6

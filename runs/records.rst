@@ -395,3 +395,48 @@ On the routed slice, the scan shift passes through all eight chains, the reset X
 (200 cycles) and March C- passes on all nine macros in 2,561 cycles. signoff's gatesim passes
 from four starts on the synthesised and final netlists (22 of 23 items; the 23rd was the stale
 pending row).
+
+top-c1 and top-g3: the top's clock tree and global route
+--------------------------------------------------------
+
+The first tree of the top was built against the slice's placed views, which give ``core_clk`` a
+2.27 pF pin with no tree behind it. That put 3.5 ns on the slice clock pins and 1,035 delay
+buffers in the top's tree, so the tree was rebuilt against views written from the slice's
+clock-tree database (insertion 184 to 236 ps at SS). The park queues' clock pins hang on ungated
+core-clock leaves. Hold repair is capped at 12% of the cells, because an unbounded repair kept
+adding buffers without progress; the cap was reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - func
+     - -46.8
+     - -33.0 (TNS -14.6 ns)
+   * - capture
+     - -32.1
+     - -33.0
+   * - bist
+     - -46.8
+     - -33.0
+   * - shift
+     - +288.9
+     - -22.9
+
+With the slice's routed views, the top's registers arrive at 486 to 594 ps and the slices' flops
+at 434 to 467 ps at SS, because the routed insertion (156 to 175 ps) is about 30 ps shorter than
+the one the tree was balanced to. That is about 160 ps of skew through the hierarchy, against
+100 ps. An ECO that delays the four slice clock pins (``flow-top-eco``) is written but has not
+run. The top's shift-mode skew was not measured, because OpenSTA passes no clock through a clock
+gate whose SE is held at 1.
+
+Global routing of the clock-tree database first crashed at iteration 3 in timing-driven net
+ordering (``ORD-2018 Pin is not ITerm or BTerm or modITerm``) and now runs with
+``-critical_nets_percentage 0``. Its overflow fell from 12,455 at iteration 5 to 3,156 at 10
+and 2,871 at 15. The strip is nearly clean (about 23); the rest is vertical over the south
+slices, where the router halves M7's capacity above the slices' M6 blockage and leaves about four
+tracks per routing cell for about 4.45 south pins at the 0.128 um pin pitch. The next step is to
+put about 300 south ports on M3 and M5 in the centre channel and the side margins and place again.
+Detailed routing, GDS and the top's whole sign-off run were not reached.

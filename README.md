@@ -9,19 +9,37 @@ memory path, the re-encryption sequencer and park queues, the neighbour's crossi
 AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7 at 1.0 GHz with
 38 SRAM macros, full scan on 32 chains and March C- BIST on every macro.
 
-**Status: not signed off.** The RTL passes all eleven testbench runs at both levels. The slice is
-placed on its designed floorplan and meets its placement timing. The top is placed on its floorplan
-(slices R0, MY, MX and R180 around a 110 um strip) but misses its placement timing by 343 ps on the
-south-edge inputs and the slice's reset gates, a trial global route overflows over the south
-slices, and it is over its cell limit. Clock trees, routing, GDS and the full sign-off run have
-not been made yet, so every later check is open. Each miss stands in `signoff/pending` with its
-figure.
+**Status: not signed off.** The RTL passes all eleven testbench runs at both levels and is
+frozen (see below). The slice goes from RTL to GDS with stitched scan, a clock tree and routing,
+and its whole `signoff run` passes every check but two: IR drop (1.33% against 0.4%) and the
+slew of two pins (333 ps against 320 ps). The top is placed on its floorplan and meets its
+placement timing, has its clock tree and scan chains, and fits its cell limit, but its global
+route still overflows over the south slices and its tree misses the hierarchy's skew limit, so
+it has no routed layout, GDS or whole sign-off run yet. Each miss stands in `signoff/pending`
+with its figure.
 
-![Placed slice](doc/images/slice_placed.png)
+![Top with its slices](doc/images/ctrc_top.png)
 
-*The placed slice (run slice-p3), drawn by `make picture`: cells in green and flops in red in the
-logic band along the north pin edge, the four minor macros in two facing pairs with logic columns
-between them, and the major and tag macros at the east side, all in blue.*
+*The top after its clock tree (run top-c1), each slice drawn from its routed layout (run
+slice-r1) and mirrored as placed (R0 south-west, MY south-east, MX north-west, R180 north-east),
+drawn by `make picture PICTURE_STAGE=4_cts`. Cells are green, flops and latches red and macros
+blue. The strip between the slice rows holds the top's logic, the two park queues at its ends
+and the two crossing-bus stages, seen as red columns at one third and two thirds of the width.*
+
+## RTL freeze
+
+The RTL is frozen at this commit. After it, an RTL change needs a reason from a report, a
+review finding or a failing test. The outline that 52% utilisation gives on the areas measured
+on the routed slice (run slice-full: 6,671.3 um2 of macros and 4,298.6 um2 of cells and taps) is:
+
+| outline | figure |
+|---|---|
+| slice core | 145.26 x 145.26 um (538 rows) |
+| slice | 147.492 x 147.420 um |
+| die (4.32 um margins, 11.16 um channel, 110.16 um strip) | 314.784 x 413.640 um |
+
+The slice was routed on the 146.88 um core derived before this measurement, where it reads
+50.85%. The derivation is in the specification's floorplan section.
 
 ## Targets and results
 
@@ -31,22 +49,27 @@ that last changed this table.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
-| throughput, write-heavy hit stream | at least 2.0 requests per cycle | 2.000 | met on RTL | `test=workload` in bench-5 |
-| throughput, randomly hashed hits | 2.0 (review table) | 2.000 | met on RTL | `test=random,seed=1` in bench-5 |
-| hit latency without contention | at most 8 cycles | 7 | met on RTL | `test=latency` in bench-5 |
-| whole March C- run | under 20,000 cycles | 11,539 | met on RTL | `test=bist` in bench-5 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | met | mut-3 |
-| slice cells | about 22,000 (size check: 66,000) | 29,163 after synthesis, `MSHR_ENTRIES` 8 | over the estimate, within the check | slice-p3 |
-| top's own cells | about 15,000 (size check: 45,000) | 51,754 after synthesis, 66,938 placed | open | top-p3 |
-| slice setup WNS after placement, SS | no worse than -50 ps | +16.7 ps in func, capture and bist | met at placement | slice-p3 |
-| top setup WNS after placement, SS | no worse than -50 ps | -342.8 ps in func, capture and bist without setup repair (repair stalls at -215 ps) | open | top-p3, top-p2 |
-| top global route | no overflow | 389,451 overflow over the south slices (trial, stub slice) | open | top-g1 |
-| SLVT share | at most 28% of cells | slice 15.8%, top 11.3% | met at placement | slice-p3, top-p3 |
-| channel between slice columns, margins | at most 12 um | 11.16 um, 4.32 um | met at placement | top-p3 |
-| slice utilisation | 52% | 49.7% at placement | open until the final layout | slice-p3 |
-| early sign-off (`--early`) | PARTIAL at both levels | PARTIAL at both levels | met | ci-1 |
-| skew, hold buffers, IR drop | the specification's | not measured | open | no clock tree or routing yet |
-| sign-off in all four modes | SIGNOFF PASS at both levels | not run | open | |
+| throughput, write-heavy hit stream | at least 2.0 requests per cycle | 2.000 | met on RTL and netlists | `test=workload` in bench-7, gate-1 |
+| throughput, randomly hashed hits | 2.0 (review table) | 1.998 (2.000 before the port registers) | open, 0.1% short | `test=random,seed=1` in bench-7 |
+| hit latency without contention | at most 8 cycles | 8 | met | `test=latency` in bench-7 |
+| whole March C- run | under 20,000 cycles | 11,539 | met on RTL and netlists | `test=bist` in bench-7, gate-1 |
+| coverage | 90% of lines and branches | top 99.6% and 97.2%, slice 100% and 99.4% | met | cov-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 93.3%, 80.0% | met | bench-7, slice-full |
+| slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 29,110 after synthesis | met | slice-full |
+| top's own cells | planned 30,000, twice the estimate of 15,000 (size check: 45,000) | 38,866 logic cells after synthesis, with 97 clock gates | met | top-s1 |
+| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +35.6 ps (SS), hold +3.7 ps (FF) | met | slice-full |
+| slice sign-off | SIGNOFF PASS | FAIL: ir and electrical open | open | slice-full |
+| slice IR drop | 0.4% | 1.33% | open | slice-full |
+| top setup after placement, SS | no worse than -50 ps | +5.0 ps func, +19.5 ps capture, +5.0 ps bist | met | top-p4 |
+| top setup and hold after the tree | no violation | setup -46.8 ps, hold -33.0 ps (placement estimates) | open | top-c1 |
+| top global route | no overflow | 2,871 at iteration 15 of 30 | open | top-g3 |
+| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 38.5 ps; hierarchy about 160 ps | open | slice-full, top-c1 |
+| SLVT share | at most 28% of cells | slice 12.6%, top 9.8% | met | slice-full, top-c1 |
+| hold-buffer area | under 10% of cell area | slice 2.34%, top 5.7% | met | slice-full, top-c1 |
+| channel between slice columns, margins | at most 12 um | 11.16 um, 4.32 um | met | top-c1 |
+| slice utilisation | 52% | 50.85% | open (the frozen outline gives 52%) | slice-full |
+| scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops, shift simulation passes | met before routing | top-p4 |
+| top sign-off in all four modes | SIGNOFF PASS | not run | open | |
 
 ## Using the repository
 
@@ -54,17 +77,31 @@ The test command is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench`
-on the slice, takes the slice through synthesis and global placement with the constraints of all
-four modes checked on the placed database, runs `signoff run --early` on both levels, and holds
-the placed slice to the floorplan and scan targets. Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only
+lock,design,bench,coverage` on the slice, takes the slice through synthesis, global placement and
+scan stitching with the constraints of all four modes checked on the placed database, holds the
+placed slice to the floorplan and scan targets (utilisation, keep-outs, pin sides, macro
+orientation, every chain traced from its end to its scan input, routing layers), writes the
+slice's early views, synthesises the top against them and runs `signoff run --early` on both
+levels. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | the bench on the RTL through `signoff` at both levels |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`; not part of `make ci`) |
-| `make flow-place` | both levels through placement, slice first, with reports for every mode |
+| `make flow-slice` | the slice from RTL to GDS and its timing views (LEF, slow, typical, fast) |
+| `make flow-top` | the top from RTL to GDS, after the slice |
+| `make signoff` | both levels from a clean checkout, `signoff run` on each (slice first), then every own check below; it fails unless both levels give SIGNOFF PASS and every check passes |
+| `make check-skew`, `check-clock-slew`, `check-flat-timing`, `check-slvt`, `check-hold-buffers`, `check-channels`, `check-utilisation`, `check-scan-shift`, `check-x-reset`, `check-march` | the project's own checks of what `signoff` does not measure, on the final layouts that the sign-off runs export |
+| `make picture` | the layout picture above |
 | `make docs` | checks that the documents parse |
+
+The own checks cover skew in a slice and through the hierarchy, clock-pin slew against the
+constraints' 100 ps clock-path limit, flat timing across both levels' final netlists and
+parasitics in every mode at the slow and fast corners, the SLVT share, the hold-buffer area,
+the channels outside the strip, the slice's utilisation, a scan shift through every chain, a
+four-state reset simulation in which no control output may be unknown, and March C- on every
+macro of the final netlists. Each was seen to fail once on a bad input (run records).
 
 Tools the project needs, all on the `chip` machine image: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
@@ -81,7 +118,7 @@ Python module (for the layout picture), and `rumur` for `make model`.
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the Tcl flow library and the per-block setup, floorplan, power grid, clock and ECO files |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks, the floorplan check, gate-level benches (`gate/`) and the layout picture |
 | `signoff/` | sign-off configurations, the locked limits and `pending` |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | run table and run records |
