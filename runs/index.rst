@@ -119,7 +119,7 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - 58,428
      - 7,136 hold buffers
    * - top-g3
-     - top, global route of the clock-tree database (iteration 15 of 30)
+     - top, global route of the clock-tree database (stopped at iteration 15 of 30)
      - \-
      - \-
      - \-
@@ -181,6 +181,11 @@ Function runs (``signoff run --only``) on the RTL:
      - slice and top: gatesim and the own netlist simulations on the synthesised netlists
      - 11 of 11 runs pass from four starts on each; reset X check and March C- pass (38 of 38 at
        the top, started over the TAP and over AHB)
+   * - slice-record
+     - slice: every check again, with ``--record``, after the entry bits were listed and the
+       clock-path slew limit was added
+     - SIGNOFF OPEN: 25 checks pass, ir and electrical open as in slice-full; 17 figures written
+       to ``runs/signoff.csv``
    * - slice-so1
      - slice: every check on the routed slice (run slice-full)
      - FAIL: ir 1.33% (limit 0.4%), two slew pins at 333 and 329 ps (limit 320 ps), four

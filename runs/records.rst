@@ -435,8 +435,21 @@ gate whose SE is held at 1.
 Global routing of the clock-tree database first crashed at iteration 3 in timing-driven net
 ordering (``ORD-2018 Pin is not ITerm or BTerm or modITerm``) and now runs with
 ``-critical_nets_percentage 0``. Its overflow fell from 12,455 at iteration 5 to 3,156 at 10
-and 2,871 at 15. The strip is nearly clean (about 23); the rest is vertical over the south
+and 2,871 at 15, where the run was stopped. The strip is nearly clean (about 23); the rest is vertical over the south
 slices, where the router halves M7's capacity above the slices' M6 blockage and leaves about four
 tracks per routing cell for about 4.45 south pins at the 0.128 um pin pitch. The next step is to
 put about 300 south ports on M3 and M5 in the centre channel and the side margins and place again.
 Detailed routing, GDS and the top's whole sign-off run were not reached.
+
+slice-record: the slice's recorded run
+--------------------------------------
+
+``signoff run signoff/ctrc_slice.toml --record`` on the same routed slice, with the unused entry
+bits listed and the 100 ps clock-path slew limit in the constraints, ended::
+
+    SIGNOFF OPEN ctrc_slice (not signed off): 25 passed; open: ir, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, goals, faults, record
+
+Structure now passes. The slew and hold ECO stage (``flow-slice-eco``) was started before this
+run and stopped after 25 minutes in the detailed router's pin access, so the two slew pins stay
+open; the run keeps the slice's GDS and views the same as those the top was built with.

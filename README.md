@@ -11,8 +11,8 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 
 **Status: not signed off.** The RTL passes all eleven testbench runs at both levels and is
 frozen (see below). The slice goes from RTL to GDS with stitched scan, a clock tree and routing,
-and its whole `signoff run` passes every check but two: IR drop (1.33% against 0.4%) and the
-slew of two pins (333 ps against 320 ps). The top is placed on its floorplan and meets its
+and its whole `signoff run` ends SIGNOFF OPEN: every check passes but two, IR drop (1.33% against
+0.4%) and the slew of two pins (333 ps against 320 ps), both in `signoff/pending`. The top is placed on its floorplan and meets its
 placement timing, has its clock tree and scan chains, and fits its cell limit, but its global
 route still overflows over the south slices and its tree misses the hierarchy's skew limit, so
 it has no routed layout, GDS or whole sign-off run yet. Each miss stands in `signoff/pending`
@@ -58,11 +58,11 @@ that last changed this table.
 | slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 29,110 after synthesis | met | slice-full |
 | top's own cells | planned 30,000, twice the estimate of 15,000 (size check: 45,000) | 38,866 logic cells after synthesis, with 97 clock gates | met | top-s1 |
 | slice setup and hold, final layout | no violation, SS and FF, every mode | setup +35.6 ps (SS), hold +3.7 ps (FF) | met | slice-full |
-| slice sign-off | SIGNOFF PASS | FAIL: ir and electrical open | open | slice-full |
+| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, ir and electrical open | open | slice-record |
 | slice IR drop | 0.4% | 1.33% | open | slice-full |
 | top setup after placement, SS | no worse than -50 ps | +5.0 ps func, +19.5 ps capture, +5.0 ps bist | met | top-p4 |
 | top setup and hold after the tree | no violation | setup -46.8 ps, hold -33.0 ps (placement estimates) | open | top-c1 |
-| top global route | no overflow | 2,871 at iteration 15 of 30 | open | top-g3 |
+| top global route | no overflow | 2,871 at iteration 15 of 30, where the run was stopped | open | top-g3 |
 | skew | 80 ps in a slice, 100 ps through the hierarchy | slice 38.5 ps; hierarchy about 160 ps | open | slice-full, top-c1 |
 | SLVT share | at most 28% of cells | slice 12.6%, top 9.8% | met | slice-full, top-c1 |
 | hold-buffer area | under 10% of cell area | slice 2.34%, top 5.7% | met | slice-full, top-c1 |
