@@ -11,12 +11,12 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 
 **Status: not signed off.** The RTL passes all eleven testbench runs at both levels and is
 frozen (see below). The slice goes from RTL to GDS with stitched scan, a clock tree and routing,
-and its whole `signoff run` ends SIGNOFF OPEN: every check passes but two, IR drop (1.33% against
-0.4%) and the slew of two pins (333 ps against 320 ps), both in `signoff/pending`. The top is placed on its floorplan and meets its
-placement timing, has its clock tree and scan chains, and fits its cell limit, but its global
-route still overflows over the south slices and its tree misses the hierarchy's skew limit, so
-it has no routed layout, GDS or whole sign-off run yet. Each miss stands in `signoff/pending`
-with its figure.
+and its whole `signoff run` ends SIGNOFF OPEN: every check passes but two, IR drop (1.33%
+against 0.4%) and the slew of two pins (333 ps against 320 ps). The top is placed on its
+floorplan and meets its placement timing, has its clock tree and scan chains, and fits its cell
+limit, but its global route still overflows over the south slices and its tree misses the
+hierarchy's skew limit, so it has no routed layout, GDS or whole sign-off run yet. Each miss
+stands in `signoff/pending` with its figure.
 
 ![Top with its slices](doc/images/ctrc_top.png)
 
@@ -28,7 +28,7 @@ and the two crossing-bus stages, seen as red columns at one third and two thirds
 
 ## RTL freeze
 
-The RTL is frozen at this commit. After it, an RTL change needs a reason from a report, a
+The RTL is frozen as of commit 43142f7, its last change. After it, an RTL change needs a reason from a report, a
 review finding or a failing test. The outline that 52% utilisation gives on the areas measured
 on the routed slice (run slice-full: 6,671.3 um2 of macros and 4,298.6 um2 of cells and taps) is:
 
