@@ -92,8 +92,8 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - 38,866 logic
      - 97 clock gates
    * - top-p4
-     - top, placed, port registers and clock gating
-     - +5.0
+     - top, placed, port registers and clock gating, re-reported with the slice's routed views
+     - +19.5
      - 0
      - \-
      - \-
@@ -124,6 +124,16 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - \-
      - \-
      - 2,871
+     - \-
+     - \-
+     - \-
+   * - top-g4
+     - top, trial: 318 south ports on M3 and M5 in the channel and end margins, placed and
+       routed globally for 10 iterations
+     - -44.9
+     - -2,496
+     - \-
+     - 1,316
      - \-
      - \-
      - \-

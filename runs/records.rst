@@ -453,3 +453,45 @@ bits listed and the 100 ps clock-path slew limit in the constraints, ended::
 Structure now passes. The slew and hold ECO stage (``flow-slice-eco``) was started before this
 run and stopped after 25 minutes in the detailed router's pin access, so the two slew pins stay
 open; the run keeps the slice's GDS and views the same as those the top was built with.
+
+top-g4: south ports in the channel and margins (failed)
+-------------------------------------------------------
+
+The response ports (186) were put on M3 and M5 in the centre channel and the request ports (66
+each) in the west and east end margins, every second track and off the straps, so that 318 south
+ports left M7. Floorplan, placement and the same 10-iteration global-route trial that gave 548 on
+top-p4's placement then gave 1,316:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - top-p4 placement
+     - trial
+   * - south slices, vertical
+     - 276
+     - 1,302
+   * - south slices, horizontal
+     - 241
+     - 9
+   * - channel
+     - 16
+     - 0
+   * - strip
+     - 15
+     - 5
+
+The remainder sits in five routing-cell columns over the south-west slice, each one over capacity
+along the slice's whole height, and its nets are almost all ``mem_req_data`` and
+``reenc_block``, whose pins did not move: three to five per 0.57 um cell against a capacity of
+two or three. Moving other ports off M7 left that density as it was, and wire length grew from
+1.75 to 2.02 m. The pin file was restored. The next trial keeps at most four M7 pins per routing
+cell (about a 0.144 um pitch), which with the channel and margin ports gives about 1,890 places
+for the 1,637 ports left on M7.
+
+The trial also showed that the placed top's setup figure of top-p4 (+5.0 ps in func) was taken
+with the slice's placed views: re-reported with the routed views, the same placement reads
+-51.3 ps, all of it on the 32 ``scan_out`` ports, which leave through the slices' lockup latches
+half a cycle late and had no at-speed exception at the top. They now carry the slice's
+exception (setup false path in func, capture and bist, shift timed in full), and the same
+placement then reads +19.5 ps in func, capture and bist and +248.7 ps in shift at SS.

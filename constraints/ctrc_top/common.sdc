@@ -136,6 +136,13 @@ set_input_delay -min 0 {*}$core [get_ports {scan_en scan_in[*]}]
 set_output_delay -max $scan_delay {*}$core [get_ports {scan_out[*]}]
 set_output_delay -min 0 {*}$core [get_ports {scan_out[*]}]
 
+# Leave out the setup check on the scan outputs at speed. Each is driven through a slice's
+# lockup latch, which opens on the falling edge, and the tester strobes the scan outputs only in
+# shift, which is timed in full at 4 ns. The hold check stays.
+if {$mode in {func capture bist}} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # Time the scan ports at the shift rate in the flow, which runs core_clk at 1 GHz. Every
 # at-speed mode holds scan_en by case analysis, scan_en changes only around a shift, and the
 # chains move data only in shift, so these paths get four core cycles and the shift budget, as

@@ -60,7 +60,7 @@ that last changed this table.
 | slice setup and hold, final layout | no violation, SS and FF, every mode | setup +35.6 ps (SS), hold +3.7 ps (FF) | met | slice-full |
 | slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, ir and electrical open | open | slice-record |
 | slice IR drop | 0.4% | 1.33% | open | slice-full |
-| top setup after placement, SS | no worse than -50 ps | +5.0 ps func, +19.5 ps capture, +5.0 ps bist | met | top-p4 |
+| top setup after placement, SS | no worse than -50 ps | +19.5 ps in func, capture and bist with the slice's routed views (-51.3 ps on the scan outputs before their at-speed exception) | met | top-p4, top-g4 |
 | top setup and hold after the tree | no violation | setup -46.8 ps, hold -33.0 ps (placement estimates) | open | top-c1 |
 | top global route | no overflow | 2,871 at iteration 15 of 30, where the run was stopped | open | top-g3 |
 | skew | 80 ps in a slice, 100 ps through the hierarchy | slice 38.5 ps; hierarchy about 160 ps | open | slice-full, top-c1 |
