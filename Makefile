@@ -26,6 +26,8 @@ ci: docs
 	$(SIGNOFF) run signoff/ctrc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function
 	@echo "ci: function checks of the slice (lock, design, bench, coverage)"
 	$(SIGNOFF) run signoff/ctrc_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/slice-function
+	@echo "ci: the scan session against the tester protocol of the scan exceptions"
+	$(MAKE) --no-print-directory check-scan-protocol
 	@echo "ci: slice through global placement, with its constraints and floorplan checked"
 	$(MAKE) --no-print-directory flow-ci
 	@echo "ci: early sign-off of the placed slice"
@@ -56,6 +58,7 @@ docs:
 -include flow/flow.mk
 -include scripts/signoff.mk
 -include scripts/gate.mk
+-include scripts/scan_protocol.mk
 
 # Layout picture for the README: the top with each slice drawn from its own layout
 PICTURE_STAGE ?= 6_final

@@ -75,6 +75,7 @@
     "top": "ctrc_tb",
     "files": [
       "model/ctrc_ref_model.sv",
+      "tb/ctrc_scan_protocol.sv",
       "tb/ctrc_tb.sv"
     ],
     "inc": [

@@ -161,6 +161,15 @@ The scan ports are given 40% of the core period, which is 1.6 ns in ``shift``. I
 ``capture`` the AHB domain runs on ``core_clk``, and its ports are given 40% of the core period as
 well. Outside test mode ``scan_en`` must be held low.
 
+The tester must keep to this timing, on which the scan constraints rest:
+
+- ``scan_en`` and ``scan_in`` settle within 1.6 ns after a rising edge of ``core_clk``, and never
+  change between a launch edge and its capture edge.
+- ``scan_out`` is strobed only in shift, at least 2.4 ns after the edge that launched its bit,
+  the capture edge included. Outside shift its value is not defined.
+
+The testbench checks these rules in every run.
+
 
 Handshakes
 ----------

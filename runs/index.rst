@@ -200,5 +200,12 @@ Function runs (``signoff run --only``) on the RTL:
      - slice: every check on the routed slice (run slice-full)
      - FAIL: ir 1.33% (limit 0.4%), two slew pins at 333 and 329 ps (limit 320 ps), four
        entry bits flagged constant or unread, no record row; every other check passes
+   * - verify-1
+     - top bench: the scan session as a tester drives it (4 ns shift, four at-speed launch and
+       capture pairs), with the scan protocol checker in the bench; own clock checks on slice-full
+     - bench 16 of 16 items pass with the checker; ``make check-scan-protocol`` passes (200
+       strobes a session, earliest 3.5 ns after the edge; latest input change 0.5 ns); each of
+       four bad testers fails on its assertion; clock-pin slew on the routed slice 56.9 ps at SS
+       against 100 ps; hierarchy skew on top-c1 183.9 ps (SS) and 144.5 ps (FF) in capture and shift
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -495,3 +495,53 @@ with the slice's placed views: re-reported with the routed views, the same place
 half a cycle late and had no at-speed exception at the top. They now carry the slice's
 exception (setup false path in func, capture and bist, shift timed in full), and the same
 placement then reads +19.5 ps in func, capture and bist and +248.7 ps in shift at SS.
+
+
+verify-1: the tester protocol behind the scan exceptions
+--------------------------------------------------------
+
+Both levels leave out the setup check on ``scan_out`` in func, capture and bist, and the top's flow
+constraints give ``scan_en`` and ``scan_in`` a multicycle of four at 1 GHz. Both rest on how the
+tester drives the chains: inputs settle within 1.6 ns (40% of the 4 ns shift period) after a
+rising edge, never change between a launch and its capture edge, and ``scan_out`` is strobed only
+in shift, at least 2.4 ns after the edge that launched its bit. The bench's scan session changed
+``scan_en`` and ``scan_in`` on every 1 ns cycle, which broke the second rule, so it now shifts at
+4 ns and runs four at-speed launch and capture pairs with ``scan_en`` low and ``scan_in`` held.
+
+A checker in the bench (``tb/ctrc_scan_protocol.sv``) asserts the three rules in every bench
+run, and the scan shift simulation of the final netlists carries it too. ``make
+check-scan-protocol`` runs the scan session alone and is part of ``make ci``:
+
+.. code-block:: text
+
+   scan_protocol: 200 strobes, earliest 3.500 ns after its edge (at least 2.400); 205 input
+   changes, latest 0.500 ns after its edge (at most 1.600), next edge at least 4.000 ns after
+   that edge (at least 4.000); 0 violations
+   scan_protocol: PASS (2 scan sessions keep the tester protocol of the scan exceptions)
+
+Each bad tester fails on its assertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - first strobe 1 ns after a capture edge
+     - ``scan_out strobed 1.000 ns after the at-speed edge at 1094.500 ns, earlier than 2.400 ns``
+   * - strobe inside capture
+     - ``scan_out strobed at 1093.750 ns with test mode 1 and scan_en 0``
+   * - ``scan_in`` changed between launch and capture
+     - ``scan input changed after the edge at 1093.500 ns and an edge followed at 1094.500 ns``
+   * - inputs changed 2 ns after the edge
+     - ``scan input changed 2.000 ns after the edge at 929.500 ns, outside the tester's 1.600 ns``
+   * - shift simulation of the routed slice, strobe at 1 ns
+     - ``FAIL (0 of 8 chains shift correctly; 618 scan protocol violations)``
+
+The checker shows the tester keeps the rules in simulation. It is not a formal proof, and the
+production test program must be generated to the same timing.
+
+The clock-pin slew check read the constraints' 100 ps clock-path limit on the routed slice
+(slice-full): worst 56.9 ps at SS, 51.5 ps at TT and 52.4 ps at FF, no pin over in any mode. The
+hierarchy skew check now times shift with ``scan_en`` free, since shift uses the same tree, and
+fails if shift clocks fewer ``core_clk`` pins than capture; on the top's first tree (top-c1,
+placement parasitics) it reads 183.9 ps at SS and 144.5 ps at FF against 100 ps.

@@ -1,13 +1,29 @@
 # Clock-pin slew against the constraints' clock-path limit
 
 source [file join [file dirname [info script]] clock_sessions.tcl]
-set options [read_arguments $argv {slice_odb slice_parasitics top_odb top_parasitics slice_views out}]
-set failures {}
+
+# Judge both levels unless a levels entry narrows them
+set levels {ctrc_slice ctrc_top}
+if {[llength $argv] % 2 == 0 && [dict exists $argv levels]} {
+  set levels [dict get $argv levels]
+}
+set keys {slice_views out}
+foreach level $levels {
+  set prefix [dict get {ctrc_slice slice ctrc_top top} $level]
+  lappend keys ${prefix}_odb ${prefix}_parasitics
+}
+set options [read_arguments $argv $keys]
+set failures [missing_inputs $options $levels {slow typical fast}]
+if {[llength $failures]} {
+  puts "clock_pin_slew: FAIL ([join $failures {; }])"
+  exit 1
+}
 
 # Judge extracted parasitics only. Placement estimates serve a trial, which then fails.
-foreach level {slice top} {
-  if {[dict get $options ${level}_parasitics] eq "placement"} {
-    lappend failures "the $level's parasitics are estimated from placement"
+foreach level $levels {
+  set prefix [dict get {ctrc_slice slice ctrc_top top} $level]
+  if {[dict get $options ${prefix}_parasitics] eq "placement"} {
+    lappend failures "the $prefix's parasitics are estimated from placement"
   }
 }
 set limited 0
@@ -15,7 +31,8 @@ set limited 0
 # Every pin of every clock network is read: tree cells, gates, muxes, register, latch and SRAM
 # clock pins, and the slices' clock pins at the top.
 set commands {}
-foreach level {ctrc_slice ctrc_top} prefix {slice top} {
+foreach level $levels {
+  set prefix [dict get {ctrc_slice slice ctrc_top top} $level]
   foreach mode $modes {
     foreach corner {slow typical fast} {
       lappend commands [list $level $mode $corner] [clock_command [dict get $options out] $level $mode $corner \
@@ -63,4 +80,4 @@ if {[llength $failures]} {
   puts "clock_pin_slew: FAIL ([join $failures {; }])"
   exit 1
 }
-puts "clock_pin_slew: PASS ($limited clock limits met at every pin, in every mode at slow, typical and fast)"
+puts "clock_pin_slew: PASS ($limited clock limits met at every pin of [join $levels { and }], in [join $modes {, }] at slow, typical and fast)"

@@ -74,6 +74,7 @@ if {[catch {
   }
   set level [dict get $options level]
   set out [file normalize [dict get $options out]]
+  set plusargs [expr {[dict exists $options plusargs] ? [dict get $options plusargs] : ""}]
   file mkdir $out
 
   # Work out each chain's length and polarity. A top chain is its top segment followed by
@@ -122,8 +123,8 @@ if {[catch {
   # Compile and run
   write_cell_models $out/cells.v
   set wrapper [dict get {ctrc_slice scan_shift_slice.sv ctrc_top scan_shift_top.sv} $level]
-  set sources [list $script_folder/scan_shift_tb.sv $script_folder/$wrapper {*}$netlists $out/cells.v \
-    {*}[lsort [glob $root/sim/*.v]]]
+  set sources [list $script_folder/scan_shift_tb.sv $root/tb/ctrc_scan_protocol.sv $script_folder/$wrapper \
+    {*}$netlists $out/cells.v {*}[lsort [glob $root/sim/*.v]]]
   foreach source $sources {
     if {![file exists $source]} {
       error "no file $source"
@@ -134,14 +135,16 @@ if {[catch {
     error "compile failed; see $out/compile.log"
   }
   puts "scan_shift: simulating"
-  set simulation [open "|vvp -n $out/shift.vvp 2>@1"]
+  set simulation [open |[list vvp -n $out/shift.vvp {*}$plusargs 2>@1]]
   set log [open $out/simulation.log w]
   set passed ""
+  set violations ""
   while {[gets $simulation line] >= 0} {
     puts $log $line
-    if {[string match "scan_shift: *" $line]} {
+    if {[regexp {^(scan_shift|scan_protocol|ERROR): } $line]} {
       puts $line
       regexp {^scan_shift: (\d+) of (\d+) chains passed$} $line -> passed total
+      regexp {^scan_protocol: .* (\d+) violations$} $line -> violations
     }
   }
   close $log
@@ -152,6 +155,13 @@ if {[catch {
   if {$passed != $count || $total != $count} {
     lappend failures "$passed of $count chains shift correctly"
   }
+
+  # Hold the tester to the protocol that the scan exceptions rest on
+  if {$violations eq ""} {
+    lappend failures "the protocol checker gave no summary"
+  } elseif {$violations > 0} {
+    lappend failures "$violations scan protocol violations"
+  }
 } message]} {
   puts "scan_shift: FAIL ($message)"
   exit 1
@@ -160,4 +170,4 @@ if {[llength $failures]} {
   puts "scan_shift: FAIL ([join $failures {; }])"
   exit 1
 }
-puts "scan_shift: PASS (every one of the $count chains of $level shifts its pattern through)"
+puts "scan_shift: PASS (every one of the $count chains of $level shifts its pattern through, and the tester keeps the scan protocol)"

@@ -5,7 +5,11 @@ set options [read_arguments $argv {slice_odb slice_parasitics top_odb top_parasi
 set out [dict get $options out]
 set slice_limit 80.0
 set hierarchy_limit 100.0
-set failures {}
+set failures [missing_inputs $options {ctrc_slice ctrc_top} {slow fast}]
+if {[llength $failures]} {
+  puts "skew: FAIL ([join $failures {; }])"
+  exit 1
+}
 
 # Judge extracted parasitics only. Placement estimates serve a trial, which then fails.
 foreach level {slice top} {
@@ -17,10 +21,14 @@ foreach level {slice top} {
 # Skew is the spread of clock arrivals at the register, latch and SRAM clock pins, each arrival
 # midway between early and late. The hierarchy counts the top's sinks and, for every slice, the
 # arrival at its clock pin plus the slice's own insertion delays from its routed database.
+set clocked {}
 foreach mode $modes {
 
   # Time the top first, for the arrival and slew at each slice clock pin
   puts "skew: timing the top in $mode at slow and fast"
+  if {$mode eq "shift"} {
+    puts "skew: shift is timed with scan_en free, on the same tree, so that every clock gate passes its clock"
+  }
   set top_commands {}
   foreach corner {slow fast} {
     dict set top_commands $corner [clock_command $out ctrc_top $mode $corner [dict get $options top_odb] \
@@ -76,6 +84,7 @@ foreach mode $modes {
     }
     if {[llength $slice]} {
       lassign $slice count early early_pin late late_pin
+      dict set clocked slice $mode $corner $count
       set skew [expr {$late - $early}]
       set verdict [expr {$skew <= $slice_limit ? "ok" : "over"}]
       puts [format "skew: slice %-7s %-4s core_clk %6.1f ps over %d pins (%.1f at %s, %.1f at %s) %s" \
@@ -90,6 +99,9 @@ foreach mode $modes {
     # Judge each clock of the top, with the slices' registers under core_clk
     dict for {clock entry} [dict get $top_sinks $corner] {
       lassign $entry count early early_pin late late_pin
+      if {$clock eq "core_clk"} {
+        dict set clocked top $mode $corner $count
+      }
       set spread [list [list $early $early_pin] [list $late $late_pin]]
       set slice_pins 0
       foreach block [dict get $blocks $corner] {
@@ -120,6 +132,25 @@ foreach mode $modes {
     }
     if {![dict exists [dict get $top_sinks $corner] core_clk]} {
       lappend failures "top $mode $corner has no core_clk sink"
+    }
+  }
+}
+
+# Hold shift to every clock pin that capture clocks on core_clk, so that a clock stopped at a
+# clock gate cannot leave its registers out of the shift figure
+if {"shift" in $modes && "capture" in $modes} {
+  foreach level {slice top} {
+    foreach corner {slow fast} {
+      if {![dict exists $clocked $level shift $corner] || ![dict exists $clocked $level capture $corner]} {
+        lappend failures "$level $corner: shift or capture has no core_clk sinks to compare"
+        continue
+      }
+      set shift [dict get $clocked $level shift $corner]
+      set capture [dict get $clocked $level capture $corner]
+      puts "skew: $level $corner shift clocks $shift of the $capture core_clk pins that capture clocks"
+      if {$shift != $capture} {
+        lappend failures "$level $corner: shift clocks $shift core_clk pins, capture $capture"
+      }
     }
   }
 }

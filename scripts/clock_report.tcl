@@ -65,6 +65,13 @@ if {$source_slew ne ""} {
   set_input_transition $source_slew [get_ports core_clk]
   puts "clock: core_clk port driven with a slew of $source_slew ps"
 }
+
+# Leave scan_en free in shift. The timer passes no clock through a clock gate whose SE is held at
+# 1, and the gate's clock arc is the same whatever SE is, so the free enable times the same tree.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "clock: shift timed with scan_en free, on the same tree"
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock

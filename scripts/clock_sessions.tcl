@@ -22,6 +22,31 @@ proc read_arguments {arguments keys} {
   return $arguments
 }
 
+# Return a message for each input file of the levels that is missing: the database, the
+# parasitics of each corner unless they are estimated, and the slice views that the top reads
+proc missing_inputs {options levels corners} {
+  set missing {}
+  foreach level $levels {
+    set prefix [dict get {ctrc_slice slice ctrc_top top} $level]
+    set files [list [dict get $options ${prefix}_odb]]
+    set parasitics [dict get $options ${prefix}_parasitics]
+    foreach corner $corners {
+      if {$parasitics ne "placement"} {
+        lappend files $parasitics/parasitics/[dict get {slow SS typical TT fast FF} $corner].spef
+      }
+      if {$level eq "ctrc_top"} {
+        lappend files [dict get $options slice_views]/ctrc_slice_$corner.lib
+      }
+    }
+    foreach file $files {
+      if {![file exists $file]} {
+        lappend missing "no file $file"
+      }
+    }
+  }
+  return $missing
+}
+
 # Run commands two at a time, each on one thread, with its output in its log. A command is a
 # list of log file, environment settings and command words.
 proc run_in_pairs {commands} {

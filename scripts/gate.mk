@@ -1,8 +1,12 @@
 # Gate-level simulation checks
 
 BUILD ?= build
-GATE_SLICE_NETLIST ?= $(BUILD)/flow/ctrc_slice/results/asap7/ctrc_slice/base/6_final.v
-GATE_TOP_NETLIST ?= $(BUILD)/flow/ctrc_top/results/asap7/ctrc_top/base/6_final.v
+
+# Final netlists as each level's sign-off run exported them
+SLICE_RUN ?= $(BUILD)/signoff-runs/slice-signoff
+TOP_RUN ?= $(BUILD)/signoff-runs/top-signoff
+GATE_SLICE_NETLIST ?= $(SLICE_RUN)/layout/final.v
+GATE_TOP_NETLIST ?= $(TOP_RUN)/layout/final.v
 GATE_WORK ?= $(BUILD)/gate-sim
 GATE_SIM = GATE_WORK=$(GATE_WORK) scripts/gate/gate_sim.sh
 

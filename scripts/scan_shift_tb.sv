@@ -13,6 +13,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   logic ready;
+  logic strobe = 1'b0;
   logic [CHAINS-1:0] sent [CYCLES];
   logic [CHAINS-1:0] seen [CYCLES];
   int passed = 0;
@@ -28,6 +29,14 @@ module scan_shift_tb;
 
   // Shift clock at 250 MHz
   always #(HALF_PERIOD) core_clk = ~core_clk;
+
+  ctrc_scan_protocol #(.CHAINS(CHAINS)) u_protocol (
+    .core_clk(core_clk),
+    .test_mode(ready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .strobe(strobe)
+  );
 
   // Return the first length at which the chain's output follows its input, or -1
   function automatic int found_length(int chain, bit inverted);
@@ -46,24 +55,40 @@ module scan_shift_tb;
     int wrong;
     int first;
     int length;
+    real drive_ns;
+    real strobe_ns;
     void'($urandom(seed));
+
+    // Take the tester's times after each rising edge: inputs change at 0.5 ns, and scan_out is
+    // strobed at 3.5 ns, behind the lockup latches that open on the falling edge
+    drive_ns = 0.5;
+    strobe_ns = 3.5;
+    void'($value$plusargs("scan_drive_ns=%f", drive_ns));
+    void'($value$plusargs("scan_strobe_ns=%f", strobe_ns));
 
     // Enter shift once the wrapper has set up test mode
     wait (ready);
-    @(negedge core_clk);
+    @(posedge core_clk);
+    #(drive_ns);
     scan_en = 1'b1;
-    $display("scan_shift: %0d chains, longest %0d flops, %0d shift cycles", CHAINS, LONGEST, CYCLES);
+    $display("scan_shift: %0d chains, longest %0d flops, %0d shift cycles, inputs at %.2f ns and strobe at %.2f ns after the edge",
+             CHAINS, LONGEST, CYCLES, drive_ns, strobe_ns);
 
-    // Drive a random bit into every chain each cycle and sample the outputs just before the
-    // rising edge, behind the lockup latches
+    // Drive a random bit into every chain each cycle and strobe the outputs before the next edge
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(negedge core_clk);
+      if (cycle > 0) begin
+        @(posedge core_clk);
+        #(drive_ns);
+      end
       for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = $urandom_range(1);
       sent[cycle] = scan_in;
-      #(HALF_PERIOD - 0.5);
+      #(strobe_ns - drive_ns);
       seen[cycle] = scan_out;
+      strobe = ~strobe;
       if (cycle % 200 == 199) $display("scan_shift: %0d of %0d cycles shifted", cycle + 1, CYCLES);
     end
+    @(posedge core_clk);
+    u_protocol.report();
 
     // Compare each chain's output with its input delayed by the chain length
     for (int chain = 0; chain < CHAINS; chain++) begin

@@ -38,6 +38,11 @@ module ctrc_tb;
   localparam int AHB_RESET_CYCLES = 2;
   localparam int TAP_RESET_CYCLES = 1;
 
+  // Scan session: shift period, patterns and shift cycles before each capture
+  localparam real SCAN_SHIFT_PERIOD = 4.0;
+  localparam int SCAN_PATTERNS = 4;
+  localparam int SCAN_SHIFT_CYCLES = 40;
+
   // March C- takes 10 operations a word: four slices of 256 words, then the 128-word park queues
   localparam int BIST_CYCLES_FLOOR = 4 * 2560 + 1280;
   localparam int BIST_CYCLES_LIMIT = 20000;
@@ -144,6 +149,7 @@ module ctrc_tb;
   logic scan_en = 1'b0;
   logic [31:0] scan_in = '0;
   logic [31:0] scan_out;
+  logic scan_strobe = 1'b0;
 
   // The bench is the only AHB master, so HREADY is the slave's own HREADYOUT.
   assign ahb_hready = ahb_hreadyout;
@@ -267,6 +273,15 @@ module ctrc_tb;
   bit judging = 0;
   bit ports_blocked_expected = 0;
   bit test_mode_entered = 0;
+
+  // Hold the scan session to the tester protocol that the scan exceptions rest on
+  ctrc_scan_protocol u_scan_protocol (
+    .core_clk(core_clk),
+    .test_mode(test_mode_entered),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .strobe(scan_strobe)
+  );
 
   // measurements
   bit measure_latency = 0;

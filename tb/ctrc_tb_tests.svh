@@ -1499,17 +1499,76 @@
 
   // SCAN_MODE entered and left through the TAP, followed by the required resets
 
-  task automatic scan_session();
-    tap_instruction(IR_SCAN_MODE);
-    tap_check_bypass("with SCAN_MODE");
-    for (int k = 0; k < 300; k++) begin
-      @(negedge core_clk);
-      scan_en = chance(80);
-      scan_in = random32();
-    end
+  // Run the core clock at a new period from the next rising edge on
+  task automatic core_clock_period(real period);
     @(negedge core_clk);
+    #0.1;
+    core_period = period;
+  endtask
+
+  // Shift one bit into every chain at the tester's times after the rising edge, and strobe
+  // scan_out. Toggling scan_strobe marks the strobe.
+  task automatic scan_shift_cycle(real drive_ns, real strobe_ns);
+    @(posedge core_clk);
+    #(drive_ns);
+    scan_en = 1'b1;
+    scan_in = random32();
+    #(strobe_ns - drive_ns);
+    scan_strobe = ~scan_strobe;
+  endtask
+
+  // Drop scan_en a shift period ahead of an at-speed launch and capture pair, and hold scan_in
+  // through it. The two plusargs make a faulty tester, to show the protocol checker failing.
+  task automatic scan_capture(real drive_ns, real at_speed_period);
+    @(posedge core_clk);
+    #(drive_ns);
     scan_en = 1'b0;
     xbus_quiet = 4;
+    core_clock_period(at_speed_period);
+    @(posedge core_clk);
+    if ($test$plusargs("scan_load_at_speed")) begin
+      #(at_speed_period / 4.0);
+      scan_in = ~scan_in;
+    end
+    if ($test$plusargs("scan_strobe_in_capture")) begin
+      #(at_speed_period / 4.0);
+      scan_strobe = ~scan_strobe;
+    end
+    core_clock_period(SCAN_SHIFT_PERIOD);
+  endtask
+
+  // Shift and capture as the tester does: scan_en and scan_in change 0.5 ns after a rising edge,
+  // scan_out is strobed 3.5 ns after it, the first captured bit included, and only the launch and
+  // capture edges run at speed
+  task automatic scan_session();
+    real at_speed_period;
+    real drive_ns;
+    real strobe_ns;
+    real first_strobe_ns;
+    at_speed_period = core_period;
+    drive_ns = 0.5;
+    strobe_ns = 3.5;
+    void'($value$plusargs("scan_drive_ns=%f", drive_ns));
+    void'($value$plusargs("scan_strobe_ns=%f", strobe_ns));
+    first_strobe_ns = strobe_ns;
+    void'($value$plusargs("scan_first_strobe_ns=%f", first_strobe_ns));
+    tap_instruction(IR_SCAN_MODE);
+    tap_check_bypass("with SCAN_MODE");
+    core_clock_period(SCAN_SHIFT_PERIOD);
+    for (int pattern = 0; pattern <= SCAN_PATTERNS; pattern++) begin
+      for (int shift = 0; shift < SCAN_SHIFT_CYCLES; shift++) begin
+        scan_shift_cycle(drive_ns, pattern > 0 && shift == 0 ? first_strobe_ns : strobe_ns);
+      end
+      if (pattern < SCAN_PATTERNS) begin
+        scan_capture(drive_ns, at_speed_period);
+      end
+    end
+    @(posedge core_clk);
+    #(drive_ns);
+    scan_en = 1'b0;
+    xbus_quiet = 4;
+    core_clock_period(at_speed_period);
+    @(posedge core_clk);
   endtask
 
   task automatic check_after_scan(page_t pages[$], string when);
