@@ -4,6 +4,9 @@ set level $::env(DESIGN_NAME)
 set corner $::env(CTRC_CORNER)
 set stage [expr {[info exists ::env(CTRC_STAGE)] ? $::env(CTRC_STAGE) : "3_place"}]
 set out_dir $::env(CTRC_WORK)/$level/abstract
+if {[info exists ::env(CTRC_ABSTRACT_DIR)]} {
+  set out_dir $::env(CTRC_ABSTRACT_DIR)
+}
 file mkdir $out_dir
 
 # Load this corner alone, because a view written with several corners loaded takes the slow

@@ -36,6 +36,10 @@ export SYNTH_HIERARCHICAL = 0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR_BLOCK)/outline.tcl
 export CTRC_UTILISATION = 0.52
 export CTRC_CELL_GROWTH = 1.15
+
+# The core side is frozen with the RTL: 538 rows, which give 52% on the areas measured on the
+# routed slice
+export CTRC_CORE_SIDE = 145.26
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4

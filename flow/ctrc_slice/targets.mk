@@ -1,7 +1,8 @@
 # Slice targets
 
 .PHONY: flow-slice flow-slice-synth flow-slice-floorplan flow-slice-place flow-slice-report \
-  flow-slice-cts flow-slice-grt flow-slice-route flow-slice-finish flow-slice-abstract flow-slice-eco
+  flow-slice-cts flow-slice-grt flow-slice-route flow-slice-finish flow-slice-abstract flow-slice-early-abstract \
+  flow-slice-eco
 
 flow-slice-synth:
 	$(call flow_orfs,ctrc_slice) synth
@@ -37,6 +38,11 @@ flow-slice-abstract:
 	for corner in slow typical fast; do \
 	  CTRC_CORNER=$$corner CTRC_STAGE=$(SLICE_VIEW_STAGE) $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_$$corner) || exit 1; \
 	done
+
+# Write an early abstract once the pins are placed, so that the top can floorplan around them
+flow-slice-early-abstract:
+	CTRC_CORNER=slow CTRC_STAGE=3_3_place_gp CTRC_ABSTRACT_DIR=$(FLOW_WORK)/ctrc_slice/abstract-early \
+	  $(call flow_script,ctrc_slice,flow/common/abstract.tcl,abstract_early)
 
 # From RTL to GDS and the timing views
 flow-slice: flow-slice-finish
