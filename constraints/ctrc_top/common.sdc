@@ -175,9 +175,17 @@ set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
 
 # The flow runs both clocks through the test clock mux at once, which would join AHB ports timed
 # against ahb_hclk to AHB registers on core_clk. The flow takes the two clocks as exclusive; the
-# mode constraints bound the real crossings between them.
+# mode constraints bound the real crossings between them. With test mode free, the flow also
+# sees a clock gating check of test mode (TCK) against ahb_hclk at that mux, which no buffer can
+# meet. Every mode holds test mode by case analysis, and a glitch when it changes is harmless,
+# because scan overwrites every register and every domain is reset after test mode is left, so
+# the flow drops the paths between TCK and ahb_hclk. They are false paths and not clock groups,
+# because the flow reads these constraints again over a stage's own, and OpenSTA then ignores an
+# added clock group.
 if {$mode eq "flow"} {
   set_clock_groups -logically_exclusive -group core_clk -group ahb_hclk
+  set_false_path -from [get_clocks tap_tck] -to [get_clocks ahb_hclk]
+  set_false_path -from [get_clocks ahb_hclk] -to [get_clocks tap_tck]
 } elseif {$ahb_running} {
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]

@@ -20,13 +20,16 @@ proc detach_sram_clocks {} {
   return $detached
 }
 
-# After the tree: hang each SRAM clock pin on the nearest leaf net of the register tree
-proc attach_sram_clocks {detached} {
+# After the tree: hang each SRAM clock pin on the nearest leaf net of the register tree. A leaf
+# filter, where given, is a command that takes a net and tells whether it may serve.
+proc attach_sram_clocks {detached {leaf_filter ""}} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     set term [$inst findITerm CLK]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-    dict set leaves [[$term getNet] getName] [$term getNet]
+    set net [$term getNet]
+    if {$leaf_filter ne "" && ![{*}$leaf_filter $net]} continue
+    dict set leaves [$net getName] $net
   }
   foreach entry $detached {
     lassign $entry term original

@@ -1,66 +1,7 @@
 # Top clock tree
 
 source $::env(FLOW_DIR_COMMON)/clock_tree.tcl
-
-# Return the root net of a clock net, traced up through buffers and inverters, or NULL where the
-# trace meets a clock gate, a mux or a register
-proc ungated_root {net} {
-  while {1} {
-    set driver NULL
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set cell [[[$driver getInst] getMaster] getName]
-    if {![regexp {^(BUF|INV|CKINV|HB)} $cell]} {
-      return NULL
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return NULL
-    }
-    set net [$input getNet]
-  }
-}
-
-# Hang each park-queue clock pin on the nearest leaf of the core clock tree. Leaves behind a clock
-# gate, and those of the AHB and TAP clocks, are left out: a queue on a gated leaf would lose
-# edges whenever that gate's enable is low.
-proc attach_to_core_leaves {detached} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set term [$inst findITerm CLK]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-    set net [$term getNet]
-    set root [ungated_root $net]
-    if {$root eq "NULL" || [$root getName] ne "core_clk"} continue
-    dict set leaves [$net getName] $net
-  }
-  foreach entry $detached {
-    lassign $entry term original
-    lassign [$term getAvgXY] found x y
-    set best $original
-    set best_distance 1e12
-    foreach net [dict values $leaves] {
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
-    $term connect $best
-    puts [format "clock: %s/%s on %s, driver %.1f um away" [[$term getInst] getName] [[$term getMTerm] getName] \
-      [$best getName] [ord::dbu_to_microns $best_distance]]
-  }
-}
+source $::env(FLOW_DIR_BLOCK)/clock_balance.tcl
 
 # Repair setup, then hold with a bounded share of buffers. The scan chains join registers behind
 # different clock gates, and an unbounded hold repair kept adding buffers on a few scan inputs
@@ -70,6 +11,9 @@ proc repair_top_after_tree {sdc} {
   read_sdc $sdc
   estimate_parasitics -placement
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(CTRC_PLACE_REPAIR_PASSES) -verbose
+
+  # Free the delay cells for hold repair, which the platform bars with every *xp* cell
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(CTRC_HOLD_BUFFER_PERCENT) -verbose} hold_result
   puts "hold repair: $hold_result"
   detailed_placement
@@ -83,6 +27,9 @@ proc repair_top_after_tree {sdc} {
 if {![info exists ::sram_clocks]} {
   set ::sram_clocks [detach_sram_clocks]
 } else {
-  attach_to_core_leaves $::sram_clocks
+  attach_sram_clocks $::sram_clocks ungated_core_net
+  split_latches $::env(CTRC_CLOCK_LATCH_LEVELS)
+  balance_core_tree $::env(CTRC_CLOCK_TOLERANCE) $::env(CTRC_CLOCK_PASSES)
+  detailed_placement
   repair_top_after_tree $::env(FLOW_DIR_BLOCK)/flow.sdc
 }

@@ -91,6 +91,12 @@ export CTRC_SCAN_NOT_LAST = *_sync.stage1*
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR_BLOCK)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR_BLOCK)/clock.tcl
+
+# Balance the core clock's leaves after the builder to within 10 ps of the latest at the slow
+# corner, in up to four passes, with each lockup latch fed from three buffer levels above its leaf
+export CTRC_CLOCK_TOLERANCE = 10
+export CTRC_CLOCK_PASSES = 4
+export CTRC_CLOCK_LATCH_LEVELS = 3
 export HOLD_SLACK_MARGIN = 5
 export CTRC_HOLD_BUFFER_PERCENT = 12
 export SKIP_REPORT_METRICS = 1
@@ -101,6 +107,11 @@ export FASTROUTE_TCL = $(FLOW_DIR_BLOCK)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR_BLOCK)/route_end.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# M7 in the global router: doubled over the whole die, which undoes the router's halving over
+# the slices, and cut to 45% outside them, so that both keep 90% of their tracks
+export CTRC_M7_ADJUSTMENT = -1.0
+export CTRC_M7_OUTSIDE_ADJUSTMENT = 0.55
+
 # Route without timing-driven net ordering. With it, the router's timing update stopped on an
 # input delay's reference pin (ORD-2018) thirty minutes into the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 0 -verbose
@@ -109,9 +120,3 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR_BLOCK)/final.tcl
-
-# ECO: the slices' clock insertion at the slow corner, between the routed view's shortest and
-# longest path, and the cell that delays their clock pins
-export CTRC_SLICE_INSERTION = 165
-export CTRC_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
-export CTRC_CLOCK_DELAY_PS = 15
