@@ -146,6 +146,35 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - 0
      - 30,642
      - 4,213 cells, 6,671 macros
+   * - slice-r2
+     - slice on its frozen outline (145.26 um core), denser grid, routed
+     - +17.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 31,025
+     - 4,246 cells, 6,671 macros
+   * - top-g5
+     - top, trial: global route of last session's placement (top-p4) with M7 doubled in the
+       router and cut back outside the slices
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+   * - top-p5
+     - top, placed on the frozen slice outline (die 314.664 x 413.640 um), then global route
+       without the tree as a check
+     - +1.0
+     - 0
+     - \-
+     - 0
+     - \-
+     - 48,853
+     - \-
 
 Function runs (``signoff run --only``) on the RTL:
 
@@ -207,5 +236,12 @@ Function runs (``signoff run --only``) on the RTL:
        strobes a session, earliest 3.5 ns after the edge; latest input change 0.5 ns); each of
        four bad testers fails on its assertion; clock-pin slew on the routed slice 56.9 ps at SS
        against 100 ps; hierarchy skew on top-c1 183.9 ps (SS) and 144.5 ps (FF) in capture and shift
+   * - slice-s3
+     - slice: every check on the routed slice of the frozen outline (run slice-r2)
+     - FAIL only on the two pending rows that its passes made stale (ir 0.216% and 0.185%,
+       every slew item) and on the record, whose areas moved with the outline
+   * - slice-s3-record
+     - slice: every check again, with ``--record``, after the stale rows were removed
+     - SIGNOFF PASS: 27 checks pass; 17 figures written to ``runs/signoff.csv``
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -545,3 +545,53 @@ The clock-pin slew check read the constraints' 100 ps clock-path limit on the ro
 hierarchy skew check now times shift with ``scan_en`` free, since shift uses the same tree, and
 fails if shift clocks fewer ``core_clk`` pins than capture; on the top's first tree (top-c1,
 placement parasitics) it reads 183.9 ps at SS and 144.5 ps at FF against 100 ps.
+
+slice-r2 and slice-s3: the slice on its frozen outline, with a grid that meets IR
+---------------------------------------------------------------------------------
+
+The slice was built again from synthesis on the frozen outline: a 145.26 um core (538 rows) and a
+die of 147.480 x 147.420 um. The die's width follows the outline's rule (0.024 um off a multiple
+of 0.096 um, so that the clock pin sits on an M5 track at the midpoint), which gives 147.480 um
+and not the 147.492 um first written with the freeze.
+
+The drop of slice-full (1.33% of VDD against 0.4%) sat at the tag macros. Each draws about
+5.5 mA within 14.6 x 6 um, and its current ran through thin M4 stripes to three M5 straps and a
+few M5 to M6 vias. The flow's own ``analyze_power_grid``, given slice-full's power per instance
+and sign-off's resistances, read the same 1.33% on the routed slice, and then compared grids on
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - M5 and M6 straps at 5.4 um (slice-full, sign-off)
+     - 1.33%
+     - 1.29%
+   * - M5 and M6 straps at 2.7 um (estimate)
+     - 0.69%
+     - \-
+   * - the same, with M5 straps at 0.72 um over the tag macros and 1.08 um over the others
+       (estimate)
+     - 0.216%
+     - 0.164%
+   * - the last grid, built and routed (slice-s3, sign-off)
+     - 0.216%
+     - 0.185%
+
+The flow's own constraints now repair data slew to 250 ps, because extraction read a hold cell's
+long wire 13 ps over the 320 ps limit in slice-full. Global route used 29.2% of the tracks (24.7%
+before), and detailed routing ended with no violation after 88 minutes (73 before).
+
+In ``signoff run`` (slice-s3) every design check passed: setup +17.0 ps at SS in func, capture and
+bist (+229.1 ps in shift), hold +4.7 ps at FF, IR 0.216% and 0.185%, worst data slew 265.3 ps,
+DRC and LVS clean. The run failed only on the two pending rows that those passes made stale and
+on the record, whose areas and wire length moved with the outline. Own measurements on the same
+layout: SLVT 12.31% of cells, hold cells 2.27% of cell area, utilisation 52.14%, skew 33.2 ps at
+SS and 25.6 ps at FF in func, shift and capture.
+
+Setup fell from +35.6 to +17.0 ps on the smaller core, and hold at FF is +4.7 ps on a scan path
+inside the MSHR (``u_mshr.count[2][0]`` to ``count[2][2]/SI``), which leaves little for the
+4 to 6 ps that flat timing can read worse inside a block. A hold cell still drives a 44 um wire
+to an input buffer (``hold6941`` to ``input203``), now 55 ps under the slew limit.

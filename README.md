@@ -35,11 +35,13 @@ on the routed slice (run slice-full: 6,671.3 um2 of macros and 4,298.6 um2 of ce
 | outline | figure |
 |---|---|
 | slice core | 145.26 x 145.26 um (538 rows) |
-| slice | 147.492 x 147.420 um |
-| die (4.32 um margins, 11.16 um channel, 110.16 um strip) | 314.784 x 413.640 um |
+| slice | 147.480 x 147.420 um |
+| die (4.32 um margins, 11.064 um channel, 110.16 um strip) | 314.664 x 413.640 um |
 
-The slice was routed on the 146.88 um core derived before this measurement, where it reads
-50.85%. The derivation is in the specification's floorplan section.
+The slice's width follows the rule that puts its clock pin on an M5 track at the midpoint (0.024 um
+off a multiple of 0.096 um), which gives 147.480 um; the figure first written with the freeze,
+147.492 um, did not apply it. The slice is built on this outline (run slice-r2) and reads 52.14%.
+The derivation is in the specification's floorplan section.
 
 ## Targets and results
 
@@ -57,9 +59,9 @@ that last changed this table.
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 93.3%, 80.0% | met | bench-7, slice-full |
 | slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 29,110 after synthesis | met | slice-full |
 | top's own cells | planned 30,000, twice the estimate of 15,000 (size check: 45,000) | 38,866 logic cells after synthesis, with 97 clock gates | met | top-s1 |
-| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +35.6 ps (SS), hold +3.7 ps (FF) | met | slice-full |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, ir and electrical open | open | slice-record |
-| slice IR drop | 0.4% | 1.33% | open | slice-full |
+| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +17.0 ps (SS), hold +4.7 ps (FF) | met | slice-s3 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | met | slice-s3-record |
+| slice IR drop | 0.4% | 0.216% VDD, 0.185% VSS (SRAM power an estimate) | met | slice-s3 |
 | top setup after placement, SS | no worse than -50 ps | +19.5 ps in func, capture and bist with the slice's routed views (-51.3 ps on the scan outputs before their at-speed exception) | met | top-p4, top-g4 |
 | top setup and hold after the tree | no violation | setup -46.8 ps, hold -33.0 ps (placement estimates) | open | top-c1 |
 | top global route | no overflow | 2,871 at iteration 15 of 30, where the run was stopped | open | top-g3 |
@@ -67,7 +69,7 @@ that last changed this table.
 | SLVT share | at most 28% of cells | slice 12.6%, top 9.8% | met | slice-full, top-c1 |
 | hold-buffer area | under 10% of cell area | slice 2.34%, top 5.7% | met | slice-full, top-c1 |
 | channel between slice columns, margins | at most 12 um | 11.16 um, 4.32 um | met | top-c1 |
-| slice utilisation | 52% | 50.85% | open (the frozen outline gives 52%) | slice-full |
+| slice utilisation | 52% | 52.14% | met | slice-r2 |
 | scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops, shift simulation passes | met before routing | top-p4 |
 | top sign-off in all four modes | SIGNOFF PASS | not run | open | |
 
