@@ -175,6 +175,25 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - \-
      - 48,853
      - \-
+   * - top-c2
+     - top, clock tree balanced to the slices on the new placement, then setup and hold repair
+       (flow constraints, placement parasitics)
+     - -0.95
+     - \-
+     - -588 (one gating check at the AHB test clock mux, which only the flow sees)
+     - \-
+     - \-
+     - \-
+     - 6,941 hold buffers, 1,225 clock delay cells
+   * - top-g6
+     - top, global route of the tree database in the flow, then setup repair on the global routes
+     - -97.7 after repair (-288 before)
+     - -6,970
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
 
 Function runs (``signoff run --only``) on the RTL:
 
@@ -243,5 +262,16 @@ Function runs (``signoff run --only``) on the RTL:
    * - slice-s3-record
      - slice: every check again, with ``--record``, after the stale rows were removed
      - SIGNOFF PASS: 27 checks pass; 17 figures written to ``runs/signoff.csv``
+   * - top-s3-function
+     - top: lock, design, size, bench, coverage, mutants on the RTL of the freeze, with the scan
+       protocol checker in the bench
+     - all pass: bench 16 of 16 items, synthesis 42,201 cells (size bar 45,000), mutants as in
+       bench-7
+   * - own-s3
+     - the project's own checks on the signed-off slice (slice-s3) and the top's tree database
+       (top-c2)
+     - slice: scan shift 8 of 8 chains, reset check, March 9 of 9 macros in 2,561 cycles, clock-pin
+       slew 59.1 ps (limit 100 ps), utilisation 52.14%; SLVT 12.31% (slice), 9.36% (top), 11.36%
+       (whole); hold cells 2.27%, 8.76%, 4.56%; channels 11.064 and 4.32 um; all pass
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -595,3 +595,84 @@ Setup fell from +35.6 to +17.0 ps on the smaller core, and hold at FF is +4.7 ps
 inside the MSHR (``u_mshr.count[2][0]`` to ``count[2][2]/SI``), which leaves little for the
 4 to 6 ps that flat timing can read worse inside a block. A hold cell still drives a 44 um wire
 to an input buffer (``hold6941`` to ``input203``), now 55 ps under the slew limit.
+
+top-g5, top-p5 and top-c2: the south ports over the slices, and a tree balanced to the slices
+----------------------------------------------------------------------------------------------
+
+The global router read less than half of M7's tracks over the slices even with M8 in its layer
+range at no capacity (top-g3). Per routing cell (0.57 um, 8.9 M7 tracks at the 0.064 um pitch),
+a zero-iteration global route read these free M7 tracks along a row over the south slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router settings
+     - Over the slices
+     - In the strip
+   * - M7 as the router's top layer
+     - 0.45
+     - \-
+   * - M8 at no capacity, M7 adjustment 0.1 (top-g3)
+     - 2.77
+     - 6.96
+   * - the same, M7 adjustment 0
+     - 3.62
+     - 7.92
+   * - M7 adjustment -1.0, then 0.55 outside the slices (top-g5)
+     - 6.64
+     - 7.87
+
+The router halves every layer whose default via to the layer above is wider than 0.8 of its
+pitch (VIA78 on M7 is 0.054 um on 0.064 um) over each macro obstruction of the layer below, which
+for the top is every slice's M6. The south ports need about 4.45 tracks a cell, so the router
+pushed them into the channel and margins. M7 is now doubled over the whole die in the router and
+cut back by region outside the slices, in whole cells between the M7 straps, so that both keep
+about 90% of their tracks. The detailed router keeps M7 as its top layer and sees the real
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Last session's settings
+     - New settings
+   * - last session's placement (top-p4), 10 iterations
+     - 548
+     - 0 (top-g5)
+   * - last session's tree database (top-c1)
+     - 12,455 at iteration 5, 3,156 at 10
+     - 974 at 5, 67 at 10 (stopped at 13)
+   * - the new placement on the frozen slice outline (top-p5)
+     - \-
+     - 0 at iteration 11
+   * - the new tree database (top-c2), in the flow
+     - \-
+     - 528 at iteration 5, 12 at 10, 0 at 11
+
+The top was placed again on the slice's early abstract of the frozen outline (its pins do not
+move after global placement), with last session's routed timing views: die 314.664 x
+413.640 um, channel 11.064 um, 48,853 cells, setup +5.7 ps in func and bist and +1.0 ps in
+capture at SS (top-p5).
+
+On last session's tree the top's registers saw their clock at 454 to 599 ps at SS and the slices'
+flops at 417 to 475 ps (181.4 ps through the hierarchy). The builder put the 97 clock gates on
+the slices' branch, balanced the gated branches only loosely, and the lockup latches, which open
+on the falling edge, sat far from their leaf buffers. After the builder, the flow now adds delay
+cells in front of every core clock leaf, each slice clock pin included (as its pin arrival plus
+the midpoint of its view's insertion), that is more than 10 ps earlier than the latest at SS, and
+gives each lockup latch a leaf of its own. On a copy of last session's placement that read
+65.6 ps at SS and 51.5 ps at FF in func and shift, with hold met by 6,130 buffers.
+
+On the new placement (top-c2) the tree has 1,225 delay cells and 6,941 hold buffers. About 900 of
+those went to one clock gating check at the AHB test clock mux, which the flow constraints saw
+with test mode free and no buffer can meet (-588 ps). The constraints now drop the paths between
+TCK and ``ahb_hclk`` in the flow only, but the tree was not built again. Measured on top-c2 by an
+sta session with the slice's routed views of the frozen outline and placement parasitics (not
+the project's skew check, which reads a sign-off run's export), the hierarchy spreads
+154.0 ps at SS and 100.2 ps at FF, against 100 ps. The slices' flops lie at 538.0 to 595.7 ps at
+SS and the ungated top registers at 549.1 to 578.2 ps. The early sinks are the AHB domain behind
+the test clock mux (468.3 to 478.4 ps) with three lockup latches there (437.6 to 440.2 ps), which
+the balancing does not reach because it stops at the mux, and part of the largest gated net
+(``_68989_``, 565 sinks from 441.6 to 585.1 ps). A trial of the balancing that also buffers long
+leaf wires took the pins over the 100 ps clock-path slew limit from 28 to 5 on last session's
+placement; it was not used for this tree.

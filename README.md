@@ -10,21 +10,21 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 38 SRAM macros, full scan on 32 chains and March C- BIST on every macro.
 
 **Status: not signed off.** The RTL passes all eleven testbench runs at both levels and is
-frozen (see below). The slice goes from RTL to GDS with stitched scan, a clock tree and routing,
-and its whole `signoff run` ends SIGNOFF OPEN: every check passes but two, IR drop (1.33%
-against 0.4%) and the slew of two pins (333 ps against 320 ps). The top is placed on its
-floorplan and meets its placement timing, has its clock tree and scan chains, and fits its cell
-limit, but its global route still overflows over the south slices and its tree misses the
-hierarchy's skew limit, so it has no routed layout, GDS or whole sign-off run yet. Each miss
-stands in `signoff/pending` with its figure.
+frozen (see below). The slice goes from RTL to GDS on its frozen outline with stitched scan, a
+clock tree and routing, and its whole `signoff run` ends SIGNOFF PASS. The top is placed on the
+frozen floorplan, has its scan chains and a clock tree balanced to the slices' insertion, fits
+its cell limit and routes globally with no overflow, but it has no detailed route, GDS or whole
+sign-off run yet. Its setup at global route is -97.7 ps, and the tree still spreads 154 ps
+through the hierarchy, against 100 ps. Each miss stands in `signoff/pending` with its figure.
 
 ![Top with its slices](doc/images/ctrc_top.png)
 
-*The top after its clock tree (run top-c1), each slice drawn from its routed layout (run
-slice-r1) and mirrored as placed (R0 south-west, MY south-east, MX north-west, R180 north-east),
+*The top after its clock tree (run top-c2), each slice drawn from its routed layout on the frozen
+outline (run slice-r2) and mirrored as placed (R0 south-west, MY south-east, MX north-west, R180 north-east),
 drawn by `make picture PICTURE_STAGE=4_cts`. Cells are green, flops and latches red and macros
 blue. The strip between the slice rows holds the top's logic, the two park queues at its ends
-and the two crossing-bus stages, seen as red columns at one third and two thirds of the width.*
+and the two crossing-bus stages, seen as red columns at one third and two thirds of the width.
+The row of cells along the strip's south edge is mostly buffers on the south ports' long wires.*
 
 ## RTL freeze
 
@@ -63,14 +63,15 @@ that last changed this table.
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | met | slice-s3-record |
 | slice IR drop | 0.4% | 0.216% VDD, 0.185% VSS (SRAM power an estimate) | met | slice-s3 |
 | top setup after placement, SS | no worse than -50 ps | +19.5 ps in func, capture and bist with the slice's routed views (-51.3 ps on the scan outputs before their at-speed exception) | met | top-p4, top-g4 |
-| top setup and hold after the tree | no violation | setup -46.8 ps, hold -33.0 ps (placement estimates) | open | top-c1 |
-| top global route | no overflow | 2,871 at iteration 15 of 30, where the run was stopped | open | top-g3 |
-| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 38.5 ps; hierarchy about 160 ps | open | slice-full, top-c1 |
-| SLVT share | at most 28% of cells | slice 12.6%, top 9.8% | met | slice-full, top-c1 |
-| hold-buffer area | under 10% of cell area | slice 2.34%, top 5.7% | met | slice-full, top-c1 |
-| channel between slice columns, margins | at most 12 um | 11.16 um, 4.32 um | met | top-c1 |
+| top setup and hold after the tree | no violation | setup -0.95 ps; hold met but for one gating check at the AHB test clock mux that only the flow's constraints see (-588 ps) | open | top-c2 |
+| top setup at global route | no violation | -97.7 ps, 393 endpoints, after repair (-288 ps before) | open | top-g6 |
+| top global route | no overflow | 0 (528 at iteration 5, 12 at 10) | met | top-g6 |
+| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 33.2 ps; hierarchy 154.0 ps at SS (placement parasitics) | open | slice-s3, top-c2 |
+| SLVT share | at most 28% of cells | slice 12.31%, top 9.36%, whole block 11.36% | met | slice-s3, top-c2 |
+| hold-buffer area | under 10% of cell area | slice 2.27%, top 8.76% (clock delay cells included), whole block 4.56% | met before routing | slice-s3, top-c2 |
+| channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | top-c2 |
 | slice utilisation | 52% | 52.14% | met | slice-r2 |
-| scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops, shift simulation passes | met before routing | top-p4 |
+| scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes on the routed slice | met before routing | top-p5, slice-s3 |
 | top sign-off in all four modes | SIGNOFF PASS | not run | open | |
 
 ## Using the repository
