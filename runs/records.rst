@@ -676,3 +676,32 @@ the balancing does not reach because it stops at the mux, and part of the larges
 (``_68989_``, 565 sinks from 441.6 to 585.1 ps). A trial of the balancing that also buffers long
 leaf wires took the pins over the 100 ps clock-path slew limit from 28 to 5 on last session's
 placement; it was not used for this tree.
+
+top-g6: repair on the global routes
+-----------------------------------
+
+Global route of the tree database ended with no overflow at iteration 11 (528 at iteration 5, 12
+at iteration 10; usage M2 30.9%, M3 39.4%, M4 35.0%, M5 35.8%, M6 35.4%, M7 21.1%; 1.67 m of wire)
+after 28 minutes of pin access. On the global routes setup read -288 ps at SS, against -0.95 ps
+on placement parasitics after the tree. Setup repair took it to -97.7 ps, with a total of
+-6.97 ns over 393 endpoints, in 55 minutes:
+
+.. code-block:: text
+
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst  
+             | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          |            |            | Endpts | St/EnPt 
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -287.885 |   -67701.2 |   -87561.9 |   1447 | u_mem_path.mem_req_data\[222\]$_DFFE_PP_/D
+       2300* |      20 |     938 |       84 |     11 |   133 |    +0.0% |  -82.891 |   -57049.4 |   -11123.0 |   1447 | u_mem_path.mem_req_data\[141\]$_DFFE_PP_/D
+
+Two kinds of path remain. The memory path's request register (``u_mem_path.mem_req_data``)
+reads +16.6 ps on placement parasitics and -97.7 ps on the global routes. One clock gate's enable
+(``_68925_/ENA``) loses 262 ps, because the gate takes its clock at 401 ps while the flop that
+launches its enable sits at 663 ps: the balancing delays the leaves below each gate, which moves
+the launching flops later without moving the gate.
+
+Hold repair on the global routes then took the total from -7.7 ns to -0.83 ns with about 770
+buffers in its first 1,000 iterations, and stayed at -822.5 ps from iteration 1,010 to 1,160 at
+8 s an iteration, worst -41.3 ps on ``u_reenc_seq.reenc_page[16]/SI`` (+42.8 ps on placement
+parasitics). The stage was stopped there, so its database was not written. Both repairs are now
+bounded to 1,000 iterations, and the stage was started again; it could not reach detailed
+routing within this session.
