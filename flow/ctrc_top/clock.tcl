@@ -29,7 +29,7 @@ if {![info exists ::sram_clocks]} {
 } else {
   attach_sram_clocks $::sram_clocks ungated_core_net
   split_latches $::env(CTRC_CLOCK_LATCH_LEVELS)
-  balance_core_tree $::env(CTRC_CLOCK_TOLERANCE) $::env(CTRC_CLOCK_PASSES)
+  balance_core_tree $::env(CTRC_CLOCK_TOLERANCE) $::env(CTRC_CLOCK_PASSES) $::env(CTRC_CLOCK_WIRE)
   detailed_placement
   repair_top_after_tree $::env(FLOW_DIR_BLOCK)/flow.sdc
 }

@@ -152,13 +152,16 @@ proc split_latches {levels} {
       if {$upper_driver eq "NULL" || ![clock_buffer $upper_driver]} break
       set net $upper
     }
+    lassign [[net_driver $net] getAvgXY] found driver_x driver_y
     lassign [$term getAvgXY] found x y
     $term disconnect
     $term connect $net
-    lappend moved [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend moved [list [$inst getName] [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+      [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
   }
 
-  # Buffer each latch where it stands, with the parasitics brought up to date first
+  # Buffer each latch halfway along its wire from the new driver, which splits the long wire in
+  # two, with the parasitics brought up to date first
   estimate_parasitics -placement
   foreach entry $moved {
     lassign $entry name x y
@@ -168,14 +171,160 @@ proc split_latches {levels} {
   puts "clock: [llength $moved] latches on leaves of their own"
 }
 
+# Return the clock gate above a clock net, traced up through buffers and delay cells, or NULL
+# where the trace meets a port or any other cell
+proc gate_above {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} $cell]} {
+      return NULL
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+}
+
+# Put delay cells worth the given time (ps) in front of a load pin, beside its parent driver when
+# that is farther than the wire limit (um), behind a buffer that drives the long wire. The
+# counter names the cells. Return the time that the cells leave missing.
+proc delay_load_pin {load_pin short tolerance wire_limit counter} {
+  upvar $counter added
+  set delay_cells {
+    70 HB4xp67_ASAP7_75t_L
+    55 HB3xp67_ASAP7_75t_L
+    40 HB2xp67_ASAP7_75t_L
+    27 HB1xp67_ASAP7_75t_L
+  }
+  set term [sta::sta_to_db_pin $load_pin]
+  lassign [$term getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set parent [net_driver [$term getNet]]
+  if {$parent ne "NULL"} {
+    lassign [$parent getAvgXY] found parent_x parent_y
+    if {[ord::dbu_to_microns [expr {abs($parent_x - $x) + abs($parent_y - $y)}]] > $wire_limit} {
+      set location [list [ord::dbu_to_microns $parent_x] [ord::dbu_to_microns $parent_y]]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] -load_pins $load_pin \
+        -location $location -buffer_name clock_gate_delay_$added -net_name clock_gate_delay_net_$added
+      set load_pin [get_pins [[[net_driver [$term getNet]] getInst] getName]/A]
+      incr added
+      set short [expr {$short - 30}]
+    }
+  }
+  set cells {}
+  foreach {delay cell} $delay_cells {
+    while {$short - $delay >= -$tolerance / 2.0} {
+      lappend cells $cell
+      set short [expr {$short - $delay}]
+    }
+  }
+  foreach cell $cells {
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $load_pin \
+      -location $location -buffer_name clock_gate_delay_$added -net_name clock_gate_delay_net_$added
+    incr added
+  }
+  return $short
+}
+
+# Give the registers of a clock net that also drives further clock buffers a leaf buffer of their
+# own, so that the balancing can delay them. The builder leaves a few such nets, and the one
+# below the largest gate held its registers 80 ps early. Return the number of nets split.
+proc split_mixed_leaves {} {
+  set block [ord::get_db_block]
+  set pins_of {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend pins_of [$net getName] $pin
+  }
+  set split 0
+  dict for {name pins} $pins_of {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![clock_buffer $driver]} continue
+    set loads 0
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal] && ![dummy_load [$term getInst]]} {
+        incr loads
+      }
+    }
+    if {$loads == [llength $pins]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+    set cell [expr {[llength $pins] > 8 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins \
+      -location $location -buffer_name clock_leaf_split_$split -net_name clock_leaf_split_net_$split
+    puts "clock: [llength $pins] registers of $name on a leaf of their own"
+    incr split
+  }
+  return $split
+}
+
+# Move the delay that every register below a clock gate needs in front of the gate's clock pin.
+# Delayed only at its leaves, a gate takes its clock a few hundred ps before its registers, and
+# the path from a register to the gate's enable loses that time (262 ps on the global routes of
+# one tree). Each gate is delayed by what its latest register is short of the target at the slow
+# corner, less half the tolerance, so that no register becomes late. Gates below another gate or
+# a mux keep their clock. Return the number of gates delayed.
+proc hoist_clock_gates {target tolerance wire_limit} {
+  set block [ord::get_db_block]
+  set latest {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set gate [gate_above $net]
+    if {$gate eq "NULL"} continue
+    set arrival [expr {1e12 * [dict get $corners slow]}]
+    set name [$gate getName]
+    if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
+      dict set latest $name $arrival
+    }
+  }
+  set added 0
+  set gates 0
+  dict for {name arrival} $latest {
+    set gate [$block findInst $name]
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {![ungated_core_net $clock_net]} {
+      puts "clock: gate $name sits below another gate or a mux, left as it is"
+      continue
+    }
+    set short [expr {$target - $arrival - $tolerance / 2.0}]
+    if {$short <= $tolerance} continue
+    delay_load_pin [get_pins $name/CLK] $short $tolerance $wire_limit added
+    incr gates
+  }
+  puts "clock: $gates clock gates delayed by $added cells"
+  return $gates
+}
+
 # Delay the early leaves of the core clock tree, slice clock pins included, to the latest leaf
 # at the slow corner. The tree builder balances the branches behind the clock gates, and the
 # slices on their macro branch, only coarsely against the register tree, and it ignores
 # latencies set on pins. Each pass puts delay cells beside every leaf that is more than the
 # tolerance early. The cells are rated on their slow side, so a leaf is never made late, and
-# the next pass adds what is still missing. Only leaves whose names match the pattern are
-# delayed, and the estimate command brings the parasitics up to date after each pass.
-proc balance_core_tree {tolerance passes {pattern *} {estimate {estimate_parasitics -placement}}} {
+# the next pass adds what is still missing. A leaf farther than the wire limit (um) from its
+# parent driver gets its cells beside that driver. Only leaves whose names match the pattern
+# are delayed, and the estimate command brings the parasitics up to date after each pass.
+# Before the passes, and only where every leaf may be delayed, registers that share a net with
+# clock buffers get a leaf of their own (CTRC_CLOCK_SPLIT), and each clock gate takes the delay
+# that all its registers need (CTRC_CLOCK_HOIST).
+proc balance_core_tree {tolerance passes wire_limit {pattern *} {estimate {estimate_parasitics -placement}}} {
   set delay_cells {
     70 HB4xp67_ASAP7_75t_L
     55 HB3xp67_ASAP7_75t_L
@@ -186,12 +335,30 @@ proc balance_core_tree {tolerance passes {pattern *} {estimate {estimate_parasit
     set_propagated_clock $clock
   }
   {*}$estimate
+  if {$pattern eq "*" && [info exists ::env(CTRC_CLOCK_SPLIT)] && $::env(CTRC_CLOCK_SPLIT)} {
+    if {[split_mixed_leaves]} {
+      {*}$estimate
+    }
+  }
   set leaves [core_leaves slow]
   set target [tcl::mathfunc::max {*}[lmap entry [dict values $leaves] {lindex $entry 0}]]
   puts [format "clock: %d core clock leaves, latest at %.1f ps" [dict size $leaves] $target]
   set latest [lsort -real -decreasing -index 1 [lmap {name entry} $leaves {list $name [lindex $entry 0]}]]
   foreach entry [lrange $latest 0 4] {
     puts [format "clock:   %.1f ps at %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  if {$pattern eq "*" && [info exists ::env(CTRC_CLOCK_HOIST)] && $::env(CTRC_CLOCK_HOIST)} {
+    if {[hoist_clock_gates $target $tolerance $wire_limit]} {
+      {*}$estimate
+      set current [core_leaves slow]
+      dict for {name entry} $current {
+        if {[dict exists $leaves $name]} {
+          dict set leaves $name [lreplace [dict get $leaves $name] 0 0 [lindex $entry 0]]
+        }
+      }
+      set times [lmap entry [dict values $leaves] {lindex $entry 0}]
+      puts [format "clock: after the gates, leaves from %.1f to %.1f ps" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
   }
   set added 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -201,14 +368,29 @@ proc balance_core_tree {tolerance passes {pattern *} {estimate {estimate_parasit
       set short [expr {$target - $arrival}]
       if {$short <= $tolerance || ![string match $pattern $name]} continue
       incr delayed
-      lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found x y
+      set term [sta::sta_to_db_pin $load_pin]
+      lassign [$term getAvgXY] found x y
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set block_pin [[[$term getInst] getMaster] isBlock]
 
-      # Drive a slice clock pin from a buffer, for a clean slew into the slice
-      if {[[[[sta::sta_to_db_pin $load_pin] getInst] getMaster] isBlock]} {
+      # Put the cells of a leaf far from its parent driver beside that driver, behind a buffer
+      # that drives the long wire. The parent's wire to the leaves of the largest gated nets
+      # ran 80 to 150 um and its slew exceeded the clock limit.
+      set far 0
+      set parent [net_driver [$term getNet]]
+      if {!$block_pin && $parent ne "NULL"} {
+        lassign [$parent getAvgXY] found parent_x parent_y
+        if {[ord::dbu_to_microns [expr {abs($parent_x - $x) + abs($parent_y - $y)}]] > $wire_limit} {
+          set far 1
+          set location [list [ord::dbu_to_microns $parent_x] [ord::dbu_to_microns $parent_y]]
+        }
+      }
+
+      # Drive a slice clock pin, or a long wire, from a buffer
+      if {$block_pin || $far} {
         insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] -load_pins $load_pin \
           -location $location -buffer_name clock_delay_$added -net_name clock_delay_net_$added
-        set buffer [[net_driver [[sta::sta_to_db_pin $load_pin] getNet]] getInst]
+        set buffer [[net_driver [$term getNet]] getInst]
         set load_pin [get_pins [$buffer getName]/A]
         dict set leaves $name [list $arrival $load_pin]
         incr added

@@ -12,7 +12,7 @@ report_worst_slack -min
 # balanced tree. The tree was balanced to the views at hand when it was built. One pass on the
 # extracted parasitics serves, since the new nets are short.
 eco_route {
-  balance_core_tree $::env(CTRC_CLOCK_TOLERANCE) 1 u_slice*/core_clk {}
+  balance_core_tree $::env(CTRC_CLOCK_TOLERANCE) 1 $::env(CTRC_CLOCK_WIRE) u_slice*/core_clk {}
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }

@@ -97,6 +97,14 @@ export POST_CTS_TCL = $(FLOW_DIR_BLOCK)/clock.tcl
 export CTRC_CLOCK_TOLERANCE = 10
 export CTRC_CLOCK_PASSES = 4
 export CTRC_CLOCK_LATCH_LEVELS = 3
+# Put the delay cells of a leaf more than 30 um from its parent driver beside that driver, behind
+# a buffer that drives the long wire
+export CTRC_CLOCK_WIRE = 30
+# Give the registers of a leaf net that also feeds clock buffers a leaf of their own, and put the
+# delay that every register below a clock gate needs in front of the gate, so that its enable
+# keeps its cycle
+export CTRC_CLOCK_SPLIT = 1
+export CTRC_CLOCK_HOIST = 1
 export HOLD_SLACK_MARGIN = 5
 export CTRC_HOLD_BUFFER_PERCENT = 12
 export SKIP_REPORT_METRICS = 1
