@@ -194,6 +194,62 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - \-
      - \-
      - \-
+   * - top-c3a
+     - top, clock tree on top-p5 with the slices' final views, leaves balanced as in top-c2 and
+       long leaf wires buffered (flow constraints, placement parasitics)
+     - -5.73
+     - \-
+     - -0.35
+     - \-
+     - \-
+     - \-
+     - 6,965 hold buffers; hierarchy skew 192.1 ps SS
+   * - top-c3b
+     - as top-c3a, with each clock gate delayed ahead of its registers
+     - -5.69
+     - \-
+     - +0.90
+     - \-
+     - \-
+     - \-
+     - 6,704 hold buffers; skew 120.7 ps SS
+   * - top-c3c
+     - as top-c3b, with 40 ps of setup margin in the repair (not kept)
+     - -17.29
+     - \-
+     - +0.90
+     - \-
+     - \-
+     - \-
+     - 6,703 hold buffers
+   * - top-c3
+     - as top-c3b, with registers that share a net with clock buffers on leaves of their own;
+       the top's tree from here
+     - -5.69
+     - \-
+     - -13.34 (one scan input)
+     - \-
+     - \-
+     - \-
+     - 6,559 hold buffers; skew 75.3 ps SS, 57.1 ps FF
+   * - top-g7
+     - top, global route of top-c3b, setup repair on the global routes (stopped)
+     - -228.8 before repair, -292.6 when stopped
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+   * - top-g8
+     - top, global route of top-c3 with long wires buffered on the global routes (stopped)
+     - -213.7 before repair
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
 
 Function runs (``signoff run --only``) on the RTL:
 

@@ -705,3 +705,92 @@ buffers in its first 1,000 iterations, and stayed at -822.5 ps from iteration 1,
 parasitics). The stage was stopped there, so its database was not written. Both repairs are now
 bounded to 1,000 iterations, and the stage was started again; it could not reach detailed
 routing within this session.
+
+top-c3: clock gates delayed ahead of their registers, and mixed leaves split
+----------------------------------------------------------------------------
+
+Four trees were built on the placement of top-p5 with the slices' final timing views (written from
+the routed slice of slice-s3, one corner a session, from constraints without a driving cell), each
+by the flow's tree step at 4 threads. All carry the leaf-wire change of the last session's trial:
+a leaf more than 30 um from its parent driver gets its delay cells beside the driver, behind a
+buffer that drives the long wire, and each lockup latch's buffer sits halfway along its wire.
+Skew was read in shift mode by an sta session with placement parasitics and clock wires on M5
+(slice flops counted as the slice pin plus the view's shortest and longest clock path); hold
+buffers were counted in the database by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 12 12 14
+
+   * - Tree
+     - Balancing
+     - Skew SS (ps)
+     - Skew FF (ps)
+     - Hold buffers
+     - After repair (setup / hold, ps)
+   * - top-c3a
+     - leaves only, as in top-c2
+     - 192.1
+     - 120.9
+     - 6,965
+     - -5.73 / -0.35
+   * - top-c3b
+     - each clock gate delayed by what all its registers need (105 cells on 96 gates)
+     - 120.7
+     - 89.3
+     - 6,704
+     - -5.69 / +0.90
+   * - top-c3c
+     - as top-c3b, with 40 ps of setup margin in the repair after the tree
+     - \-
+     - \-
+     - 6,703
+     - -17.29 / +0.90
+   * - top-c3
+     - as top-c3b, and registers that share a net with clock buffers on a leaf of their own
+       (3 nets: 20, 13 and 1 registers)
+     - 75.3
+     - 57.1
+     - 6,559
+     - -5.69 / -13.34
+
+In top-c3a the earliest registers sat 140 ps before the latest, below clock gates whose leaves
+had all been delayed while the gate had not: a gate's enable then has to arrive a few hundred ps
+before the registers that it gates take their edge, which cost one gate's enable 262 ps on the
+global routes of top-g6. Delaying the gate by what its latest register is short of the target
+(less half the tolerance) moves the whole branch at once. The one register left at 478.6 ps in
+top-c3b (``u_reenc_seq.reenc_block[249]``) hung on a net that also drove clock buffers, which
+the balancing leaves alone; top-c3 gives such registers a leaf buffer first. The setup margin of
+top-c3c cost more than it gave and was not kept. The hold miss left in top-c3 is one scan input
+(``u_reenc_seq.blocked_page[263]/SI``) that hold repair could not mend within its bounds; it is
+left to the repair after detailed routing. The top's tree is top-c3 (flow variant base from here).
+
+top-g7: setup repair on the global routes stopped
+-------------------------------------------------
+
+Global route of top-c3b (top-g7, 7 threads) ended with no overflow (1.66 m of wire, 13.5 minutes
+after 25 minutes of pin access). Setup on the global routes read -228.8 ps over 1,737 endpoints
+before repair. Setup repair took it to -103.4 ps by iteration 1,000, then, still running past the
+bound of 1,000 iterations that its options set, back to -292.6 ps at iteration 1,735, where the
+stage was stopped. A second global route of top-c3 was stopped for the same reason when its
+repair began. Its worst path before repair shows the cause:
+
+.. code-block:: text
+
+       1   53.3   20.4   31.2 1396.6 v place18503/Y (BUFx8_ASAP7_75t_SL)
+       2    7.4   66.0  304.3 1701.0 v _39436_/Y (OA21x2_ASAP7_75t_SL)
+                                     ...
+                                -213.7   slack (VIOLATED)
+
+``place18503`` stands at x = 292.7 um and its one load ``_39436_`` at x = 69.1 um, both in the
+strip: a 224 um net on M2 and M3 with 304 ps of wire delay, where the placement estimate, with
+the platform's mean wire resistance, read about half that. The repair on the global routes now
+repairs slew and capacitance only, and timing is left to a repair on extracted parasitics after
+detailed routing.
+
+top-g8 tried to buffer every wire longer than 100 um there as well (``repair_design
+-max_wire_length 100``, below the 151 um that the resizer names as the best buffer distance).
+The resizer legalised the whole placement after each handful of buffers: six rounds added 62
+buffers in 20 minutes with 62,594 nets to go, and the stage was stopped. The long nets across the
+strip are a placement matter (buffer trees whose stages run east and then west along it), left
+open for the next placement.

@@ -33,7 +33,7 @@ signoff:
 	$(MAKE) --no-print-directory flow-top
 	$(SIGNOFF) run signoff/ctrc_slice.toml --out $(SLICE_RUN) 2>&1 | tee $(OWN_BUILD)/signoff-slice.log; \
 	  echo "ctrc_slice $$(tail -n 1 $(OWN_BUILD)/signoff-slice.log)" >> $(OWN_BUILD)/signoff.status
-	$(SIGNOFF) run signoff/ctrc_top.toml --out $(TOP_RUN) 2>&1 | tee $(OWN_BUILD)/signoff-top.log; \
+	$(SIGNOFF) run signoff/ctrc_top.toml -D slice_run=$(SLICE_RUN) --out $(TOP_RUN) 2>&1 | tee $(OWN_BUILD)/signoff-top.log; \
 	  echo "ctrc_top $$(tail -n 1 $(OWN_BUILD)/signoff-top.log)" >> $(OWN_BUILD)/signoff.status
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(OWN_BUILD)/$$check.log; \

@@ -6,6 +6,8 @@ patience = 3
 # Folder of the slice's abstract; CI points it at the views of its own placed slice
 [vars]
 slice_views = "build/flow/ctrc_slice/abstract"
+# Folder of the slice's own whole sign-off run, whose verdict the top's levels check reads
+slice_run = "build/signoff-runs/slice-signoff"
 
 [files]
 synth = "build/flow/ctrc_top/results/asap7/ctrc_top/base/1_2_yosys.v"
@@ -55,6 +57,7 @@ name = "ctrc_slice"
 lef = "$slice_views/ctrc_slice.lef"
 gds = "build/flow/ctrc_slice/results/asap7/ctrc_slice/base/6_final.gds"
 lib = { slow = "$slice_views/ctrc_slice_slow.lib", typical = "$slice_views/ctrc_slice_typical.lib", fast = "$slice_views/ctrc_slice_fast.lib" }
+report = "$slice_run/report.json"
 
 # Memories, in the slices and at the top
 [[macro]]

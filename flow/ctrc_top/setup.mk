@@ -113,7 +113,6 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR_BLOCK)/route.tcl
 export FASTROUTE_TCL = $(FLOW_DIR_BLOCK)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR_BLOCK)/route_end.tcl
-export CTRC_ROUTE_REPAIR_ITERATIONS = 1000
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # M7 in the global router: doubled over the whole die, which undoes the router's halving over
