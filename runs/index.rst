@@ -250,6 +250,15 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - \-
      - \-
      - \-
+   * - top-g9
+     - top, global route of top-c3 in the flow (variant base), slew and capacitance repair only
+     - -192.2 (-213.7 before repair)
+     - \-
+     - -38.7
+     - 0
+     - \-
+     - \-
+     - 84 buffers, 88 cells resized
 
 Function runs (``signoff run --only``) on the RTL:
 

@@ -794,3 +794,13 @@ The resizer legalised the whole placement after each handful of buffers: six rou
 buffers in 20 minutes with 62,594 nets to go, and the stage was stopped. The long nets across the
 strip are a placement matter (buffer trees whose stages run east and then west along it), left
 open for the next placement.
+
+top-g9: global route of the tree top-c3
+---------------------------------------
+
+Global route of top-c3 in the flow's variant base, with the repair on the global routes cut to
+slew and capacitance (14 threads): pin access and routing took 27 minutes, the route ends with
+no overflow (1.65 m of wire, 30.7% of the routing resources used), and the repair found 175 slew
+and 7 capacitance violations, resized 88 cells and inserted 84 buffers. On the global routes
+setup then reads -192.2 ps and hold -38.7 ps at SS (flow constraints). The worst path before the
+repair is the 224 um net of top-g7, at -213.7 ps.

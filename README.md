@@ -12,10 +12,11 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 **Status: not signed off.** The RTL passes all eleven testbench runs at both levels and is
 frozen (see below). The slice goes from RTL to GDS on its frozen outline with stitched scan, a
 clock tree and routing, and its whole `signoff run` ends SIGNOFF PASS. The top is placed on the
-frozen floorplan, has its scan chains and a clock tree balanced to the slices' insertion, fits
-its cell limit and routes globally with no overflow, but it has no detailed route, GDS or whole
-sign-off run yet. Its setup at global route is -97.7 ps, and the tree still spreads 154 ps
-through the hierarchy, against 100 ps. Each miss stands in `signoff/pending` with its figure.
+frozen floorplan, has its scan chains and a clock tree balanced to the slices' insertion (75.3 ps
+through the hierarchy at SS on placement parasitics, against 100 ps), fits its cell limit and
+routes globally with no overflow, but it has no detailed route, GDS or whole sign-off run yet.
+Its setup on the global routes is -192.2 ps: long nets across the strip set the worst paths.
+Each miss stands in `signoff/pending` with its figure.
 
 ![Top with its slices](doc/images/ctrc_top.png)
 
@@ -63,13 +64,13 @@ that last changed this table.
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | met | slice-s3-record |
 | slice IR drop | 0.4% | 0.216% VDD, 0.185% VSS (SRAM power an estimate) | met | slice-s3 |
 | top setup after placement, SS | no worse than -50 ps | +19.5 ps in func, capture and bist with the slice's routed views (-51.3 ps on the scan outputs before their at-speed exception) | met | top-p4, top-g4 |
-| top setup and hold after the tree | no violation | setup -0.95 ps; hold met but for one gating check at the AHB test clock mux that only the flow's constraints see (-588 ps) | open | top-c2 |
-| top setup at global route | no violation | -97.7 ps, 393 endpoints, after repair (-288 ps before) | open | top-g6 |
-| top global route | no overflow | 0 (528 at iteration 5, 12 at 10) | met | top-g6 |
-| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 33.2 ps; hierarchy 154.0 ps at SS (placement parasitics) | open | slice-s3, top-c2 |
-| SLVT share | at most 28% of cells | slice 12.31%, top 9.36%, whole block 11.36% | met | slice-s3, top-c2 |
-| hold-buffer area | under 10% of cell area | slice 2.27%, top 8.76% (clock delay cells included), whole block 4.56% | met before routing | slice-s3, top-c2 |
-| channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | top-c2 |
+| top setup and hold after the tree | no violation | setup -5.69 ps; hold -13.34 ps on one scan input (placement parasitics) | open | top-c3 |
+| top setup at global route | no violation | -192.2 ps, hold -38.7 ps, after slew repair only (-213.7 ps before) | open | top-g9 |
+| top global route | no overflow | 0 | met | top-g9 |
+| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 33.2 ps; hierarchy 75.3 ps at SS, 57.1 ps at FF (placement parasitics) | met before routing | slice-s3, top-c3 |
+| SLVT share | at most 28% of cells | slice 12.31%, top 9.40%, whole block 11.38% | met before routing | slice-s3, top-c3 |
+| hold-buffer area | under 10% of cell area | slice 2.27%, top 7.89% (clock delay cells included), whole block 4.25% | met before routing | slice-s3, top-c3 |
+| channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | top-c3 |
 | slice utilisation | 52% | 52.14% | met | slice-r2 |
 | scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes on the routed slice | met before routing | top-p5, slice-s3 |
 | top sign-off in all four modes | SIGNOFF PASS | not run | open | |
