@@ -20,7 +20,7 @@ Each miss stands in `signoff/pending` with its figure.
 
 ![Top with its slices](doc/images/ctrc_top.png)
 
-*The top after its clock tree (run top-c2), each slice drawn from its routed layout on the frozen
+*The top after its clock tree (run top-c3), each slice drawn from its routed layout on the frozen
 outline (run slice-r2) and mirrored as placed (R0 south-west, MY south-east, MX north-west, R180 north-east),
 drawn by `make picture PICTURE_STAGE=4_cts`. Cells are green, flops and latches red and macros
 blue. The strip between the slice rows holds the top's logic, the two park queues at its ends
