@@ -259,6 +259,16 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - \-
      - \-
      - 84 buffers, 88 cells resized
+   * - top-g10
+     - top, placement repair with wires over 150 um buffered (top-p6), its tree (top-c4) and
+       global route (not kept)
+     - -608.4 on the global routes (-33.07 after placement, -6.32 after the tree)
+     - \-
+     - +1.90 after the tree
+     - 0
+     - \-
+     - \-
+     - 2,660 placement buffers; skew 72.6 ps SS
 
 Function runs (``signoff run --only``) on the RTL:
 

@@ -804,3 +804,33 @@ no overflow (1.65 m of wire, 30.7% of the routing resources used), and the repai
 and 7 capacitance violations, resized 88 cells and inserted 84 buffers. On the global routes
 setup then reads -192.2 ps and hold -38.7 ps at SS (flow constraints). The worst path before the
 repair is the 224 um net of top-g7, at -213.7 ps.
+
+Detailed route of top-g9 was started at 14 threads. Its first iteration reached 80% after 40
+minutes, with 29,282 violations open, and the stage was stopped there, since it could not end
+within the session; nothing of it was written.
+
+top-p6, top-c4 and top-g10: long wires buffered at placement (not kept)
+-----------------------------------------------------------------------
+
+The placement repair of top-p5 was run again (flow variant w, from its resized database) with
+``repair_design -max_wire_length 150`` ahead of its setup repair: 2,660 buffers went into 2,461
+nets in 27 s, and setup on placement parasitics read -33.07 ps after the repair (top-p6). Its
+tree (top-c4, as top-c3) read 72.6 ps through the hierarchy at SS and 52.4 ps at FF in shift,
+6,676 hold buffers (7.51% of the top's logic area with the clock delay cells) and setup -6.32 ps,
+hold +1.90 ps after repair. Its global route (top-g10) reached no overflow after 29 minutes of
+routing (13 for top-g9), with 1.78 m of wire against 1.65 m, and setup on the global routes read
+-608.4 ps, against -213.7 ps for top-g9:
+
+.. code-block:: text
+
+       7   16.3   46.3  220.9 1339.9 v place18950/Y (BUFx6f_ASAP7_75t_L)
+                                     ...
+       1   47.8   51.6  280.8 1806.9 v place18504/Y (BUFx6f_ASAP7_75t_SL)
+       2   14.5   82.7  275.9 2082.8 v _39428_/Y (OA21x2_ASAP7_75t_SL)
+                                     ...
+                              -608.4   slack (VIOLATED)
+
+The new buffers crowd the strip further, and the router takes the nets around it: a net that the
+150 um limit left behind carries 47.8 fF, about 270 um of wire. The change was not kept. The
+long paths come from congestion in the middle of the strip, where the placement packs the logic
+while its east and west ends stay nearly empty (layout picture); spreading it is the next trial.

@@ -15,7 +15,8 @@ clock tree and routing, and its whole `signoff run` ends SIGNOFF PASS. The top i
 frozen floorplan, has its scan chains and a clock tree balanced to the slices' insertion (75.3 ps
 through the hierarchy at SS on placement parasitics, against 100 ps), fits its cell limit and
 routes globally with no overflow, but it has no detailed route, GDS or whole sign-off run yet.
-Its setup on the global routes is -192.2 ps: long nets across the strip set the worst paths.
+Its setup on the global routes is -192.2 ps: long nets across the strip, taken around its
+crowded middle on M2 and M3, set the worst paths.
 Each miss stands in `signoff/pending` with its figure.
 
 ![Top with its slices](doc/images/ctrc_top.png)
