@@ -171,6 +171,30 @@ proc split_latches {levels} {
   puts "clock: [llength $moved] latches on leaves of their own"
 }
 
+# Delay cells and their delays (ps) at the slow corner, longest first
+set ::clock_delay_cells {
+    70 HB4xp67_ASAP7_75t_L
+    55 HB3xp67_ASAP7_75t_L
+    40 HB2xp67_ASAP7_75t_L
+    27 HB1xp67_ASAP7_75t_L
+}
+
+# Return the longest delay cells that fit into what is missing (ps), within half the tolerance,
+# and with remainder set, one shortest cell more for what is then left above the tolerance
+proc delay_cells_for {short tolerance remainder} {
+  set cells {}
+  foreach {delay cell} $::clock_delay_cells {
+    while {$short - $delay >= -$tolerance / 2.0} {
+      lappend cells $cell
+      set short [expr {$short - $delay}]
+    }
+  }
+  if {$remainder && $short > $tolerance} {
+    lappend cells [lindex $::clock_delay_cells end]
+  }
+  return $cells
+}
+
 # Return the clock gate above a clock net, traced up through buffers and delay cells, or NULL
 # where the trace meets a port or any other cell
 proc gate_above {net} {
@@ -197,15 +221,9 @@ proc gate_above {net} {
 
 # Put delay cells worth the given time (ps) in front of a load pin, beside its parent driver when
 # that is farther than the wire limit (um), behind a buffer that drives the long wire. The
-# counter names the cells. Return the time that the cells leave missing.
+# counter names the cells. Return the number of delay cells.
 proc delay_load_pin {load_pin short tolerance wire_limit counter} {
   upvar $counter added
-  set delay_cells {
-    70 HB4xp67_ASAP7_75t_L
-    55 HB3xp67_ASAP7_75t_L
-    40 HB2xp67_ASAP7_75t_L
-    27 HB1xp67_ASAP7_75t_L
-  }
   set term [sta::sta_to_db_pin $load_pin]
   lassign [$term getAvgXY] found x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -221,19 +239,13 @@ proc delay_load_pin {load_pin short tolerance wire_limit counter} {
       set short [expr {$short - 30}]
     }
   }
-  set cells {}
-  foreach {delay cell} $delay_cells {
-    while {$short - $delay >= -$tolerance / 2.0} {
-      lappend cells $cell
-      set short [expr {$short - $delay}]
-    }
-  }
+  set cells [delay_cells_for $short $tolerance 0]
   foreach cell $cells {
     insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $load_pin \
       -location $location -buffer_name clock_gate_delay_$added -net_name clock_gate_delay_net_$added
     incr added
   }
-  return $short
+  return [llength $cells]
 }
 
 # Give the registers of a clock net that also drives further clock buffers a leaf buffer of their
@@ -325,12 +337,6 @@ proc hoist_clock_gates {target tolerance wire_limit} {
 # clock buffers get a leaf of their own (CTRC_CLOCK_SPLIT), and each clock gate takes the delay
 # that all its registers need (CTRC_CLOCK_HOIST).
 proc balance_core_tree {tolerance passes wire_limit {pattern *} {estimate {estimate_parasitics -placement}}} {
-  set delay_cells {
-    70 HB4xp67_ASAP7_75t_L
-    55 HB3xp67_ASAP7_75t_L
-    40 HB2xp67_ASAP7_75t_L
-    27 HB1xp67_ASAP7_75t_L
-  }
   foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
@@ -399,16 +405,7 @@ proc balance_core_tree {tolerance passes wire_limit {pattern *} {estimate {estim
 
       # Add the longest delay cells that fit into what is missing, and the shortest one for a
       # remainder above the tolerance
-      set cells {}
-      foreach {delay cell} $delay_cells {
-        while {$short - $delay >= -$tolerance / 2.0} {
-          lappend cells $cell
-          set short [expr {$short - $delay}]
-        }
-      }
-      if {$short > $tolerance} {
-        lappend cells [lindex $delay_cells end]
-      }
+      set cells [delay_cells_for $short $tolerance 1]
       foreach cell $cells {
         insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $load_pin \
           -location $location -buffer_name clock_delay_$added -net_name clock_delay_net_$added
