@@ -54,9 +54,21 @@ module ctrc_slice
   // The port handshakes follow the registered reset alone: in that first cycle the top's logic,
   // reset at the same edge by the same synchronised reset, discards whatever crosses, and no
   // path runs from rst_n to a port.
+  // A scan session scrambles the registers of the top and of the slice, so that what crosses
+  // the ports after it means nothing until the next reset: the assertions stay off from the first
+  // cycle with scan_en high until rst_n falls again. The flag feeds the assertions alone.
   logic out_of_reset;
+  logic scan_seen;
 
-  assign out_of_reset = rst_q && rst_n;
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      scan_seen <= 1'b0;
+    end else if (scan_en) begin
+      scan_seen <= 1'b1;
+    end
+  end
+
+  assign out_of_reset = rst_q && rst_n && !scan_seen;
 
   // Scan chains are stitched after placement, so the RTL only ties them off.
   logic unused_scan;
