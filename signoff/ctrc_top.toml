@@ -78,10 +78,10 @@ model = ["sim/fakeregfile_128x64.v"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement; each chain enters its slice from a lockup latch in the netlist and straight from its scan input port in the RTL, and a slice reads its scan inputs only while scan_en is high, so they are held at 0 with it"
 
 # Supply feeds: the bumps on the 50 um pitch from 25 um inside the die, VDD and VSS in alternate
 # columns, each given as five points along its M9 strap over the pad's 16 um
@@ -151,7 +151,15 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata*"]
 reason = "SEQ and NONSEQ transfers are handled alike, and every writable register bit is bit 0 of the word"
 
-# Resets of the three domains
+# Resets of the three domains. The core reset also clears the three ready-gating registers at
+# once; each takes the synchronised reset as its data, which is still low when the pin releases,
+# so that register needs no synchroniser and may feed its ready output.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["port_reset_q"]
+reason = "cleared at once by the outside reset and set by the first edge that finds the synchronised reset released: its data input is still low when the pin releases, so the release cannot make it metastable and it needs no stage of its own"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -167,15 +175,16 @@ scheme = "reset"
 from = ["tap_trst_n"]
 reason = "outside reset, released through the TAP's own reset synchroniser"
 
-# BIST status into the TCK and AHB domains
+# BIST status into the TCK and AHB domains. Registers go by the names they have in the netlists,
+# where each status register takes the name of the output port that it drives.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_ctrl.done_q", "u_bist_ctrl.running_q", "u_bist_ctrl.rejected_q"]
+from = ["u_bist_ctrl.bist_done", "u_bist_ctrl.bist_running", "u_bist_ctrl.bist_rejected"]
 reason = "single status bits, each through a two-flop synchroniser in the reading domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_ctrl.fail_q", "u_bist_ctrl.pass_q"]
+from = ["u_bist_ctrl.bist_fail", "u_bist_ctrl.bist_pass"]
 reason = "fail and pass bits are stable once done is set, and are read only while the synchronised done is high"
 
 # Core reset state and test mode as AHB status
@@ -187,7 +196,7 @@ reason = "core reset state for the AHB error response, through a two-flop synchr
 # TAP start request into the core domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.start_q"]
+from = ["u_tap.bist_start_request"]
 reason = "one-TCK-cycle request, twenty core cycles long, through a two-flop synchroniser and an edge detector"
 
 # AHB to core register handshake
@@ -204,5 +213,18 @@ reason = "held while the request or acknowledge is high and taken only after its
 # Test mode
 [[crossing]]
 scheme = "static"
-from = ["u_tap.test_mode_q"]
+from = ["u_tap.test_mode"]
 reason = "changes only when SCAN_MODE is loaded or left, and every domain is reset after test mode is left"
+
+# Constant bits of the slices' entry numbers
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.out_entry"]
+reason = "bits 4 and 3 of each slice's entry number are tied to 0 inside the slice, whose eight entries take three bits of the top's five-bit entry number, so the slice's timing view gives them no clock arc"
+
+# Scan chains into the slices outside the scan modes
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["func", "bist"]
+reason = "a lockup latch at the end of a chain's top segment feeds only a slice's scan input, which the slice reads only while scan_en is high; in func and bist scan_en is 0, and in shift and capture every chain runs on the core clock"
