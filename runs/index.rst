@@ -366,5 +366,17 @@ Function runs (``signoff run --only``) on the RTL:
      - slice: scan shift 8 of 8 chains, reset check, March 9 of 9 macros in 2,561 cycles, clock-pin
        slew 59.1 ps (limit 100 ps), utilisation 52.14%; SLVT 12.31% (slice), 9.36% (top), 11.36%
        (whole); hold cells 2.27%, 8.76%, 4.56%; channels 11.064 and 4.32 um; all pass
+   * - top-s6
+     - top: every check on the routed top of top-r2, with the slice's run slice-s3-record;
+       stopped in drc when the workplace stopped, and its folder was lost with the machine
+     - lock, design, size, bench (16 of 16), coverage and mutants pass; antenna, placement,
+       grid, structure, parasitics, power and corners pass, so their pending rows were removed;
+       open: gatesim (``test=scan`` on the final netlist), equiv and rtl (the slices' scan
+       inputs), crossings (8 of 16), macros (the slice's LEF), electrical (682 slew pins at SS),
+       ir (bump points off the VDD straps), slack (setup -274.5 ps, hold -54.3 ps at SS), lvs
+       (443 shorts); drc, levels, goals and record not reached
+   * - bench-s7
+     - top: lock, design, bench, with the slice's assertions held off after a scan session
+     - 16 of 16 items pass
 
 The runs that decided something have records in the Muggy-CTRC run records document.

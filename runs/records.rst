@@ -875,3 +875,52 @@ in the strip's crowded lower layers. The route has 1.52 m of wire (M3 347 mm, M7
 177 mm) and 783,148 vias, and check_antennas finds no violation on it. The database goes on to
 fill, the final report and GDS as it is; a clean route waits on a strip that is less crowded.
 
+top-s6: the first whole sign-off run of the top
+------------------------------------------------
+
+``signoff run signoff/ctrc_top.toml -D slice_run=...`` on the routed top of top-r2, with the
+slice's run slice-s3-record, at 15 jobs. The workplace stopped while the run was in its drc
+check, after about 30 minutes of it, and the machine that held the run's folder was replaced, so
+the figures below are those read from its report while it ran; drc, levels, goals and record
+were not reached.
+
+Lock, design, size, bench (16 of 16 items), coverage and mutants passed, and so did antenna,
+placement, grid, structure, parasitics, power and corners, each against a pending row that then
+had to go. The open items, and what each asked for:
+
+- gatesim: 21 of 22 runs passed. ``test=scan`` failed on the final netlist from three random
+  starts and from all ones, on the slice's credit assertion in its entry stage at 938 ns. At the
+  top the slice is simulated as its RTL, which has no chains: the scan session scrambles the top's
+  registers, and the slice sees what they send. The slice's assertions now stay off from the first
+  cycle with ``scan_en`` high until ``rst_n`` falls again (a flag that feeds the assertions alone).
+  The bench may not reach inside the design, so the change is in the slice's RTL, with this report
+  line as its reason. It moves the slice's synthesis: 29,027 cells against 29,110, the same RTL
+  without the flag giving the old netlist exactly, so the slice is built again from synthesis.
+- equiv and rtl: 32 of 2,728 macro inputs differed, the slices' scan inputs, which the netlist
+  feeds from lockup latches and the RTL from the scan input ports, and the 35 lockup latches had
+  no partner. A slice reads its scan inputs only while ``scan_en`` is high, so they are now held
+  at 0 with it in the functional comparison. The rtl check also left 20 of 10,996 registers
+  undecided (in queue 1: ``cancelled``, ``count``, head data) and found 44 registers without
+  partner named ``clknet_0_*``: clock gates whose output nets the tree builder renamed.
+- crossings: 8 of 16 items passed. Unlisted were the lockup latches of three chains whose top
+  segment ends in the AHB domain, feeding slice scan inputs in func and bist; bits 4 and 3 of each
+  slice's entry number, which the slice ties to 0 (eight entries take three bits of the top's
+  five), so its timing view gives them no clock arc; the BIST status registers, which the
+  netlists name after the ports they drive (``u_bist_ctrl.bist_done`` for ``done_q``); and the
+  core reset into the three registers that gate the ready outputs. Each now has an entry.
+- macros: the slice's LEF differed in 12 items from the one that the top was built with
+  (obstructions on LVTN, LVTP, RVTN, RVTP, SLVTN and seven more): the top had been floorplanned
+  on an earlier write of the slice's views.
+- electrical: 682 pins over the 320 ps slew limit at SS (worst 499 ps), 258 at TT, 280 at FF, and
+  one pin at 25.9 fF against 23.04 fF. The top has no repair after its detailed route.
+- ir: not measured. The bump points at x = 25 um lay on no VDD wire: pdngen began each layer with
+  VSS and takes an offset to a strap's centre line, so VSS's M9 strap stood at 23.4 to 25.0 um.
+  The grid now starts each layer with VDD and offsets to the centre; pdngen, run so on the
+  top's floorplan, put VDD's M9 straps at 24.2 to 25.8, 124.2 to 125.8 and 224.2 to 225.8 um, VSS's
+  74.2 to 75.8 and so on, and M8 starts with VDD at 24.2 to 25.8 um.
+- slack: setup -274.5 ps at SS in func and capture (``u_reenc_seq.pending_q[20]`` to
+  ``u_mem_path.mem_req_data[112]``), 2,221 of 24,635 endpoints, TNS -183.8 ns; -21.8 ps at TT;
+  the output ``rsp0_major[1]`` -4.4 ps at SS. Hold -48.4 ps at SS (``mem_fill_data[357]``),
+  -44.5 ps at FF over 603 endpoints, -54.3 ps in shift at SS.
+- lvs: 6 of 7 items passed; 443 shorts, from the routing violations that two iterations left.
+
