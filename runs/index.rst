@@ -378,5 +378,11 @@ Function runs (``signoff run --only``) on the RTL:
    * - bench-s7
      - top: lock, design, bench, with the slice's assertions held off after a scan session
      - 16 of 16 items pass
+   * - slice-s7
+     - slice: every check, with ``--record``, on the slice built again from synthesis with its
+       assertions held off after a scan session (run slice-r3)
+     - SIGNOFF PASS: 27 checks pass; setup +19.8 ps at SS, hold +0.46 ps at FF (an input port,
+       ``fill_data[171]``, into a data macro), IR 0.218% and 0.164%, worst data slew 265.4 ps;
+       17 figures written to ``runs/signoff.csv``
 
 The runs that decided something have records in the Muggy-CTRC run records document.

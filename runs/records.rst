@@ -924,3 +924,18 @@ had to go. The open items, and what each asked for:
   -44.5 ps at FF over 603 endpoints, -54.3 ps in shift at SS.
 - lvs: 6 of 7 items passed; 443 shorts, from the routing violations that two iterations left.
 
+slice-r3 and slice-s7: the slice built again, and signed off
+-------------------------------------------------------------
+
+The machine that held the builds was replaced, and the slice's RTL changed (see top-s6), so the
+slice was built again from synthesis with ``make -f flow/flow.mk FLOW_CORES=8 flow-slice`` on
+eight cores, in 51 minutes to its timing views. The same RTL without the scan flag gave the
+synthesis netlist of the freeze byte for byte at one thread and at eight. Detailed routing ended
+with no violation after seven iterations (13,416, 2,498, 1,927, 103, 14, 5, 0).
+
+``signoff run signoff/ctrc_slice.toml --record`` (run slice-s7) ends SIGNOFF PASS with 27
+checks passing. Against slice-s3: setup +19.8 ps at SS (+17.0), hold +0.46 ps at FF (+4.7), on
+the input port ``fill_data[171]`` into a data macro's write data, whose delay is the port budget;
+at TT and SS the worst hold paths run between registers (+13.2 ps and +28.8 ps). IR 0.218% and
+0.164%, worst data slew 265.4 ps. Synthesis gives 29,027 cells.
+
