@@ -384,5 +384,10 @@ Function runs (``signoff run --only``) on the RTL:
      - SIGNOFF PASS: 27 checks pass; setup +19.8 ps at SS, hold +0.46 ps at FF (an input port,
        ``fill_data[171]``, into a data macro), IR 0.218% and 0.164%, worst data slew 265.4 ps;
        17 figures written to ``runs/signoff.csv``
+   * - own-s7
+     - the project's own checks on the signed-off slice (slice-s7), with no top layout
+     - slice: scan shift 8 of 8 chains, reset check, March 9 of 9 macros in 2,561 cycles,
+       utilisation 52.17%; every check that needs the top fails on its missing layout, and the
+       SLVT, hold-cell, skew and clock-slew checks stop there before printing the slice's figures
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -67,11 +67,11 @@ that last changed this table.
 | whole March C- run | under 20,000 cycles | 11,539 | met on RTL and netlists | `test=bist` in bench-7, gate-1 |
 | coverage | 90% of lines and branches | top 99.6% and 97.2%, slice 100% and 99.4% | met | cov-1 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 93.3%, 80.0% | met | bench-7, slice-full |
-| slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 29,110 after synthesis | met | slice-full |
+| slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 29,027 after synthesis | met | slice-s7 |
 | top's own cells | planned 30,000, twice the estimate of 15,000 (size check: 45,000) | 38,866 logic cells after synthesis, with 97 clock gates | met | top-s1 |
-| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +17.0 ps (SS), hold +4.7 ps (FF) | met | slice-s3 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | met | slice-s3-record |
-| slice IR drop | 0.4% | 0.216% VDD, 0.185% VSS (SRAM power an estimate) | met | slice-s3 |
+| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +19.8 ps (SS), hold +0.46 ps (FF, on an input port into a data macro) | met | slice-s7 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | met | slice-s7 |
+| slice IR drop | 0.4% | 0.218% VDD, 0.164% VSS (SRAM power an estimate) | met | slice-s7 |
 | top setup after placement, SS | no worse than -50 ps | +19.5 ps in func, capture and bist with the slice's routed views (-51.3 ps on the scan outputs before their at-speed exception) | met | top-p4, top-g4 |
 | top setup and hold after the tree | no violation | setup -5.69 ps; hold -13.34 ps on one scan input (placement parasitics) | open | top-c3 |
 | top setup at global route | no violation | -192.2 ps, hold -38.7 ps, after slew repair only (-213.7 ps before) | open | top-g9 |
@@ -81,8 +81,8 @@ that last changed this table.
 | SLVT share | at most 28% of cells | slice 12.31%, top 9.40%, whole block 11.38% | met before routing | slice-s3, top-c3 |
 | hold-buffer area | under 10% of cell area | slice 2.27%, top 7.89% (clock delay cells included), whole block 4.25% | met before routing | slice-s3, top-c3 |
 | channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | top-c3 |
-| slice utilisation | 52% | 52.14% | met | slice-r2 |
-| scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes on the routed slice | met before routing | top-p5, slice-s3 |
+| slice utilisation | 52% | 52.17% | met | own-s7 on slice-s7 |
+| scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes through the 8 chains of the routed slice | met before routing | top-p5, own-s7 |
 | top sign-off in all four modes | SIGNOFF PASS | not run | open | |
 
 ## Using the repository
