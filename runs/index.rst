@@ -287,6 +287,43 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - 8,161 (931 shorts)
      - \-
      - 1.52 m of wire; no antenna violation
+   * - top-t1
+     - top trial on the slice's early views: placement at a target density of 0.30, no tree, global
+       route with cuts of 0.5 on M2 and 0.4 on M3
+     - \-
+     - \-
+     - \-
+     - 46 after 15 extra iterations, stopped
+     - \-
+     - \-
+     - timing meaningless on early views
+   * - top-p7
+     - top, placed on the slice of slice-s7 at a target density of 0.30 (8 threads)
+     - 0.0 (+0.04 after repair)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - logic across the strip's width
+   * - top-c5
+     - top, tree of top-p7
+     - -2.02
+     - \-
+     - +3.06
+     - \-
+     - \-
+     - \-
+     - register leaves 518.3 to 564.0 ps at SS
+   * - top-g11
+     - top, global route of top-c5, cuts of 0.25 on M2 to M6 (8 threads)
+     - -169.3 (-230.6 before repair)
+     - -53,031
+     - -53.6
+     - 0
+     - \-
+     - \-
+     - 1.71 m of wire; 17 minutes
 
 Function runs (``signoff run --only``) on the RTL:
 

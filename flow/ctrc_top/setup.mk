@@ -60,8 +60,12 @@ export IO_PLACER_V = M7
 export PLACE_PINS_ARGS = -min_distance 0.128
 
 # Placement. Global placement leaves some cells near the south pins, over the blocked slice rows,
-# and they are moved into the strip before each legalisation.
-export PLACE_DENSITY = 0.50
+# and they are moved into the strip before each legalisation. At a target density of 0.50 the
+# placer packed the strip's logic into the middle half of its width, where the detailed router
+# left 8,161 violations after two iterations (run top-r2) and long nets around the crowd set the
+# worst paths; at 0.30 the logic spans the strip, and global route took 17 minutes at 8 threads
+# against 27 at 14 (runs top-p7, top-g11).
+export PLACE_DENSITY = 0.30
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR_BLOCK)/into_strip.tcl
 export CTRC_BEFORE_LEGALISE = $(FLOW_DIR_BLOCK)/into_strip.tcl
 export GPL_TIMING_DRIVEN = 1
