@@ -210,11 +210,8 @@ scheme = "qualified"
 from = ["u_ahb_slave.index_hold", "u_ahb_slave.start_hold", "u_ahb_slave.core_rdata"]
 reason = "held while the request or acknowledge is high and taken only after its synchronised edge"
 
-# Test mode
-[[crossing]]
-scheme = "static"
-from = ["u_tap.test_mode"]
-reason = "changes only when SCAN_MODE is loaded or left, and every domain is reset after test mode is left"
+# Test mode needs no entry: every mode's constraints hold it by case analysis, so sign-off finds
+# no crossing from it (run top-g11, crossings on the global-route netlist).
 
 # Constant bits of the slices' entry numbers
 [[crossing]]
