@@ -11,30 +11,29 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 
 **Status: not signed off.** The RTL passes all eleven testbench runs at both levels and is
 frozen (see below). The slice goes from RTL to GDS on its frozen outline with stitched scan, a
-clock tree and routing, and its whole `signoff run` ends SIGNOFF PASS. The top is placed on the
-frozen floorplan, has its scan chains and a clock tree balanced to the slices' insertion (75.3 ps
-through the hierarchy at SS on placement parasitics, against 100 ps), fits its cell limit and
-routes globally with no overflow, but its detailed route is not clean and it has no whole
-sign-off run yet.
-Its setup on the global routes is -192.2 ps: long nets across the strip, taken around its
-crowded middle on M2 and M3, set the worst paths. The same crowding slows the detailed router:
-its first iteration on the top left 42,039 violations after 68 minutes and its second was slower
-(run top-r1), so the top's detailed route is now bounded to two iterations, to reach a routed
-database however dirty. Routed so (run top-r2), the top has 8,161 violations, 931 of them
-shorts, mostly on M2 to M4 in the strip.
+clock tree and routing, and its whole `signoff run` ends SIGNOFF PASS (run slice-s7). The top's
+first whole sign-off run (top-s6), on a top routed in two iterations with 8,161 routing
+violations (run top-r2), was stopped in its drc check when the workplace stopped, and that layout
+was lost with the machine; its open items stand in `signoff/pending` with their figures, and the
+fixes they asked for (the slice's assertions after a scan session, the names and entries of the
+crossings, the supply straps under the bumps, slew repair in the routed ECO) are in.
+The top was then built again with its strip logic spread over the strip's width, where before it
+was packed into the middle half: global route ends with no overflow and setup on the global routes
+reads -169.3 ps (-192.2 ps before), with long nets across the strip still setting the worst paths
+(run top-g11). Its detailed route, bounded to two iterations, has not ended yet, and the top has
+no whole sign-off run on a layout of its own.
 Each miss stands in `signoff/pending` with its figure.
 
 ![Top with its slices](doc/images/ctrc_top.png)
 
-*The top after its detailed route in two iterations (run top-r2, 8,161 routing violations open),
-each slice drawn from its routed layout on the frozen outline (run slice-r2) and mirrored as
-placed (R0 south-west, MY south-east, MX north-west, R180 north-east), drawn by `make picture`
-from the top's final database; wires are not drawn. Cells are green, flops and latches red and macros
+*The top after its global route (run top-g11), each slice drawn from its routed layout on the
+frozen outline (run slice-r3) and mirrored as placed (R0 south-west, MY south-east, MX
+north-west, R180 north-east), drawn by `make picture PICTURE_STAGE=5_1_grt` from the top's
+global-route database; wires are not drawn. Cells are green, flops and latches red and macros
 blue. The strip between the slice rows holds the top's logic, the two park queues at its ends
 and the two crossing-bus stages, seen as red columns at one third and two thirds of the width.
-The row of cells along the strip's south edge is mostly buffers on the south ports' long wires.
-Most of the strip's logic sits in the middle half of its width, the crowding that slows the
-detailed router and sets the worst paths.*
+The logic now spans the strip's width, thinning only towards the park queues; before, it was
+packed into the middle half, the crowding that slowed the detailed router.*
 
 ## RTL freeze
 
@@ -50,7 +49,7 @@ on the routed slice (run slice-full: 6,671.3 um2 of macros and 4,298.6 um2 of ce
 
 The slice's width follows the rule that puts its clock pin on an M5 track at the midpoint (0.024 um
 off a multiple of 0.096 um), which gives 147.480 um; the figure first written with the freeze,
-147.492 um, did not apply it. The slice is built on this outline (run slice-r2) and reads 52.14%.
+147.492 um, did not apply it. The slice is built on this outline (runs slice-r2 and slice-r3) and reads 52.17% (run own-s7).
 The derivation is in the specification's floorplan section.
 
 ## Targets and results
@@ -72,10 +71,10 @@ that last changed this table.
 | slice setup and hold, final layout | no violation, SS and FF, every mode | setup +19.8 ps (SS), hold +0.46 ps (FF, on an input port into a data macro) | met | slice-s7 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | met | slice-s7 |
 | slice IR drop | 0.4% | 0.218% VDD, 0.164% VSS (SRAM power an estimate) | met | slice-s7 |
-| top setup after placement, SS | no worse than -50 ps | +19.5 ps in func, capture and bist with the slice's routed views (-51.3 ps on the scan outputs before their at-speed exception) | met | top-p4, top-g4 |
-| top setup and hold after the tree | no violation | setup -5.69 ps; hold -13.34 ps on one scan input (placement parasitics) | open | top-c3 |
-| top setup at global route | no violation | -192.2 ps, hold -38.7 ps, after slew repair only (-213.7 ps before) | open | top-g9 |
-| top global route | no overflow | 0 | met | top-g9 |
+| top setup after placement, SS | no worse than -50 ps | 0.0 ps in func, capture and bist, +178.2 ps in shift, with the slice's routed views | met | top-p7 |
+| top setup and hold after the tree | no violation | setup -2.02 ps, hold +3.06 ps (placement parasitics) | open | top-c5 |
+| top setup at global route | no violation | -169.3 ps, hold -53.6 ps, after slew repair only (-230.6 ps before) | open | top-g11 |
+| top global route | no overflow | 0 | met | top-g11 |
 | top detailed route | no violation | 8,161 (931 shorts) after two iterations; unbounded, 42,039 after the first and no end within a session | open | top-r2, top-r1 |
 | skew | 80 ps in a slice, 100 ps through the hierarchy | slice 33.2 ps; hierarchy 75.3 ps at SS, 57.1 ps at FF (placement parasitics) | met before routing | slice-s3, top-c3 |
 | SLVT share | at most 28% of cells | slice 12.31%, top 9.40%, whole block 11.38% | met before routing | slice-s3, top-c3 |
@@ -83,7 +82,7 @@ that last changed this table.
 | channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | top-c3 |
 | slice utilisation | 52% | 52.17% | met | own-s7 on slice-s7 |
 | scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes through the 8 chains of the routed slice | met before routing | top-p5, own-s7 |
-| top sign-off in all four modes | SIGNOFF PASS | not run | open | |
+| top sign-off in all four modes | SIGNOFF PASS | first whole run stopped in drc; open: gatesim, equiv, rtl, crossings, macros, electrical, ir, slack, lvs | open | top-s6 |
 
 ## Using the repository
 
