@@ -425,8 +425,9 @@ Function runs (``signoff run --only``) on the RTL:
      - top: crossings, equiv and rtl alone on the global-route database of top-g11, through a copy
        of the configuration that names it as the layout (not committed)
      - crossings: 18 of 19 items pass; the test-mode entry matched no crossing and was removed;
-       equiv: every item passes (75 s), with the slices' scan inputs held at 0 with scan_en; so
-       both pending rows were removed
+       equiv and rtl: every item passes (75 and 80 s), with the slices' scan inputs held at 0 with
+       scan_en, and rtl lists three registers found only in the netlist (two lockup latches and
+       ``clknet_0__37764_``); so the three pending rows were removed
    * - own-s7
      - the project's own checks on the signed-off slice (slice-s7), with no top layout
      - slice: scan shift 8 of 8 chains, reset check, March 9 of 9 macros in 2,561 cycles,
