@@ -422,12 +422,14 @@ Function runs (``signoff run --only``) on the RTL:
        ``fill_data[171]``, into a data macro), IR 0.218% and 0.164%, worst data slew 265.4 ps;
        17 figures written to ``runs/signoff.csv``
    * - top-g11-checks
-     - top: crossings, equiv and rtl alone on the global-route database of top-g11, through a copy
+     - top: crossings, equiv, rtl and gatesim alone on the global-route database of top-g11, through a copy
        of the configuration that names it as the layout (not committed)
      - crossings: 18 of 19 items pass; the test-mode entry matched no crossing and was removed;
        equiv and rtl: every item passes (75 and 80 s), with the slices' scan inputs held at 0 with
        scan_en, and rtl lists three registers found only in the netlist (two lockup latches and
-       ``clknet_0__37764_``); so the three pending rows were removed
+       ``clknet_0__37764_``); gatesim (run alone after them): 22 of 22 runs pass on the
+       synthesised and global-route netlists from four starts each, ``test=scan`` included; so
+       the four pending rows were removed
    * - own-s7
      - the project's own checks on the signed-off slice (slice-s7), with no top layout
      - slice: scan shift 8 of 8 chains, reset check, March 9 of 9 macros in 2,561 cycles,
