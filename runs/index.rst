@@ -324,6 +324,16 @@ given only where the run reached clock tree or routing; a dash means the stage w
      - \-
      - \-
      - 1.71 m of wire; 17 minutes
+   * - top-r3
+     - top, detailed route of top-g11 bounded to two iterations (14 threads), then fill, final
+       report and GDS
+     - \-
+     - \-
+     - \-
+     - 0
+     - 5,170 (463 shorts)
+     - \-
+     - 1.58 m of wire, 801,538 vias; 93 minutes
 
 Function runs (``signoff run --only``) on the RTL:
 

@@ -20,16 +20,16 @@ crossings, the supply straps under the bumps, slew repair in the routed ECO) are
 The top was then built again with its strip logic spread over the strip's width, where before it
 was packed into the middle half: global route ends with no overflow and setup on the global routes
 reads -169.3 ps (-192.2 ps before), with long nets across the strip still setting the worst paths
-(run top-g11). Its detailed route, bounded to two iterations, has not ended yet, and the top has
-no whole sign-off run on a layout of its own.
+(run top-g11). Its detailed route, bounded to two iterations, took 93 minutes and left 5,170
+violations (8,161 after 3 hours and 15 minutes before; run top-r3), and its GDS is streamed.
 Each miss stands in `signoff/pending` with its figure.
 
 ![Top with its slices](doc/images/ctrc_top.png)
 
-*The top after its global route (run top-g11), each slice drawn from its routed layout on the
-frozen outline (run slice-r3) and mirrored as placed (R0 south-west, MY south-east, MX
-north-west, R180 north-east), drawn by `make picture PICTURE_STAGE=5_1_grt` from the top's
-global-route database; wires are not drawn. Cells are green, flops and latches red and macros
+*The top after its detailed route in two iterations (run top-r3, 5,170 routing violations open),
+each slice drawn from its routed layout on the frozen outline (run slice-r3) and mirrored as
+placed (R0 south-west, MY south-east, MX north-west, R180 north-east), drawn by `make picture`
+from the top's final database; wires are not drawn. Cells are green, flops and latches red and macros
 blue. The strip between the slice rows holds the top's logic, the two park queues at its ends
 and the two crossing-bus stages, seen as red columns at one third and two thirds of the width.
 The logic now spans the strip's width, thinning only towards the park queues; before, it was
@@ -75,7 +75,7 @@ that last changed this table.
 | top setup and hold after the tree | no violation | setup -2.02 ps, hold +3.06 ps (placement parasitics) | open | top-c5 |
 | top setup at global route | no violation | -169.3 ps, hold -53.6 ps, after slew repair only (-230.6 ps before) | open | top-g11 |
 | top global route | no overflow | 0 | met | top-g11 |
-| top detailed route | no violation | 8,161 (931 shorts) after two iterations; unbounded, 42,039 after the first and no end within a session | open | top-r2, top-r1 |
+| top detailed route | no violation | 5,170 (463 shorts) after two iterations in 93 minutes; 36,588 after the first | open | top-r3 |
 | skew | 80 ps in a slice, 100 ps through the hierarchy | slice 33.2 ps; hierarchy 75.3 ps at SS, 57.1 ps at FF (placement parasitics) | met before routing | slice-s3, top-c3 |
 | SLVT share | at most 28% of cells | slice 12.31%, top 9.40%, whole block 11.38% | met before routing | slice-s3, top-c3 |
 | hold-buffer area | under 10% of cell area | slice 2.27%, top 7.89% (clock delay cells included), whole block 4.25% | met before routing | slice-s3, top-c3 |
