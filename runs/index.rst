@@ -440,6 +440,21 @@ Function runs (``signoff run --only``) on the RTL:
        ``clknet_0__37764_``); gatesim (run alone after them): 22 of 22 runs pass on the
        synthesised and global-route netlists from four starts each, ``test=scan`` included; so
        the four pending rows were removed
+   * - top-s7
+     - top: every check, with ``--record``, on the routed top of top-r3 and the slice's run slice-s7
+       (15 jobs, 42 minutes)
+     - SIGNOFF FAIL only on the three pending rows that its passes made stale (macros, levels,
+       goals), which were removed; 19 checks pass, gatesim, equiv, rtl and crossings among them;
+       open: routing (5,170 router violations, 413 shorts), ir (5.97% VDD, 8.71% VSS against 2%),
+       drc (12 of 15 items), lvs (229 shorts), slack (setup -216.3 ps, hold -60.2 ps at SS),
+       clocks (port skew 62.0 ps against 50), electrical (573 slew pins at SS); 18 figures
+       written to ``runs/signoff.csv``
+   * - own-top-s7
+     - the project's own checks on the slice's run slice-s7 and the top's run top-s7, at low
+       priority beside other runs
+     - SLVT 16.16% (slice), 9.55% (top), 13.99% (whole); hold cells 2.23%, 8.80%, 4.58%;
+       channels 11.064 and 4.32 um; utilisation 52.17%: all pass; skew fails through the
+       hierarchy, 140.3 ps at SS against 100 ps (slice 50.2 ps against 80 ps)
    * - own-s7
      - the project's own checks on the signed-off slice (slice-s7), with no top layout
      - slice: scan shift 8 of 8 chains, reset check, March 9 of 9 macros in 2,561 cycles,

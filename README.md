@@ -11,17 +11,16 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 
 **Status: not signed off.** The RTL passes all eleven testbench runs at both levels and is
 frozen (see below). The slice goes from RTL to GDS on its frozen outline with stitched scan, a
-clock tree and routing, and its whole `signoff run` ends SIGNOFF PASS (run slice-s7). The top's
-first whole sign-off run (top-s6), on a top routed in two iterations with 8,161 routing
-violations (run top-r2), was stopped in its drc check when the workplace stopped, and that layout
-was lost with the machine; its open items stand in `signoff/pending` with their figures, and the
-fixes they asked for (the slice's assertions after a scan session, the names and entries of the
-crossings, the supply straps under the bumps, slew repair in the routed ECO) are in.
-The top was then built again with its strip logic spread over the strip's width, where before it
-was packed into the middle half: global route ends with no overflow and setup on the global routes
-reads -169.3 ps (-192.2 ps before), with long nets across the strip still setting the worst paths
-(run top-g11). Its detailed route, bounded to two iterations, took 93 minutes and left 5,170
-violations (8,161 after 3 hours and 15 minutes before; run top-r3), and its GDS is streamed.
+clock tree and routing, and its whole `signoff run` ends SIGNOFF PASS (run slice-s7). The top
+goes from RTL to GDS too, with its strip logic spread over the strip's width, in 2 hours and 39
+minutes; its detailed route is bounded to two iterations and leaves 5,170 violations (run top-r3).
+Its whole `signoff run` (top-s7) passes 19 checks, function, equivalence to the RTL and to
+synthesis, crossings, structure, placement, grid, power and the levels among them, and leaves
+seven open: routing, DRC and LVS (the route's violations and 229 shorts), slack (setup -216.3 ps,
+hold -60.2 ps at SS, with no repair after global route), clocks (port skew 62 ps against 50),
+electrical (573 slew pins at SS) and IR (5.97% and 8.71% against 2%, on a grid whose M8 and M9
+straps are still 1.6 um wide). Skew through the hierarchy is 140.3 ps against 100 ps. The routed
+ECO round on sign-off's parasitics, a heavier top grid and a longer route are the next steps.
 Each miss stands in `signoff/pending` with its figure.
 
 ![Top with its slices](doc/images/ctrc_top.png)
@@ -71,18 +70,20 @@ that last changed this table.
 | slice setup and hold, final layout | no violation, SS and FF, every mode | setup +19.8 ps (SS), hold +0.46 ps (FF, on an input port into a data macro) | met | slice-s7 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | met | slice-s7 |
 | slice IR drop | 0.4% | 0.218% VDD, 0.164% VSS (SRAM power an estimate) | met | slice-s7 |
+| top IR drop | 2.0% | 5.97% VDD, 8.71% VSS (SRAM power an estimate) | open | top-s7 |
 | top setup after placement, SS | no worse than -50 ps | 0.0 ps in func, capture and bist, +178.2 ps in shift, with the slice's routed views | met | top-p7 |
 | top setup and hold after the tree | no violation | setup -2.02 ps, hold +3.06 ps (placement parasitics) | open | top-c5 |
 | top setup at global route | no violation | -169.3 ps, hold -53.6 ps, after slew repair only (-230.6 ps before) | open | top-g11 |
 | top global route | no overflow | 0 | met | top-g11 |
 | top detailed route | no violation | 5,170 (463 shorts) after two iterations in 93 minutes; 36,588 after the first | open | top-r3 |
-| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 33.2 ps; hierarchy 75.3 ps at SS, 57.1 ps at FF (placement parasitics) | met before routing | slice-s3, top-c3 |
-| SLVT share | at most 28% of cells | slice 12.31%, top 9.40%, whole block 11.38% | met before routing | slice-s3, top-c3 |
-| hold-buffer area | under 10% of cell area | slice 2.27%, top 7.89% (clock delay cells included), whole block 4.25% | met before routing | slice-s3, top-c3 |
-| channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | top-c3 |
+| top setup and hold, final layout | no violation, SS and FF, every mode | setup -216.3 ps (SS, 1,793 endpoints), hold -60.2 ps (SS), -39.3 ps (FF); no repair after global route | open | top-s7 |
+| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 50.2 ps at SS, 34.8 ps at FF; hierarchy 140.3 ps at SS (park queue 0's macro clock pin early), 85.8 ps at FF | open | own-top-s7 |
+| SLVT share | at most 28% of cells | slice 16.16%, top 9.55%, whole block 13.99% | met | own-top-s7 |
+| hold-buffer area | under 10% of cell area | slice 2.23%, top 8.80% (clock delay cells included), whole block 4.58% | met | own-top-s7 |
+| channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | own-top-s7 |
 | slice utilisation | 52% | 52.17% | met | own-s7 on slice-s7 |
 | scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes through the 8 chains of the routed slice | met before routing | top-p5, own-s7 |
-| top sign-off in all four modes | SIGNOFF PASS | first whole run stopped in drc; open: gatesim, equiv, rtl, crossings, macros, electrical, ir, slack, lvs | open | top-s6 |
+| top sign-off in all four modes | SIGNOFF PASS | 19 checks pass; open: routing, drc, lvs, slack, clocks, electrical, ir, each in `signoff/pending` | open | top-s7 |
 
 ## Using the repository
 
