@@ -77,6 +77,7 @@ that last changed this table.
 | top global route | no overflow | 0 | met | top-g11 |
 | top detailed route | no violation | 5,170 (463 shorts) after two iterations in 93 minutes; 36,588 after the first | open | top-r3 |
 | top setup and hold, final layout | no violation, SS and FF, every mode | setup -216.3 ps (SS, 1,793 endpoints), hold -60.2 ps (SS), -39.3 ps (FF); no repair after global route | open | top-s7 |
+| flat timing across both levels | no violation, slow and fast, every mode | setup -330.6 ps (slow), hold -52.0 ps (slow), -34.1 ps (fast); 1,846 drivers without parasitics | open | own-top-s7 |
 | skew | 80 ps in a slice, 100 ps through the hierarchy | slice 50.2 ps at SS, 34.8 ps at FF; hierarchy 140.3 ps at SS (park queue 0's macro clock pin early), 85.8 ps at FF | open | own-top-s7 |
 | clock-pin slew | 100 ps, the constraints' clock-path limit, every mode and corner | slice 57.9 ps; top 192.9 ps at SS on the core clock, 46 of 17,403 pins over | open | own-top-s7 |
 | SLVT share | at most 28% of cells | slice 16.16%, top 9.55%, whole block 13.99% | met | own-top-s7 |
