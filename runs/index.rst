@@ -449,6 +449,12 @@ Function runs (``signoff run --only``) on the RTL:
        drc (12 of 15 items), lvs (229 shorts), slack (setup -216.3 ps, hold -60.2 ps at SS),
        clocks (port skew 62.0 ps against 50), electrical (573 slew pins at SS); 18 figures
        written to ``runs/signoff.csv``
+   * - top-s7b
+     - top: every check again on the same layout, after the three stale rows were removed
+       (14 jobs, 40 minutes, beside the own checks)
+     - SIGNOFF OPEN: 23 checks pass, record among them (20 of 20 figures within 2% of
+       ``runs/signoff.csv``); open: routing, ir, drc, lvs, slack, clocks, electrical, each in
+       ``signoff/pending``
    * - own-top-s7
      - the project's own checks on the slice's run slice-s7 and the top's run top-s7, at low
        priority beside other runs

@@ -14,12 +14,14 @@ frozen (see below). The slice goes from RTL to GDS on its frozen outline with st
 clock tree and routing, and its whole `signoff run` ends SIGNOFF PASS (run slice-s7). The top
 goes from RTL to GDS too, with its strip logic spread over the strip's width, in 2 hours and 39
 minutes; its detailed route is bounded to two iterations and leaves 5,170 violations (run top-r3).
-Its whole `signoff run` (top-s7) passes 19 checks, function, equivalence to the RTL and to
+Its whole `signoff run` ends SIGNOFF OPEN (runs top-s7 and top-s7b): 23 checks pass, function, equivalence to the RTL and to
 synthesis, crossings, structure, placement, grid, power and the levels among them, and leaves
 seven open: routing, DRC and LVS (the route's violations and 229 shorts), slack (setup -216.3 ps,
 hold -60.2 ps at SS, with no repair after global route), clocks (port skew 62 ps against 50),
 electrical (573 slew pins at SS) and IR (5.97% and 8.71% against 2%, on a grid whose M8 and M9
-straps are still 1.6 um wide). Skew through the hierarchy is 140.3 ps against 100 ps. The routed
+straps are still 1.6 um wide). Of the project's own checks on the final layouts, skew through
+the hierarchy (140.3 ps against 100 ps), the top's clock-pin slew (192.9 ps against 100 ps) and
+flat timing (setup -330.6 ps at the slow corner) fail. The routed
 ECO round on sign-off's parasitics, a heavier top grid and a longer route are the next steps.
 Each miss stands in `signoff/pending` with its figure.
 
@@ -85,7 +87,7 @@ that last changed this table.
 | channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | own-top-s7 |
 | slice utilisation | 52% | 52.17% | met | own-s7 on slice-s7 |
 | scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes through the 8 chains of the routed slice | met before routing | top-p5, own-s7 |
-| top sign-off in all four modes | SIGNOFF PASS | 19 checks pass; open: routing, drc, lvs, slack, clocks, electrical, ir, each in `signoff/pending` | open | top-s7 |
+| top sign-off in all four modes | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; open: routing, drc, lvs, slack, clocks, electrical, ir, each in `signoff/pending` | open | top-s7b |
 
 ## Using the repository
 
