@@ -86,7 +86,7 @@ that last changed this table.
 | hold-buffer area | under 10% of cell area | slice 2.23%, top 8.80% (clock delay cells included), whole block 4.58% | met | own-top-s7 |
 | channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | own-top-s7 |
 | slice utilisation | 52% | 52.17% | met | own-s7 on slice-s7 |
-| scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes through the 8 chains of the routed slice | met before routing | top-p5, own-s7 |
+| scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes through all 32 chains of the routed top with its slices | met | top-p5, own-top-s7 |
 | top sign-off in all four modes | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; open: routing, drc, lvs, slack, clocks, electrical, ir, each in `signoff/pending` | open | top-s7b |
 
 ## Using the repository
