@@ -463,7 +463,8 @@ Function runs (``signoff run --only``) on the RTL:
        hierarchy, 140.3 ps at SS against 100 ps (slice 50.2 ps against 80 ps), and clock-pin
        slew at the top, 192.9 ps at SS against 100 ps on 46 core-clock pins (slice 57.9 ps),
        and flat timing (setup -330.6 ps, hold -52.0 ps at slow); scan shift passes through all
-       32 chains of the top's final netlist with its slices
+       32 chains of the top's final netlist with its slices, and no control output or status
+       register is unknown in 2,375 core cycles after reset
    * - own-s7
      - the project's own checks on the signed-off slice (slice-s7), with no top layout
      - slice: scan shift 8 of 8 chains, reset check, March 9 of 9 macros in 2,561 cycles,
