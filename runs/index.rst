@@ -478,7 +478,7 @@ Function runs (``signoff run --only``) on the RTL:
      - slice: every check on slice-r4 in the flow's own folder, with ``--record`` (3 jobs)
      - SIGNOFF PASS, 28 checks: setup +26.7 ps, hold +4.5 ps, IR 0.215% and 0.181%; 17 figures
        written to ``runs/signoff.csv``
-   * - top-e1   * - top-e1
+   * - top-e1
      - top: the routed ECO round on top-r3 with top-s7's parasitics, 6 threads
      - setup -216.3 to -82.6 ps (TNS -121.2 to -53.8 ns, no buffer inserted), 732 hold buffers
        (-2.8 ps left); the detailed route rerouted the whole top and was stopped 40% into its
@@ -505,12 +505,17 @@ Function runs (``signoff run --only``) on the RTL:
      - SLVT, hold cells, channels, utilisation pass; skew through the hierarchy 112.7 ps at SS
        (fails, 140.3 ps before); clock-pin slew not ended at landing; flat timing, scan shift,
        reset check and March not run
-   * - ir-g12   * - ir-g12   * - ir-g12   * - ir-g12
+   * - top-s9
+     - top: whole sign-off run on the routed top of top-r4 with slice-s9, ``--record``, 12 jobs
+     - SIGNOFF FAIL, 22 groups pass; routing and LVS pass (their pending rows had to go), DRC
+       fails M4.W.3 only (tool row); port skew 53.1 ps, clock-pin slew 96.3 ps at TT on 54 pins;
+       slack, electrical and IR as in top-s8; 47 minutes
+   * - ir-g12
      - top: IR drop of the rebuilt grid estimated on top-g12's global-route database with
        ``scripts/ir_estimate.tcl`` (checked on top-s7b: 8.70% against sign-off's 8.71%)
      - VDD 2.38%, VSS 2.52% against 2.0% (estimates), peaks at the slices' single-point loads;
        without the slices' power 2.02% and 1.56%
-   * - own-top-s8   * - own-top-s8
+   * - own-top-s8
      - March C- on the top's final netlist of run top-s7 with the slice's of slice-s7
        (``scripts/gate/gate_sim.sh``), started over the TAP and, with ``+start=ahb``, over AHB
      - both pass: 38 of 38 macros, BIST_CYCLES 11,539, each macro's bit read over AHB and the
