@@ -7,6 +7,10 @@ showed, and rows R19 to R23 are counterexamples that the protocol models found i
 Row R24 was found on a routed top, and its fix, a new pin order for the slice, was reviewed in the
 same way before any run was made with it. The review's two findings (the top's response ports and
 the slice's scan pins) were taken into the fix before it was built.
+Rows R25 to R27 come from the review of the registered outbound grant, made before a layout was
+built with it. Rows R28 to R30 come from the review of its revised version, which holds the grant
+until the memory request register is empty, and of the power plan with VDD and VSS bumps
+alternating along rows and columns.
 Each row gives the fix that the design carries and the test or run that covers it. Cycles are
 counted in rising edges of ``core_clk`` from the accepting edge. A row marked passing names bench
 runs that passed in run bench-7 of the run table (all eleven runs, on the RTL, at both levels) and
@@ -140,9 +144,10 @@ models that ran clean in ``make model``. A row marked open names a run that has 
      - Raise ``reenc_valid`` only after the responses that were queued for the slice have left
        the block, and require the engine to wait until DRAM accesses that use those counters
        have completed.
-     - every run (the engine model fails a response with the old major after the command),
-       ``test=overflow`` (an overflow right behind a write to another line), message model,
-       passing
+     - every run (the engine model fails a response with the old major after the command, and a
+       command that rises before the page's earlier responses), ``test=overflow`` (an overflow
+       right behind a write to another line, and an overflow behind responses queued for a busy
+       response port), message model, passing
    * - R14
      - An entry of four requests replays after its fill and the first, a write, overflows. The
        other three are flushed into a retry queue that already holds younger requests to the
@@ -263,3 +268,100 @@ models that ran clean in ``make model``. A row marked open names a run that has 
        top-g12 (global route: the response merge's paths at -54 ps against -169.3 ps for the
        whole top in top-g11, setup -123.5 ps, now set by the outbound grant); the routed top,
        open, which must also show the shift timing on ``scan_out``
+   * - R25
+     - The change grants a fill request or eviction while the memory request register is full if
+       ``mem_req_ready`` is high, so that port now drives the round-robin and 38 registers behind
+       it (the grant copies, ``out_ready``, the priority and the offered flags). On the routed top
+       of run top-s8 the port needs about 273 ps after its 500 ps budget to cross the south slice,
+       and its only path, into the register's valid, has 3.3 ps left at SS. The synthesized
+       netlist of the change has about 155 to 277 ps more logic on the paths to those registers,
+       before any wire, so they would miss by about 150 to 270 ps at SS, worse than the outbound
+       paths that the change removes.
+     - serious
+     - A fill request or eviction is granted whether or not the request register is full, and it
+       is held in the grant registers until the register is empty, with no other grant made
+       meanwhile. ``out_ready`` and the load enables are formed from the grant registers and from
+       four copies of the register's valid, one for each 128-bit group, so ``mem_req_ready``
+       reaches only the valid and its copies. Requests from several slices still leave every two
+       cycles.
+     - Checked on the RTL by tracing the fan-out of each input. ``mem_req_ready`` reaches the D
+       inputs of the valid and its four copies and nothing else. Worked cases with
+       ``mem_req_ready`` high, low and random, a reset in the middle of a wait and back-to-back
+       grants keep the copies equal (the RTL's assertion) and send each request once.
+       ``test=misses`` and ``test=stress`` hold ``mem_req_ready`` low at random. The port's path
+       had one load and 3.3 ps at SS in top-s8 and now has five loads, so the top's routed timing
+       run on this RTL must show it, open
+   * - R26
+     - The text that the change adds to the specification's section on misses, fills and
+       evictions says that neither a slice output nor the round-robin reaches a 512-bit register
+       in the same cycle. The slices' ``out_data`` still reaches the data inputs of the memory
+       request register and the command register through the 4:1 AND-OR in the cycle that ends
+       at the load, and only the selects and load enables come from registers. The rate of one request
+       every two cycles that the text gives rests on the path of R25.
+     - minor
+     - The specification now says that ``out_ready``, the selects and the load enables of both
+       512-bit registers come from the grant registers and the copies of the valid, and that
+       ``out_data`` reaches only the data inputs of the two registers. The RTL does what the text
+       says. The request rate that it gives is corrected under R28.
+     - none, a correction of the text
+   * - R27
+     - With the pending-response terms taken out of ``message_go``, a command can leave while
+       responses that were queued ahead of its message still wait in the slice's response
+       queues. All sixteen bench runs still pass, on this change and on the RTL before it, so the
+       rule that R13 fixes is not covered, although the RTL keeps it.
+     - minor
+     - Add a case to ``test=overflow`` in which the page's earlier responses still wait in the
+       slice's queue for a busy response port when its message arrives, for example behind
+       replays and hits of the other three slices on that port, and check that the bench fails
+       with those terms removed.
+     - ``test=overflow``, an overflow in each slice behind responses queued for a busy response
+       port, which fails with those terms removed, passing
+   * - R28
+     - The specification says that with ``mem_req_ready`` high, requests leave every two cycles.
+       That holds only while two or more slices have requests waiting. A slice's outbound register
+       takes a new request only while it is empty, and the grant now takes an edge of its
+       own. A slice that loads a request at edge 0 is offered at edge 1, its grant is registered
+       at edge 2, the request register is loaded and the slice's register freed at edge 3, and
+       the next request is loaded at edge 4. A burst of cold misses in one slice therefore leaves
+       at one request every four cycles, against one every three before the change.
+     - minor
+     - State both rates, one request every two cycles while two or more slices have requests
+       waiting and one every four cycles from a single slice. No requirement sets the miss rate
+       of a slice, so the RTL stays as it is.
+     - none, a correction of the text, now in the specification
+   * - R29
+     - While a granted fill request or eviction waits for the request register, no message is
+       granted either. A message from one slice, with the engine idle, a table entry free and its
+       earlier responses gone, then waits behind another slice's request for as long as
+       ``mem_req_ready`` stays low. Before the change it was granted at once. The specification's
+       section on minor overflow and parking still says that a held message waits on the engine
+       alone, and the interface allows a memory controller whose ``mem_req_ready`` waits for a
+       re-encryption command to be issued, which would now deadlock with the block.
+     - minor
+     - Say in the specification that a message also waits for ``mem_req_ready`` while another
+       slice's fill request or eviction holds the grant. Add to the interface's rules for the
+       memory controller that ``mem_req_ready`` must not depend on ``reenc_valid`` or
+       ``reenc_done``.
+     - none, a correction of the specification and the interface, now in both
+   * - R30
+     - The power plan now alternates VDD and VSS bumps along rows and columns (VDD at the
+       lower-left bump and wherever column plus row is even) and lays 2.0 um M9 straps of both
+       rails every 3.333 um over the whole die. The specification's Top grid section and the IR document still
+       describe the column pattern, with VDD's columns at x = 25, 125 and 225 um, four M9 straps
+       under each bump column, M9 widened under each bump, 20 feed points a pad and 540 a rail.
+       The IR document tells the integrator to place the bumps in that pattern, so a package
+       built from it would have whole VDD columns, while sign-off checks the alternating pattern
+       (345 feed points a rail, on the two or three straps of the pad's rail under each pad).
+       Both rails lie under every pad, so such a package would still connect, but its drop would
+       be unchecked.
+     - minor
+     - Rewrite the Top grid section and the IR document's grid table, bump sources and estimate
+       for the new pattern, with its parity and the new estimate marked as such. The grid itself
+       needs no change. Its straps are at the deck's widest M8 and M9 (2.0 um), with gaps of
+       1.125 um on M8 and 1.333 um on M9 against 1.0 um for wide metal, M8 and M9 carry power
+       only, and each rail keeps a bump every 5,000 um2 on the 50 um pitch. Because every pad lies
+       over straps of both rails, each bump must reach only the straps of its own rail through
+       the pad layer.
+     - sign-off's ``ir`` check on the routed top with the new sources, open. OpenROAD's
+       ``analyze_power_grid`` on the current layout reads 1.68% on VDD and 1.84% on VSS against
+       the 2.0% share (estimates), where the column pattern read 2.37% and 2.52% in top-s8

@@ -347,6 +347,9 @@ Memory controller
   without waiting for any fill data to be accepted. A slice cannot take a fill while its dirty
   victim's eviction waits for ``mem_req_ready``, so a controller whose ready depends on
   ``mem_fill_ready`` can deadlock with the block.
+- Raise ``mem_req_ready`` without waiting for ``reenc_valid`` or ``reenc_done``. A re-encryption
+  command can wait behind a fill request or eviction that waits for ``mem_req_ready``, so a
+  controller whose ready depends on the engine can deadlock with the block.
 - Return one fill for each fill request, with its ``mem_req_id`` as ``mem_fill_id``, in any
   order, and no fill for an identifier that has no fill request outstanding.
 - Reset together with the block's core domain, dropping all outstanding fills.

@@ -183,11 +183,28 @@ Fill requests carry the identifier ``{slice[1:0], entry[4:0]}``, and fills may r
 order.
 
 In the top, the valid and kind of each slice's outbound channel are registered before the
-round-robin that shares ``mem_req_*``, so no slice output reaches the enable of a 512-bit register
-in the cycle it changes. A fill request or eviction is loaded into the memory request register
-at the second edge after its slice loads it, at the earliest. The top's fill register samples
-``mem_fill_*`` at every edge while it is empty and offers the fill to the slice named by
-``mem_fill_id`` until that slice takes it.
+round-robin that shares ``mem_req_*`` and the re-encryption command register, and the grant is
+registered after it. The slice holds its outbound register until ``out_ready``. A re-encryption
+message is granted only while the command register is empty and not reserved, and it is loaded
+at the edge after its grant. A fill request or eviction is granted whether or not the memory
+request register is empty, and it waits in the grant registers until the first edge at which the
+register is empty. No other grant is made while it waits. ``out_ready``, the selects of the
+512-bit data and the load enables of both 512-bit registers come from the grant registers and
+from copies of the request register's valid, with one copy of each for every 128-bit quarter of
+the block, so no slice output, no round-robin signal and no port reaches a select or load enable.
+``mem_req_ready`` reaches only the request register's valid and its copies. The slices'
+``out_data`` reaches only the data inputs of the two registers, through the selects.
+
+A fill request or eviction is loaded into the memory request register at the third edge after its
+slice loads it, at the earliest. With ``mem_req_ready`` high and requests waiting in two or more
+slices, requests leave every two cycles: the register is loaded at one edge, taken at the next,
+and loaded again at the one after. One slice alone sends a request every four cycles, because its
+outbound register takes the next request only once the top has loaded the last. The
+message register, the table entry and the command register of a re-encryption message all change
+at its load.
+
+The top's fill register samples ``mem_fill_*`` at every edge while it is empty and offers the
+fill to the slice named by ``mem_fill_id`` until that slice takes it.
 
 
 Minor overflow and parking
@@ -225,7 +242,8 @@ releases the slice's REENC entry, which then replays its requests like a filled 
 replays parked requests from the head of each queue, one a cycle for each port, whenever the head's
 page is in neither the table nor a message register. A request parked in an empty queue reaches its
 slice's input queue 5 edges after its accepting edge at the earliest. A table entry is held only
-while the engine works, so a held message waits on the engine alone. A port's ready falls when its
+while the engine works, so a held message waits only on the engine and, for a few cycles, behind a
+fill request or eviction whose grant waits for the memory request register. A port's ready falls when its
 park queue's macro could not take two more requests.
 
 

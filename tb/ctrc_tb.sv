@@ -260,6 +260,9 @@ module ctrc_tb;
   bit reenc_waiting = 0;
   logic [553:0] reenc_held = '0;
   bit reenc_done_last = 0;
+  longint reenc_rise_cycle = -1;
+  longint page_answered[page_t];
+  int page_latency[page_t];
 
   // crossing bus
   bit xbus_busy = 1;
@@ -551,6 +554,8 @@ module ctrc_tb;
         last_progress = cycle;
         if (model.respond(port, int'(tag), major, minor, request)) begin
           latency = int'(cycle - request.cycle);
+          page_answered[request.line[41:6]] = cycle;
+          page_latency[request.line[41:6]] = latency;
           if (measure_latency && latency > worst_latency) begin
             worst_latency = latency;
           end
@@ -734,6 +739,17 @@ module ctrc_tb;
     if (reenc_waiting && (reenc_valid !== 1'b1 || word !== reenc_held)) begin
       fail("reenc command changed or dropped while waiting for reenc_ready");
     end
+
+    // check the page's earlier responses against the rise of reenc_valid
+    if (reenc_valid === 1'b1) begin
+      if (!reenc_waiting) begin
+        command_rise(reenc_page, reenc_block[63:0]);
+      end
+      if (page_answered.exists(reenc_page) && page_answered[reenc_page] == cycle) begin
+        fail($sformatf("response to page %09h in a cycle with its re-encryption command on reenc_valid, which must rise at least one cycle after the page's earlier responses",
+                       reenc_page));
+      end
+    end
     reenc_waiting = 0;
     if (reenc_valid === 1'b1) begin
       if (reenc_ready) begin
@@ -761,6 +777,15 @@ module ctrc_tb;
     end
     reenc_done_last = reenc_done;
   endtask
+
+  // The overflowing write and every earlier response of the page are presented before the command
+  // rises. Later requests to the page wait for reenc_done, so none of them can be answered here.
+  function automatic void command_rise(page_t page, major_t major);
+    reenc_rise_cycle = cycle;
+    if (!model.pages.exists(page) || !model.pages[page].overflow_line.exists(major)) begin
+      fail($sformatf("reenc_valid rose for page %09h major %016h before the overflowing write was answered", page, major));
+    end
+  endfunction
 
   task automatic watchdog();
     if (cycle > RUN_CYCLES_LIMIT) begin

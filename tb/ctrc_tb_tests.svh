@@ -470,6 +470,77 @@
     read_back(group, "blocked-fill read-back");
   endtask
 
+  // Overflow a page while its earlier responses wait in the slice's queue for port 0, behind
+  // replays and hits of the other three slices on that port. reenc_valid must then wait until the
+  // overflowing write and the page's earlier reads and writes have been presented.
+  task automatic queued_response_case(int slice, int set);
+    page_t page;
+    page_t group[$];
+    page_t hits[$];
+    page_t cold[$];
+    longint base;
+    int overflows_before;
+    int latency;
+
+    page = new_page(slice, set);
+    dram.preset_minor(page, 6, 7'd127);
+    group.push_back(page);
+    for (int k = 1; k < 4; k++) begin
+      hits.push_back(new_page((slice + k) % 4, set));
+      cold.push_back(new_page((slice + k) % 4, set + 1));
+    end
+    reenc_delay_min = 60;
+    reenc_delay_max = 60;
+    fill_latency_min = 20;
+    fill_latency_max = 20;
+    warm(group, "queued-response warm-up");
+    warm(hits, "queued-response warm-up");
+
+    // hold four port-0 misses in each other slice
+    fill_hold = 1;
+    base = cycle + 4;
+    foreach (cold[k]) begin
+      for (int r = 0; r < 4; r++) begin
+        issue(cold[k], 2 * r, 0, base + 4 * k + r);
+      end
+    end
+    wait_cycles(80);
+
+    // release the fills under port-0 hits, with the page's requests among them
+    overflows_before = model.overflows;
+    base = cycle + 2;
+    for (int k = 0; k < 60; k++) begin
+      if (k == 30) begin
+        issue(page, 0, 0, base);
+        issue(page, 2, 1, base);
+        issue(page, 4, 0, base);
+        issue(page, 14, 1, base);
+        issue(page, 8, 0, base);
+        issue(page, 6, 1, base);
+        issue(page, 12, 0, base);
+        issue(page, 6, 0, base);
+      end
+      issue(hits[k % 3], 2 * random_below(32), chance(50), base);
+    end
+    wait_cycles(2);
+    fill_hold = 0;
+
+    // check that the overflowing write waited behind other responses
+    while (model.overflows == overflows_before) begin
+      @(negedge core_clk);
+    end
+    latency = page_latency[page];
+    wait_idle("queued responses");
+    $display("overflow: slice %0d, overflowing write answered %0d cycles after its accepting edge, reenc_valid rose %0d cycles after that",
+             slice, latency, reenc_rise_cycle - model.pages[page].overflow_cycle[model.pages[page].base_major]);
+    if (latency < 2 * HIT_LATENCY_LIMIT) begin
+      fail($sformatf("queued responses: the overflowing write in slice %0d was answered after %0d cycles, so no response waited ahead of it",
+                     slice, latency));
+    end
+    read_back(group, "queued-response read-back");
+    read_back(hits, "queued-response read-back");
+  endtask
+
   task automatic test_overflow();
     page_t page;
     page_t group[$];
@@ -757,6 +828,10 @@
     $display("overflow: a fill into a set with every way pinned, each slice");
     for (int s = 0; s < 4; s++) begin
       blocked_fill_case(s, 50);
+    end
+    $display("overflow: an overflow behind responses queued for a busy response port, each slice");
+    for (int s = 0; s < 4; s++) begin
+      queued_response_case(s, 44 + 2 * s);
     end
     $display("overflow: %0d overflows, %0d re-encryption commands", model.overflows, model.commands);
   endtask

@@ -5,7 +5,9 @@ module ctrc_reenc_seq
 #(
   localparam int COUNT_BITS = $clog2(RSP_QUEUE_DEPTH + 1),
   localparam int TABLE_BITS = $clog2(REENC_TABLE_ENTRIES),
-  localparam int BLOCKED = 4 + REENC_TABLE_ENTRIES
+  localparam int BLOCKED = 4 + REENC_TABLE_ENTRIES,
+  localparam int GROUPS = 4,
+  localparam int GROUP_BITS = BLOCK_BITS / GROUPS
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -15,9 +17,10 @@ module ctrc_reenc_seq
   input  logic [3:0][1:0]                   out_kind,
   input  logic [3:0][PAGE_BITS-1:0]         out_page,
 
-  // message moving to the command register, selected by the memory path
+  // message moving to the command register, granted and loaded by the memory path
   output logic [3:0]                        message_go,
   input  logic                              message_take,
+  input  logic [GROUPS-1:0]                 message_load,
   input  logic [1:0]                        taken_slice,
   input  logic [PAGE_BITS-1:0]              taken_page,
   input  logic [ENTRY_BITS-1:0]             taken_entry,
@@ -118,11 +121,13 @@ module ctrc_reenc_seq
     end
   end
 
-  // offer a message once its responses are out and the engine has room
+  // Offer a message once its responses are out and the engine has room. The command register
+  // is reserved from a message's grant until its load at the next edge (message_take), and the
+  // message register, table entry and command all change at that load.
   assign table_free = ~table_valid_q[allocate_pointer];
 
   for (genvar s = 0; s < 4; s++) begin : g_go
-    assign message_go[s] = message_valid_q[s] & (pending_q[s][0] == '0) & (pending_q[s][1] == '0) & ~command_valid_q & table_free;
+    assign message_go[s] = message_valid_q[s] & (pending_q[s][0] == '0) & (pending_q[s][1] == '0) & ~command_valid_q & ~message_take & table_free;
   end
 
   // command register, held until the engine takes it
@@ -140,7 +145,21 @@ module ctrc_reenc_seq
     if (message_take) begin
       command_page <= taken_page;
       command_line <= taken_line;
-      command_block <= taken_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (message_load[g]) begin
+        command_block[g*GROUP_BITS +: GROUP_BITS] <= taken_data[g*GROUP_BITS +: GROUP_BITS];
+      end
+    end
+  end
+
+  // check that a load finds the command register empty
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(message_take && command_valid_q));
     end
   end
 

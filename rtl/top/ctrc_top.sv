@@ -137,6 +137,7 @@ module ctrc_top
   logic [3:0][BLOCK_BITS-1:0]       out_data;
   logic [3:0]                       message_go;
   logic                             message_take;
+  logic [3:0]                       message_load;
   logic [1:0]                       taken_slice;
   logic [PAGE_BITS-1:0]             taken_page;
   logic [ENTRY_BITS-1:0]            taken_entry;
@@ -539,6 +540,7 @@ module ctrc_top
     .out_ready      (out_ready),
     .message_go     (message_go),
     .message_take   (message_take),
+    .message_load   (message_load),
     .taken_slice    (taken_slice),
     .taken_page     (taken_page),
     .taken_entry    (taken_entry),
@@ -569,6 +571,7 @@ module ctrc_top
     .out_page      (out_page),
     .message_go    (message_go),
     .message_take  (message_take),
+    .message_load  (message_load),
     .taken_slice   (taken_slice),
     .taken_page    (taken_page),
     .taken_entry   (taken_entry),
