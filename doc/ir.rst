@@ -108,32 +108,35 @@ taken over every supply pin in the voltage file.
 Top
 ---
 
-The top's figures below are from run top-s7b. That run checked the routed top of run top-r3, with
-the first top grid, the 110 um strip (die 314.664 x 413.64 um) and each slice at the power of run
-slice-s7. It gives the same figures as run top-s7 on the same layout. The grid has since been
-rebuilt as described under Grid, with the strip raised to 131.76 um, and the top's sign-off on the
-new grid is pending. When that run is made, its figures will replace the ones in this section.
+The top has had three grids. The first alternated the rails by column, with single 1.6 um straps
+on M8 and M9 (run top-s7b on top-r3). The second kept the columns and rebuilt M8 and M9 from the
+bump currents (run top-s9 on top-r4). The third, which ``flow/ctrc_top/pdn.tcl`` builds now,
+alternates the rails along rows and columns and lays M9 over the whole die. It has no sign-off run
+yet, only the estimate at the end of this section.
 
 Grid
 ~~~~
 
-``flow/ctrc_top/pdn.tcl`` now builds the top grid as follows. The Muggy-CTRC specification,
-section Top grid, sizes the M8 and M9 straps from the bump currents, within the rule deck's
-2.0 um cap on both layers.
+The Muggy-CTRC specification, section Top grid, sizes the M8 and M9 straps from the bump currents,
+within the rule deck's 2.0 um cap on both layers.
 
-======  ==================================================  ==========================================
-Layer   Now                                                 In run top-s7b
-======  ==================================================  ==========================================
-M1, M2  0.018 um rails on every row                         the same
-M5      0.12 um, 5.4 um pitch                               the same
-M6      0.288 um, 5.4 um pitch                              the same
-M7      0.544 um, 10.8 um pitch, joined to the slices'      the same
-        M6 pins
-M8      2.0 um, VDD and VSS alternating every 3.125 um,     1.6 um, each rail every 25 um, VDD on the
-        a VDD strap on each bump row                        bump rows and VSS 12.5 um off them
-M9      four 2.0 um straps, 5 um apart, under each bump     one 1.6 um strap under each bump column,
-        column                                              so each rail every 100 um
-======  ==================================================  ==========================================
+======  ========================================  ========================  ========================
+Layer   Now                                       In run top-s9             In run top-s7b
+======  ========================================  ========================  ========================
+M1, M2  0.018 um rails on every row               the same                  the same
+M5      0.12 um, 5.4 um pitch                     the same                  the same
+M6      0.288 um, 5.4 um pitch                    the same                  the same
+M7      0.544 um, 10.8 um pitch, joined to the    the same                  the same
+        slices' M6 pins
+M8      2.0 um, VDD and VSS alternating every     the same                  1.6 um, each rail every
+        3.125 um                                                            25 um, VSS 12.5 um off
+                                                                            the bump rows
+M9      2.0 um, VDD and VSS alternating every     four 2.0 um straps, 5 um  one 1.6 um strap under
+        3.333 um over the whole die               apart, under each bump    each bump column
+                                                  column
+Bumps   rails alternating along rows and columns  rails alternating by      rails alternating by
+                                                  column                    column
+======  ========================================  ========================  ========================
 
 M8 and M9 carry power only. Over the park queues the M5 straps drop onto the macros' M4 supply
 stripes.
@@ -141,43 +144,43 @@ stripes.
 Bump sources
 ~~~~~~~~~~~~
 
-The bumps are on the package's 50 um pitch from 25 um inside the die. Counted from the die's lower
-left corner, VDD's columns are at x = 25, 125 and 225 um and VSS's at x = 75, 175 and 275 um, and
-the rows are every 50 um from y = 25 um. You must place the macro on the bump array in this
-pattern. Sign-off takes the bumps as the sources in the ``[power]`` table of
-``signoff/ctrc_top.toml``, which ``scripts/bump_sources.py`` writes. Each 16 um pad is given as
-five points along each of the four M9 straps under it, so 20 points a pad. With nine rows on the
-new die (435.240 um high) that is 27 pads and 540 points a rail. If the bump array or the die
-height changes, edit the script's constants, run it, and put its output in place of the table.
+The bumps are on the package's 50 um pitch from 25 um inside the die, in six columns from
+x = 25 um and nine rows from y = 25 um, counted from the die's lower left corner. VDD's bump is
+at the lower left corner of the array and wherever the column and row numbers, counted from 0,
+add up to an even number, and VSS's wherever they add up to an odd one. You must place the macro
+on a bump array with this pattern and this parity. Mirrored about a vertical line, the array
+keeps its parity, and mirrored about a horizontal line, it does not. Every pad lies over M8 and M9
+straps of both rails, so a pad must reach only its own rail's straps, through the pad layer.
 
-Run top-s7b used the earlier table. It had eight rows on the 413.64 um die, so 24 pads a rail,
-each given as five points along the single M9 strap under it (120 points a rail).
+Sign-off takes the bumps as the sources in the ``[power]`` table of ``signoff/ctrc_top.toml``,
+which ``scripts/bump_sources.py`` writes. Each 16 um pad is given as five points along each M9
+strap of its rail that lies wholly under it. A pad on a column whose centre line carries its own
+rail's strap has three such straps, and the others two, so a rail has 27 pads and 345 points.
+If the bump array or the die changes, edit the script's constants, run it, and put its output in
+place of the table. Run top-s9 used the column pattern, with 20 points a pad (540 a rail), and
+run top-s7b 5 points a pad along its single strap.
 
 Results
 ~~~~~~~
 
-Run top-s7b fails the ``ir`` check on both rails, and the miss stands in ``signoff/pending``.
+Both runs fail the ``ir`` check on both rails, and the miss stands in ``signoff/pending``.
 
-====  =====================  =====  ================================  ============  ==================
-Rail  Worst drop (estimate)  Limit  Peak at                           x, y (um)     Average (estimate)
-====  =====================  =====  ================================  ============  ==================
-VDD   41.79 mV, 5.97%        2.0%   ``u_park_queue1.u_sram.u_macro``  287.8, 204.9  14.96 mV
-VSS   61.00 mV, 8.71%        2.0%   ``u_slice1``                      236.6, 77.5   30.51 mV
-====  =====================  =====  ================================  ============  ==================
+====  =======  =====================  =====  ================================  ============  ==================
+Rail  Run      Worst drop (estimate)  Limit  Peak at                           x, y (um)     Average (estimate)
+====  =======  =====================  =====  ================================  ============  ==================
+VDD   top-s9   16.6 mV, 2.37%         2.0%   ``u_slice0``                      80.3, 77.9    2.2 mV
+VSS   top-s9   17.6 mV, 2.52%         2.0%   ``u_slice1``                      236.6, 77.5   2.0 mV
+VDD   top-s7b  41.79 mV, 5.97%        2.0%   ``u_park_queue1.u_sram.u_macro``  287.8, 204.9  14.96 mV
+VSS   top-s7b  61.00 mV, 8.71%        2.0%   ``u_slice1``                      236.6, 77.5   30.51 mV
+====  =======  =====================  =====  ================================  ============  ==================
 
 The voltage file gives each slice and each park queue as a single point near its centre, and
-these points take most of the highest drops. On VDD, slices 2 and 0 follow park queue 1 at 39.0
-and 38.9 mV (estimates). Their centres (x = 78 um) lie midway between VDD's columns at 25 and
-125 um, and park queue 1 lies at the east end of the strip, 63 um beyond the last VDD column. On
-VSS, slice 3 follows slice 1 at 55.7 mV (estimate), and both centres (x = 237 um) lie between
-VSS's columns at 175 and 275 um.
-
-The VSS drop is high everywhere, which is the anomaly that the specification's Top grid section
-explains. VSS's M8 straps lay 12.5 um off the bump rows, so each VSS bump's whole current ran 5 um
-along one 1.6 um M9 strap before it reached M8. The lowest VSS bin in the map is 19.5 mV, against
-5.1 mV on VDD, and the largest current in one segment is 28.3 mA on VSS against 10.3 mA on VDD
-(the EM summary of each rail's log). These four figures are estimates too. The new M8 puts straps
-of both rails under every pad.
+these points take the highest drops. In top-s9 the slices' centres (x = 80 and 237 um) lie
+midway between their rail's columns, which stand 100 um apart when the rails alternate by
+column, and the strip's own cells see at most about 10 mV. In top-s7b the VSS drop was high
+everywhere, which the specification's Top grid section explains: VSS's M8 straps lay 12.5 um off
+the bump rows, so each VSS bump's current ran 5 um along one 1.6 um M9 strap before it reached
+M8 (28.3 mA in one segment, estimate).
 
 .. figure:: images/ir_ctrc_top_VDD.png
    :alt: VDD drop map of ctrc_top in run top-s7b
@@ -194,34 +197,28 @@ of both rails under every pad.
    for VDD. Written by ``scripts/ir_report.py``.
 
 
-Estimate on the rebuilt grid
+Estimate on the current grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rebuilt grid has no sign-off run yet, because the top built on it has not finished its
-detailed route. Its drop was estimated on the global-route database of run top-g12 with
-``scripts/ir_estimate.tcl`` (run ir-g12): OpenROAD's ``analyze_power_grid`` with the kit's
-resistances, the same 20 feed points a pad that sign-off takes (``scripts/bump_sources.py
---points``), the grid's own M9 pins turned into wires, and the instance powers of top-s7b by name
-(54,257 instances, with 16,890 new ones at the mean of their cell and each slice at slice-s8's
-61.9 mW). On top-s7b's layout with its old 120 points a rail, the same script reads 8.70% on VSS
-against sign-off's 8.71%.
+The current grid was estimated on the placed top that carries it (run ir-p9, on
+``3_place.odb`` of top-p9) with ``scripts/ir_estimate.tcl``: OpenROAD's ``analyze_power_grid``
+with the kit's resistances, the same feed points that sign-off takes (``scripts/bump_sources.py
+--points``), the grid's own M9 pins turned into wires, and the instance powers of run top-s9 by
+name (50,117 instances, with 8,259 new ones at the mean of their cell and each slice at its run's
+61.9 mW). The same script read 2.38% and 2.52% on the second grid before routing (run ir-g12),
+against sign-off's 2.37% and 2.52% on the routed top.
 
-====  =====================  =====  ===================================  ======================
-Rail  Worst drop (estimate)  Limit  Peak                                 Without the slices'
-                                                                         power (estimate)
-====  =====================  =====  ===================================  ======================
-VDD   16.6 mV, 2.38%         2.0%   ``u_slice0`` (80.3, 77.9)            14.1 mV, 2.02%, at
-                                                                         park queue 1
-VSS   17.6 mV, 2.52%         2.0%   ``u_slice1`` (236.6, 77.5)           10.9 mV, 1.56%, at
-                                                                         park queue 0
-====  =====================  =====  ===================================  ======================
+====  =====================  =====  ===================================
+Rail  Worst drop (estimate)  Limit  Peak
+====  =====================  =====  ===================================
+VDD   11.8 mV, 1.68%         2.0%   ``u_slice0`` (80.3, 77.9)
+VSS   12.9 mV, 1.85%         2.0%   ``u_slice1`` (236.6, 77.5)
+====  =====================  =====  ===================================
 
-The average drop fell from 15 and 31 mV to 2.4 and 2.0 mV, and the strip's cells now see at most
-about 10 mV. What is left over the 14 mV share sits at the macros, which the voltage file gives
-as one point each: slices 0 and 2 on VDD and 1 and 3 on VSS lie midway between their rail's
-columns, and park queue 1 lies 63 um east of the last VDD column (park queue 0, 48 um west of
-the first VSS column). These are estimates before routing, and the sign-off run on the routed top
-decides.
+With a bump of each rail in every column, no point of the die lies more than 50 um from a bump of
+either rail, against 55.9 um with the rails alternating by column, and M9 carries current across
+the rows everywhere instead of only under the columns. These are estimates before routing, and
+the sign-off run on the routed top decides.
 
 Drop at the slices' cells
 -------------------------
@@ -229,29 +226,11 @@ Drop at the slices' cells
 A cell in a slice sees the top's drop at the slice's pins plus the slice's own drop. Adding the
 worst figures of both levels gives a bound, since the two peaks need not lie at the same place.
 
-====  ================================  ==============================  =================  =====
-Rail  Slice, run slice-s8 (estimate)    Top, run top-s7b (estimate)     Sum (estimate)     Limit
-====  ================================  ==============================  =================  =====
-VDD   0.22%                             5.97%                           6.19%              2.4%
-VSS   0.18%                             8.71%                           8.89%              2.4%
-====  ================================  ==============================  =================  =====
+====  ==============================  ===========================  ===========================  =====
+Rail  Slice, run slice-s9 (estimate)  Top, run top-s9 (estimate)   Top, run ir-p9 (estimate)    Limit
+====  ==============================  ===========================  ===========================  =====
+VDD   0.22%                           2.37%, sum 2.59%             1.68%, sum 1.90%             2.4%
+VSS   0.18%                           2.52%, sum 2.70%             1.85%, sum 2.03%             2.4%
+====  ==============================  ===========================  ===========================  =====
 
-The slice uses about half of its share, so the block's IR result now rests on the top's next run.
-
-
-Regenerating the figures
-------------------------
-
-``scripts/ir_report.py`` reads a sign-off run folder (``report.json``, ``ir/VDD.log``,
-``ir/VSS.log`` and the two voltage files) and writes the two drop maps into the folder that you
-name. It also prints the results table and the power row used above. Run it with a Python that
-has KLayout's module, such as the flow's ``$PYTHON_EXE``::
-
-    ${PYTHON_EXE:-python3} scripts/ir_report.py build/signoff-runs/slice-s8 ctrc_slice doc/images
-    ${PYTHON_EXE:-python3} scripts/ir_report.py build/signoff-runs/top-s7b ctrc_top doc/images
-
-The script checks the worst drop in the voltage files against the log and the run's report, and
-it stops with a message and a non-zero exit when a file, a figure or a line is missing or cannot
-be read. After the top's next sign-off run, run the second command on that run's folder. Then
-paste the printed tables over the top's results table and the top's power row, update the sum
-table, and change the run name in the top's section and in its captions.
+The slice uses about half of its share, so the block's IR result rests on the top's next run.

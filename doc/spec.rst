@@ -597,7 +597,7 @@ top        bumps to cells and slice pins     2.0%
 
 With one bump per rail every 5,000 um2 and 1.2 to 1.4 W/mm2, the top's mesh carries most of the
 drop. It meets 2.0% only with the bump pads, not single points, given to sign-off as sources, and
-with M9 widened under each bump. The slice grid, fed at its M6 pins across the whole slice, needs
+with wide M8 and M9 straps of both rails under every pad. The slice grid, fed at its M6 pins across the whole slice, needs
 about 0.2%, so 0.4% leaves it margin. The SRAM power is taken as 3 mW for each 256-deep macro and
 1 mW for each smaller macro at 1 GHz, which is 19 mW a slice and 78 mW for the block. IR results
 that rest on it are estimates.
@@ -606,28 +606,38 @@ Top grid
 ~~~~~~~~
 
 M8 and M9 carry power only, and the rule deck caps their width at 2.0 um (M8.W.5, M9.W.5). The
-straps are sized from the workload's power at the top (292 mW in run top-s7, SRAM power an
-estimate), which is 0.42 A a rail or about 3.0 uA per um2 over the die, with 27 bumps a rail of
-about 15 mA each. The sheet resistance of M7 to M9 is 0.401 ohm per square. The 2.0% share is
-14 mV, and a rail's drop along a strap that collects a uniform current density J over a run of
-length L is J x L^2 / 2 x R / f, where f is the share of the area that the rail's metal covers.
+bumps stand on the package's 50 um pitch from 25 um inside the die, and VDD and VSS alternate along
+every row and every column, so each rail has a bump in every column and every row, 70.7 um from
+its nearest neighbours of the same rail. The straps are sized from the workload's power at the top
+(292 mW in run top-s7, SRAM power an estimate), which is 0.42 A a rail or about 3.0 uA per um2
+over the die, with 27 bumps a rail of about 15 mA each. The sheet resistance of M7 to M9 is
+0.401 ohm per square. The 2.0% share is 14 mV, and a rail's drop along a strap that collects a
+uniform current density J over a run of length L is J x L^2 / 2 x R / f, where f is the share of
+the area that the rail's metal covers.
 
 ============  ================================================  ===============  ========
 Layer         Straps                                            Longest run      Drop
 ============  ================================================  ===============  ========
-M9            four straps of 2.0 um, 5 um apart, under each     17 um, from a    2.2 mV
-              bump column, so 8 um of metal for a 100 um band   pad's edge
-M8            2.0 um, VDD and VSS alternating every 3.125 um,   42 um, to the    3.3 mV
+M9            2.0 um, VDD and VSS alternating every 3.333 um    25 um, to the    1.3 mV
+              over the whole die, so each rail covers 30%       nearest row
+M8            2.0 um, VDD and VSS alternating every 3.125 um,   25 um, to the    1.2 mV
               so each rail covers 32% of the die                nearest column
 ============  ================================================  ===============  ========
 
-That leaves about 8.5 mV for M7 and the layers below it and for the slices' pins. The first grid,
-with single 1.6 um straps on M8 (each rail every 25 um) and M9, gave about 17 mV on M8 and 24 mV
-on M9 by the same count. It measured 5.97% on VDD and 8.71% on VSS (run top-s7). The rails
-differed because VSS's M8 straps lay 12.5 um off the bump rows, so each VSS bump's whole current
-ran 5 um along one 1.6 um M9 strap before it reached M8 (28 mA in one segment). With the straps
-every 3.125 um, each pad covers M8 straps of both rails. Sign-off takes each pad as five points
-along each of the four M9 straps under it.
+A point of the die lies at most 25 um across and 25 um up or down from a pad position. Where that
+pad belongs to the other rail, the current also runs along both layers to the next pad of its
+own, so the table gives the lower bound of each layer's share. That leaves about 11 mV for M7 and
+the layers below it, for the slices' pins and for the slices' denser load (about 4 uA per um2).
+
+The first two grids alternated the rails by column, so a rail's columns stood 100 um apart and its
+current ran up to 50 um along M8 to them. The first, with single 1.6 um straps on M8 (each rail
+every 25 um) and under each column on M9, measured 5.97% on VDD and 8.71% on VSS (run top-s7).
+Its VSS M8 straps lay 12.5 um off the bump rows, so each VSS bump's whole current ran 5 um along
+one 1.6 um M9 strap before it reached M8 (28 mA in one segment). The second put the M8 straps
+every 3.125 um, so that each pad covers M8 straps of both rails, and four 2.0 um M9 straps under
+each column. It measured 2.37% on VDD and 2.52% on VSS (run top-s9), with the peaks at the slices
+that lie farthest from their rail's columns. Sign-off takes each pad as five points along each M9
+strap of its rail under the pad, three or two straps depending on the column.
 
 ``core_clk`` enters at the centre of the south edge and rises through the centre channel to the
 strip's centre. From there a balanced H-structure drives the four slice clock pins, each 132.5 um

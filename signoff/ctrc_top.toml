@@ -83,67 +83,151 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement; each chain enters its slice from a lockup latch in the netlist and straight from its scan input port in the RTL, and a slice reads its scan inputs only while scan_en is high, so they are held at 0 with it"
 
-# Supply feeds: the bumps on the 50 um pitch from 25 um inside the die, VDD and VSS in alternate
-# columns, each pad given as five points along each of the four M9 straps under it. Written by
-# scripts/bump_sources.py.
+# Supply feeds: the bumps on the 50 um pitch from 25 um inside the die, VDD and VSS alternating
+# along rows and columns, each pad given as five points along each M9 strap of its rail under
+# it. Written by scripts/bump_sources.py.
 [power]
 sources.VDD = [
-  ["M9", 17.50, 17.50], ["M9", 17.50, 21.25], ["M9", 17.50, 25.00], ["M9", 17.50, 28.75], ["M9", 17.50, 32.50], ["M9", 22.50, 17.50], ["M9", 22.50, 21.25], ["M9", 22.50, 25.00], ["M9", 22.50, 28.75], ["M9", 22.50, 32.50], ["M9", 27.50, 17.50], ["M9", 27.50, 21.25], ["M9", 27.50, 25.00], ["M9", 27.50, 28.75], ["M9", 27.50, 32.50], ["M9", 32.50, 17.50], ["M9", 32.50, 21.25], ["M9", 32.50, 25.00], ["M9", 32.50, 28.75], ["M9", 32.50, 32.50],
-  ["M9", 17.50, 67.50], ["M9", 17.50, 71.25], ["M9", 17.50, 75.00], ["M9", 17.50, 78.75], ["M9", 17.50, 82.50], ["M9", 22.50, 67.50], ["M9", 22.50, 71.25], ["M9", 22.50, 75.00], ["M9", 22.50, 78.75], ["M9", 22.50, 82.50], ["M9", 27.50, 67.50], ["M9", 27.50, 71.25], ["M9", 27.50, 75.00], ["M9", 27.50, 78.75], ["M9", 27.50, 82.50], ["M9", 32.50, 67.50], ["M9", 32.50, 71.25], ["M9", 32.50, 75.00], ["M9", 32.50, 78.75], ["M9", 32.50, 82.50],
-  ["M9", 17.50, 117.50], ["M9", 17.50, 121.25], ["M9", 17.50, 125.00], ["M9", 17.50, 128.75], ["M9", 17.50, 132.50], ["M9", 22.50, 117.50], ["M9", 22.50, 121.25], ["M9", 22.50, 125.00], ["M9", 22.50, 128.75], ["M9", 22.50, 132.50], ["M9", 27.50, 117.50], ["M9", 27.50, 121.25], ["M9", 27.50, 125.00], ["M9", 27.50, 128.75], ["M9", 27.50, 132.50], ["M9", 32.50, 117.50], ["M9", 32.50, 121.25], ["M9", 32.50, 125.00], ["M9", 32.50, 128.75], ["M9", 32.50, 132.50],
-  ["M9", 17.50, 167.50], ["M9", 17.50, 171.25], ["M9", 17.50, 175.00], ["M9", 17.50, 178.75], ["M9", 17.50, 182.50], ["M9", 22.50, 167.50], ["M9", 22.50, 171.25], ["M9", 22.50, 175.00], ["M9", 22.50, 178.75], ["M9", 22.50, 182.50], ["M9", 27.50, 167.50], ["M9", 27.50, 171.25], ["M9", 27.50, 175.00], ["M9", 27.50, 178.75], ["M9", 27.50, 182.50], ["M9", 32.50, 167.50], ["M9", 32.50, 171.25], ["M9", 32.50, 175.00], ["M9", 32.50, 178.75], ["M9", 32.50, 182.50],
-  ["M9", 17.50, 217.50], ["M9", 17.50, 221.25], ["M9", 17.50, 225.00], ["M9", 17.50, 228.75], ["M9", 17.50, 232.50], ["M9", 22.50, 217.50], ["M9", 22.50, 221.25], ["M9", 22.50, 225.00], ["M9", 22.50, 228.75], ["M9", 22.50, 232.50], ["M9", 27.50, 217.50], ["M9", 27.50, 221.25], ["M9", 27.50, 225.00], ["M9", 27.50, 228.75], ["M9", 27.50, 232.50], ["M9", 32.50, 217.50], ["M9", 32.50, 221.25], ["M9", 32.50, 225.00], ["M9", 32.50, 228.75], ["M9", 32.50, 232.50],
-  ["M9", 17.50, 267.50], ["M9", 17.50, 271.25], ["M9", 17.50, 275.00], ["M9", 17.50, 278.75], ["M9", 17.50, 282.50], ["M9", 22.50, 267.50], ["M9", 22.50, 271.25], ["M9", 22.50, 275.00], ["M9", 22.50, 278.75], ["M9", 22.50, 282.50], ["M9", 27.50, 267.50], ["M9", 27.50, 271.25], ["M9", 27.50, 275.00], ["M9", 27.50, 278.75], ["M9", 27.50, 282.50], ["M9", 32.50, 267.50], ["M9", 32.50, 271.25], ["M9", 32.50, 275.00], ["M9", 32.50, 278.75], ["M9", 32.50, 282.50],
-  ["M9", 17.50, 317.50], ["M9", 17.50, 321.25], ["M9", 17.50, 325.00], ["M9", 17.50, 328.75], ["M9", 17.50, 332.50], ["M9", 22.50, 317.50], ["M9", 22.50, 321.25], ["M9", 22.50, 325.00], ["M9", 22.50, 328.75], ["M9", 22.50, 332.50], ["M9", 27.50, 317.50], ["M9", 27.50, 321.25], ["M9", 27.50, 325.00], ["M9", 27.50, 328.75], ["M9", 27.50, 332.50], ["M9", 32.50, 317.50], ["M9", 32.50, 321.25], ["M9", 32.50, 325.00], ["M9", 32.50, 328.75], ["M9", 32.50, 332.50],
-  ["M9", 17.50, 367.50], ["M9", 17.50, 371.25], ["M9", 17.50, 375.00], ["M9", 17.50, 378.75], ["M9", 17.50, 382.50], ["M9", 22.50, 367.50], ["M9", 22.50, 371.25], ["M9", 22.50, 375.00], ["M9", 22.50, 378.75], ["M9", 22.50, 382.50], ["M9", 27.50, 367.50], ["M9", 27.50, 371.25], ["M9", 27.50, 375.00], ["M9", 27.50, 378.75], ["M9", 27.50, 382.50], ["M9", 32.50, 367.50], ["M9", 32.50, 371.25], ["M9", 32.50, 375.00], ["M9", 32.50, 378.75], ["M9", 32.50, 382.50],
-  ["M9", 17.50, 417.50], ["M9", 17.50, 421.25], ["M9", 17.50, 425.00], ["M9", 17.50, 428.75], ["M9", 17.50, 432.50], ["M9", 22.50, 417.50], ["M9", 22.50, 421.25], ["M9", 22.50, 425.00], ["M9", 22.50, 428.75], ["M9", 22.50, 432.50], ["M9", 27.50, 417.50], ["M9", 27.50, 421.25], ["M9", 27.50, 425.00], ["M9", 27.50, 428.75], ["M9", 27.50, 432.50], ["M9", 32.50, 417.50], ["M9", 32.50, 421.25], ["M9", 32.50, 425.00], ["M9", 32.50, 428.75], ["M9", 32.50, 432.50],
-  ["M9", 117.50, 17.50], ["M9", 117.50, 21.25], ["M9", 117.50, 25.00], ["M9", 117.50, 28.75], ["M9", 117.50, 32.50], ["M9", 122.50, 17.50], ["M9", 122.50, 21.25], ["M9", 122.50, 25.00], ["M9", 122.50, 28.75], ["M9", 122.50, 32.50], ["M9", 127.50, 17.50], ["M9", 127.50, 21.25], ["M9", 127.50, 25.00], ["M9", 127.50, 28.75], ["M9", 127.50, 32.50], ["M9", 132.50, 17.50], ["M9", 132.50, 21.25], ["M9", 132.50, 25.00], ["M9", 132.50, 28.75], ["M9", 132.50, 32.50],
-  ["M9", 117.50, 67.50], ["M9", 117.50, 71.25], ["M9", 117.50, 75.00], ["M9", 117.50, 78.75], ["M9", 117.50, 82.50], ["M9", 122.50, 67.50], ["M9", 122.50, 71.25], ["M9", 122.50, 75.00], ["M9", 122.50, 78.75], ["M9", 122.50, 82.50], ["M9", 127.50, 67.50], ["M9", 127.50, 71.25], ["M9", 127.50, 75.00], ["M9", 127.50, 78.75], ["M9", 127.50, 82.50], ["M9", 132.50, 67.50], ["M9", 132.50, 71.25], ["M9", 132.50, 75.00], ["M9", 132.50, 78.75], ["M9", 132.50, 82.50],
-  ["M9", 117.50, 117.50], ["M9", 117.50, 121.25], ["M9", 117.50, 125.00], ["M9", 117.50, 128.75], ["M9", 117.50, 132.50], ["M9", 122.50, 117.50], ["M9", 122.50, 121.25], ["M9", 122.50, 125.00], ["M9", 122.50, 128.75], ["M9", 122.50, 132.50], ["M9", 127.50, 117.50], ["M9", 127.50, 121.25], ["M9", 127.50, 125.00], ["M9", 127.50, 128.75], ["M9", 127.50, 132.50], ["M9", 132.50, 117.50], ["M9", 132.50, 121.25], ["M9", 132.50, 125.00], ["M9", 132.50, 128.75], ["M9", 132.50, 132.50],
-  ["M9", 117.50, 167.50], ["M9", 117.50, 171.25], ["M9", 117.50, 175.00], ["M9", 117.50, 178.75], ["M9", 117.50, 182.50], ["M9", 122.50, 167.50], ["M9", 122.50, 171.25], ["M9", 122.50, 175.00], ["M9", 122.50, 178.75], ["M9", 122.50, 182.50], ["M9", 127.50, 167.50], ["M9", 127.50, 171.25], ["M9", 127.50, 175.00], ["M9", 127.50, 178.75], ["M9", 127.50, 182.50], ["M9", 132.50, 167.50], ["M9", 132.50, 171.25], ["M9", 132.50, 175.00], ["M9", 132.50, 178.75], ["M9", 132.50, 182.50],
-  ["M9", 117.50, 217.50], ["M9", 117.50, 221.25], ["M9", 117.50, 225.00], ["M9", 117.50, 228.75], ["M9", 117.50, 232.50], ["M9", 122.50, 217.50], ["M9", 122.50, 221.25], ["M9", 122.50, 225.00], ["M9", 122.50, 228.75], ["M9", 122.50, 232.50], ["M9", 127.50, 217.50], ["M9", 127.50, 221.25], ["M9", 127.50, 225.00], ["M9", 127.50, 228.75], ["M9", 127.50, 232.50], ["M9", 132.50, 217.50], ["M9", 132.50, 221.25], ["M9", 132.50, 225.00], ["M9", 132.50, 228.75], ["M9", 132.50, 232.50],
-  ["M9", 117.50, 267.50], ["M9", 117.50, 271.25], ["M9", 117.50, 275.00], ["M9", 117.50, 278.75], ["M9", 117.50, 282.50], ["M9", 122.50, 267.50], ["M9", 122.50, 271.25], ["M9", 122.50, 275.00], ["M9", 122.50, 278.75], ["M9", 122.50, 282.50], ["M9", 127.50, 267.50], ["M9", 127.50, 271.25], ["M9", 127.50, 275.00], ["M9", 127.50, 278.75], ["M9", 127.50, 282.50], ["M9", 132.50, 267.50], ["M9", 132.50, 271.25], ["M9", 132.50, 275.00], ["M9", 132.50, 278.75], ["M9", 132.50, 282.50],
-  ["M9", 117.50, 317.50], ["M9", 117.50, 321.25], ["M9", 117.50, 325.00], ["M9", 117.50, 328.75], ["M9", 117.50, 332.50], ["M9", 122.50, 317.50], ["M9", 122.50, 321.25], ["M9", 122.50, 325.00], ["M9", 122.50, 328.75], ["M9", 122.50, 332.50], ["M9", 127.50, 317.50], ["M9", 127.50, 321.25], ["M9", 127.50, 325.00], ["M9", 127.50, 328.75], ["M9", 127.50, 332.50], ["M9", 132.50, 317.50], ["M9", 132.50, 321.25], ["M9", 132.50, 325.00], ["M9", 132.50, 328.75], ["M9", 132.50, 332.50],
-  ["M9", 117.50, 367.50], ["M9", 117.50, 371.25], ["M9", 117.50, 375.00], ["M9", 117.50, 378.75], ["M9", 117.50, 382.50], ["M9", 122.50, 367.50], ["M9", 122.50, 371.25], ["M9", 122.50, 375.00], ["M9", 122.50, 378.75], ["M9", 122.50, 382.50], ["M9", 127.50, 367.50], ["M9", 127.50, 371.25], ["M9", 127.50, 375.00], ["M9", 127.50, 378.75], ["M9", 127.50, 382.50], ["M9", 132.50, 367.50], ["M9", 132.50, 371.25], ["M9", 132.50, 375.00], ["M9", 132.50, 378.75], ["M9", 132.50, 382.50],
-  ["M9", 117.50, 417.50], ["M9", 117.50, 421.25], ["M9", 117.50, 425.00], ["M9", 117.50, 428.75], ["M9", 117.50, 432.50], ["M9", 122.50, 417.50], ["M9", 122.50, 421.25], ["M9", 122.50, 425.00], ["M9", 122.50, 428.75], ["M9", 122.50, 432.50], ["M9", 127.50, 417.50], ["M9", 127.50, 421.25], ["M9", 127.50, 425.00], ["M9", 127.50, 428.75], ["M9", 127.50, 432.50], ["M9", 132.50, 417.50], ["M9", 132.50, 421.25], ["M9", 132.50, 425.00], ["M9", 132.50, 428.75], ["M9", 132.50, 432.50],
-  ["M9", 217.50, 17.50], ["M9", 217.50, 21.25], ["M9", 217.50, 25.00], ["M9", 217.50, 28.75], ["M9", 217.50, 32.50], ["M9", 222.50, 17.50], ["M9", 222.50, 21.25], ["M9", 222.50, 25.00], ["M9", 222.50, 28.75], ["M9", 222.50, 32.50], ["M9", 227.50, 17.50], ["M9", 227.50, 21.25], ["M9", 227.50, 25.00], ["M9", 227.50, 28.75], ["M9", 227.50, 32.50], ["M9", 232.50, 17.50], ["M9", 232.50, 21.25], ["M9", 232.50, 25.00], ["M9", 232.50, 28.75], ["M9", 232.50, 32.50],
-  ["M9", 217.50, 67.50], ["M9", 217.50, 71.25], ["M9", 217.50, 75.00], ["M9", 217.50, 78.75], ["M9", 217.50, 82.50], ["M9", 222.50, 67.50], ["M9", 222.50, 71.25], ["M9", 222.50, 75.00], ["M9", 222.50, 78.75], ["M9", 222.50, 82.50], ["M9", 227.50, 67.50], ["M9", 227.50, 71.25], ["M9", 227.50, 75.00], ["M9", 227.50, 78.75], ["M9", 227.50, 82.50], ["M9", 232.50, 67.50], ["M9", 232.50, 71.25], ["M9", 232.50, 75.00], ["M9", 232.50, 78.75], ["M9", 232.50, 82.50],
-  ["M9", 217.50, 117.50], ["M9", 217.50, 121.25], ["M9", 217.50, 125.00], ["M9", 217.50, 128.75], ["M9", 217.50, 132.50], ["M9", 222.50, 117.50], ["M9", 222.50, 121.25], ["M9", 222.50, 125.00], ["M9", 222.50, 128.75], ["M9", 222.50, 132.50], ["M9", 227.50, 117.50], ["M9", 227.50, 121.25], ["M9", 227.50, 125.00], ["M9", 227.50, 128.75], ["M9", 227.50, 132.50], ["M9", 232.50, 117.50], ["M9", 232.50, 121.25], ["M9", 232.50, 125.00], ["M9", 232.50, 128.75], ["M9", 232.50, 132.50],
-  ["M9", 217.50, 167.50], ["M9", 217.50, 171.25], ["M9", 217.50, 175.00], ["M9", 217.50, 178.75], ["M9", 217.50, 182.50], ["M9", 222.50, 167.50], ["M9", 222.50, 171.25], ["M9", 222.50, 175.00], ["M9", 222.50, 178.75], ["M9", 222.50, 182.50], ["M9", 227.50, 167.50], ["M9", 227.50, 171.25], ["M9", 227.50, 175.00], ["M9", 227.50, 178.75], ["M9", 227.50, 182.50], ["M9", 232.50, 167.50], ["M9", 232.50, 171.25], ["M9", 232.50, 175.00], ["M9", 232.50, 178.75], ["M9", 232.50, 182.50],
-  ["M9", 217.50, 217.50], ["M9", 217.50, 221.25], ["M9", 217.50, 225.00], ["M9", 217.50, 228.75], ["M9", 217.50, 232.50], ["M9", 222.50, 217.50], ["M9", 222.50, 221.25], ["M9", 222.50, 225.00], ["M9", 222.50, 228.75], ["M9", 222.50, 232.50], ["M9", 227.50, 217.50], ["M9", 227.50, 221.25], ["M9", 227.50, 225.00], ["M9", 227.50, 228.75], ["M9", 227.50, 232.50], ["M9", 232.50, 217.50], ["M9", 232.50, 221.25], ["M9", 232.50, 225.00], ["M9", 232.50, 228.75], ["M9", 232.50, 232.50],
-  ["M9", 217.50, 267.50], ["M9", 217.50, 271.25], ["M9", 217.50, 275.00], ["M9", 217.50, 278.75], ["M9", 217.50, 282.50], ["M9", 222.50, 267.50], ["M9", 222.50, 271.25], ["M9", 222.50, 275.00], ["M9", 222.50, 278.75], ["M9", 222.50, 282.50], ["M9", 227.50, 267.50], ["M9", 227.50, 271.25], ["M9", 227.50, 275.00], ["M9", 227.50, 278.75], ["M9", 227.50, 282.50], ["M9", 232.50, 267.50], ["M9", 232.50, 271.25], ["M9", 232.50, 275.00], ["M9", 232.50, 278.75], ["M9", 232.50, 282.50],
-  ["M9", 217.50, 317.50], ["M9", 217.50, 321.25], ["M9", 217.50, 325.00], ["M9", 217.50, 328.75], ["M9", 217.50, 332.50], ["M9", 222.50, 317.50], ["M9", 222.50, 321.25], ["M9", 222.50, 325.00], ["M9", 222.50, 328.75], ["M9", 222.50, 332.50], ["M9", 227.50, 317.50], ["M9", 227.50, 321.25], ["M9", 227.50, 325.00], ["M9", 227.50, 328.75], ["M9", 227.50, 332.50], ["M9", 232.50, 317.50], ["M9", 232.50, 321.25], ["M9", 232.50, 325.00], ["M9", 232.50, 328.75], ["M9", 232.50, 332.50],
-  ["M9", 217.50, 367.50], ["M9", 217.50, 371.25], ["M9", 217.50, 375.00], ["M9", 217.50, 378.75], ["M9", 217.50, 382.50], ["M9", 222.50, 367.50], ["M9", 222.50, 371.25], ["M9", 222.50, 375.00], ["M9", 222.50, 378.75], ["M9", 222.50, 382.50], ["M9", 227.50, 367.50], ["M9", 227.50, 371.25], ["M9", 227.50, 375.00], ["M9", 227.50, 378.75], ["M9", 227.50, 382.50], ["M9", 232.50, 367.50], ["M9", 232.50, 371.25], ["M9", 232.50, 375.00], ["M9", 232.50, 378.75], ["M9", 232.50, 382.50],
-  ["M9", 217.50, 417.50], ["M9", 217.50, 421.25], ["M9", 217.50, 425.00], ["M9", 217.50, 428.75], ["M9", 217.50, 432.50], ["M9", 222.50, 417.50], ["M9", 222.50, 421.25], ["M9", 222.50, 425.00], ["M9", 222.50, 428.75], ["M9", 222.50, 432.50], ["M9", 227.50, 417.50], ["M9", 227.50, 421.25], ["M9", 227.50, 425.00], ["M9", 227.50, 428.75], ["M9", 227.50, 432.50], ["M9", 232.50, 417.50], ["M9", 232.50, 421.25], ["M9", 232.50, 425.00], ["M9", 232.50, 428.75], ["M9", 232.50, 432.50],
+  ["M9", 18.334, 17.50], ["M9", 18.334, 21.25], ["M9", 18.334, 25.00], ["M9", 18.334, 28.75], ["M9", 18.334, 32.50],
+  ["M9", 25.000, 17.50], ["M9", 25.000, 21.25], ["M9", 25.000, 25.00], ["M9", 25.000, 28.75], ["M9", 25.000, 32.50],
+  ["M9", 31.666, 17.50], ["M9", 31.666, 21.25], ["M9", 31.666, 25.00], ["M9", 31.666, 28.75], ["M9", 31.666, 32.50],
+  ["M9", 18.334, 117.50], ["M9", 18.334, 121.25], ["M9", 18.334, 125.00], ["M9", 18.334, 128.75], ["M9", 18.334, 132.50],
+  ["M9", 25.000, 117.50], ["M9", 25.000, 121.25], ["M9", 25.000, 125.00], ["M9", 25.000, 128.75], ["M9", 25.000, 132.50],
+  ["M9", 31.666, 117.50], ["M9", 31.666, 121.25], ["M9", 31.666, 125.00], ["M9", 31.666, 128.75], ["M9", 31.666, 132.50],
+  ["M9", 18.334, 217.50], ["M9", 18.334, 221.25], ["M9", 18.334, 225.00], ["M9", 18.334, 228.75], ["M9", 18.334, 232.50],
+  ["M9", 25.000, 217.50], ["M9", 25.000, 221.25], ["M9", 25.000, 225.00], ["M9", 25.000, 228.75], ["M9", 25.000, 232.50],
+  ["M9", 31.666, 217.50], ["M9", 31.666, 221.25], ["M9", 31.666, 225.00], ["M9", 31.666, 228.75], ["M9", 31.666, 232.50],
+  ["M9", 18.334, 317.50], ["M9", 18.334, 321.25], ["M9", 18.334, 325.00], ["M9", 18.334, 328.75], ["M9", 18.334, 332.50],
+  ["M9", 25.000, 317.50], ["M9", 25.000, 321.25], ["M9", 25.000, 325.00], ["M9", 25.000, 328.75], ["M9", 25.000, 332.50],
+  ["M9", 31.666, 317.50], ["M9", 31.666, 321.25], ["M9", 31.666, 325.00], ["M9", 31.666, 328.75], ["M9", 31.666, 332.50],
+  ["M9", 18.334, 417.50], ["M9", 18.334, 421.25], ["M9", 18.334, 425.00], ["M9", 18.334, 428.75], ["M9", 18.334, 432.50],
+  ["M9", 25.000, 417.50], ["M9", 25.000, 421.25], ["M9", 25.000, 425.00], ["M9", 25.000, 428.75], ["M9", 25.000, 432.50],
+  ["M9", 31.666, 417.50], ["M9", 31.666, 421.25], ["M9", 31.666, 425.00], ["M9", 31.666, 428.75], ["M9", 31.666, 432.50],
+  ["M9", 71.662, 67.50], ["M9", 71.662, 71.25], ["M9", 71.662, 75.00], ["M9", 71.662, 78.75], ["M9", 71.662, 82.50],
+  ["M9", 78.328, 67.50], ["M9", 78.328, 71.25], ["M9", 78.328, 75.00], ["M9", 78.328, 78.75], ["M9", 78.328, 82.50],
+  ["M9", 71.662, 167.50], ["M9", 71.662, 171.25], ["M9", 71.662, 175.00], ["M9", 71.662, 178.75], ["M9", 71.662, 182.50],
+  ["M9", 78.328, 167.50], ["M9", 78.328, 171.25], ["M9", 78.328, 175.00], ["M9", 78.328, 178.75], ["M9", 78.328, 182.50],
+  ["M9", 71.662, 267.50], ["M9", 71.662, 271.25], ["M9", 71.662, 275.00], ["M9", 71.662, 278.75], ["M9", 71.662, 282.50],
+  ["M9", 78.328, 267.50], ["M9", 78.328, 271.25], ["M9", 78.328, 275.00], ["M9", 78.328, 278.75], ["M9", 78.328, 282.50],
+  ["M9", 71.662, 367.50], ["M9", 71.662, 371.25], ["M9", 71.662, 375.00], ["M9", 71.662, 378.75], ["M9", 71.662, 382.50],
+  ["M9", 78.328, 367.50], ["M9", 78.328, 371.25], ["M9", 78.328, 375.00], ["M9", 78.328, 378.75], ["M9", 78.328, 382.50],
+  ["M9", 118.324, 17.50], ["M9", 118.324, 21.25], ["M9", 118.324, 25.00], ["M9", 118.324, 28.75], ["M9", 118.324, 32.50],
+  ["M9", 124.990, 17.50], ["M9", 124.990, 21.25], ["M9", 124.990, 25.00], ["M9", 124.990, 28.75], ["M9", 124.990, 32.50],
+  ["M9", 131.656, 17.50], ["M9", 131.656, 21.25], ["M9", 131.656, 25.00], ["M9", 131.656, 28.75], ["M9", 131.656, 32.50],
+  ["M9", 118.324, 117.50], ["M9", 118.324, 121.25], ["M9", 118.324, 125.00], ["M9", 118.324, 128.75], ["M9", 118.324, 132.50],
+  ["M9", 124.990, 117.50], ["M9", 124.990, 121.25], ["M9", 124.990, 125.00], ["M9", 124.990, 128.75], ["M9", 124.990, 132.50],
+  ["M9", 131.656, 117.50], ["M9", 131.656, 121.25], ["M9", 131.656, 125.00], ["M9", 131.656, 128.75], ["M9", 131.656, 132.50],
+  ["M9", 118.324, 217.50], ["M9", 118.324, 221.25], ["M9", 118.324, 225.00], ["M9", 118.324, 228.75], ["M9", 118.324, 232.50],
+  ["M9", 124.990, 217.50], ["M9", 124.990, 221.25], ["M9", 124.990, 225.00], ["M9", 124.990, 228.75], ["M9", 124.990, 232.50],
+  ["M9", 131.656, 217.50], ["M9", 131.656, 221.25], ["M9", 131.656, 225.00], ["M9", 131.656, 228.75], ["M9", 131.656, 232.50],
+  ["M9", 118.324, 317.50], ["M9", 118.324, 321.25], ["M9", 118.324, 325.00], ["M9", 118.324, 328.75], ["M9", 118.324, 332.50],
+  ["M9", 124.990, 317.50], ["M9", 124.990, 321.25], ["M9", 124.990, 325.00], ["M9", 124.990, 328.75], ["M9", 124.990, 332.50],
+  ["M9", 131.656, 317.50], ["M9", 131.656, 321.25], ["M9", 131.656, 325.00], ["M9", 131.656, 328.75], ["M9", 131.656, 332.50],
+  ["M9", 118.324, 417.50], ["M9", 118.324, 421.25], ["M9", 118.324, 425.00], ["M9", 118.324, 428.75], ["M9", 118.324, 432.50],
+  ["M9", 124.990, 417.50], ["M9", 124.990, 421.25], ["M9", 124.990, 425.00], ["M9", 124.990, 428.75], ["M9", 124.990, 432.50],
+  ["M9", 131.656, 417.50], ["M9", 131.656, 421.25], ["M9", 131.656, 425.00], ["M9", 131.656, 428.75], ["M9", 131.656, 432.50],
+  ["M9", 171.652, 67.50], ["M9", 171.652, 71.25], ["M9", 171.652, 75.00], ["M9", 171.652, 78.75], ["M9", 171.652, 82.50],
+  ["M9", 178.318, 67.50], ["M9", 178.318, 71.25], ["M9", 178.318, 75.00], ["M9", 178.318, 78.75], ["M9", 178.318, 82.50],
+  ["M9", 171.652, 167.50], ["M9", 171.652, 171.25], ["M9", 171.652, 175.00], ["M9", 171.652, 178.75], ["M9", 171.652, 182.50],
+  ["M9", 178.318, 167.50], ["M9", 178.318, 171.25], ["M9", 178.318, 175.00], ["M9", 178.318, 178.75], ["M9", 178.318, 182.50],
+  ["M9", 171.652, 267.50], ["M9", 171.652, 271.25], ["M9", 171.652, 275.00], ["M9", 171.652, 278.75], ["M9", 171.652, 282.50],
+  ["M9", 178.318, 267.50], ["M9", 178.318, 271.25], ["M9", 178.318, 275.00], ["M9", 178.318, 278.75], ["M9", 178.318, 282.50],
+  ["M9", 171.652, 367.50], ["M9", 171.652, 371.25], ["M9", 171.652, 375.00], ["M9", 171.652, 378.75], ["M9", 171.652, 382.50],
+  ["M9", 178.318, 367.50], ["M9", 178.318, 371.25], ["M9", 178.318, 375.00], ["M9", 178.318, 378.75], ["M9", 178.318, 382.50],
+  ["M9", 218.314, 17.50], ["M9", 218.314, 21.25], ["M9", 218.314, 25.00], ["M9", 218.314, 28.75], ["M9", 218.314, 32.50],
+  ["M9", 224.980, 17.50], ["M9", 224.980, 21.25], ["M9", 224.980, 25.00], ["M9", 224.980, 28.75], ["M9", 224.980, 32.50],
+  ["M9", 231.646, 17.50], ["M9", 231.646, 21.25], ["M9", 231.646, 25.00], ["M9", 231.646, 28.75], ["M9", 231.646, 32.50],
+  ["M9", 218.314, 117.50], ["M9", 218.314, 121.25], ["M9", 218.314, 125.00], ["M9", 218.314, 128.75], ["M9", 218.314, 132.50],
+  ["M9", 224.980, 117.50], ["M9", 224.980, 121.25], ["M9", 224.980, 125.00], ["M9", 224.980, 128.75], ["M9", 224.980, 132.50],
+  ["M9", 231.646, 117.50], ["M9", 231.646, 121.25], ["M9", 231.646, 125.00], ["M9", 231.646, 128.75], ["M9", 231.646, 132.50],
+  ["M9", 218.314, 217.50], ["M9", 218.314, 221.25], ["M9", 218.314, 225.00], ["M9", 218.314, 228.75], ["M9", 218.314, 232.50],
+  ["M9", 224.980, 217.50], ["M9", 224.980, 221.25], ["M9", 224.980, 225.00], ["M9", 224.980, 228.75], ["M9", 224.980, 232.50],
+  ["M9", 231.646, 217.50], ["M9", 231.646, 221.25], ["M9", 231.646, 225.00], ["M9", 231.646, 228.75], ["M9", 231.646, 232.50],
+  ["M9", 218.314, 317.50], ["M9", 218.314, 321.25], ["M9", 218.314, 325.00], ["M9", 218.314, 328.75], ["M9", 218.314, 332.50],
+  ["M9", 224.980, 317.50], ["M9", 224.980, 321.25], ["M9", 224.980, 325.00], ["M9", 224.980, 328.75], ["M9", 224.980, 332.50],
+  ["M9", 231.646, 317.50], ["M9", 231.646, 321.25], ["M9", 231.646, 325.00], ["M9", 231.646, 328.75], ["M9", 231.646, 332.50],
+  ["M9", 218.314, 417.50], ["M9", 218.314, 421.25], ["M9", 218.314, 425.00], ["M9", 218.314, 428.75], ["M9", 218.314, 432.50],
+  ["M9", 224.980, 417.50], ["M9", 224.980, 421.25], ["M9", 224.980, 425.00], ["M9", 224.980, 428.75], ["M9", 224.980, 432.50],
+  ["M9", 231.646, 417.50], ["M9", 231.646, 421.25], ["M9", 231.646, 425.00], ["M9", 231.646, 428.75], ["M9", 231.646, 432.50],
+  ["M9", 271.642, 67.50], ["M9", 271.642, 71.25], ["M9", 271.642, 75.00], ["M9", 271.642, 78.75], ["M9", 271.642, 82.50],
+  ["M9", 278.308, 67.50], ["M9", 278.308, 71.25], ["M9", 278.308, 75.00], ["M9", 278.308, 78.75], ["M9", 278.308, 82.50],
+  ["M9", 271.642, 167.50], ["M9", 271.642, 171.25], ["M9", 271.642, 175.00], ["M9", 271.642, 178.75], ["M9", 271.642, 182.50],
+  ["M9", 278.308, 167.50], ["M9", 278.308, 171.25], ["M9", 278.308, 175.00], ["M9", 278.308, 178.75], ["M9", 278.308, 182.50],
+  ["M9", 271.642, 267.50], ["M9", 271.642, 271.25], ["M9", 271.642, 275.00], ["M9", 271.642, 278.75], ["M9", 271.642, 282.50],
+  ["M9", 278.308, 267.50], ["M9", 278.308, 271.25], ["M9", 278.308, 275.00], ["M9", 278.308, 278.75], ["M9", 278.308, 282.50],
+  ["M9", 271.642, 367.50], ["M9", 271.642, 371.25], ["M9", 271.642, 375.00], ["M9", 271.642, 378.75], ["M9", 271.642, 382.50],
+  ["M9", 278.308, 367.50], ["M9", 278.308, 371.25], ["M9", 278.308, 375.00], ["M9", 278.308, 378.75], ["M9", 278.308, 382.50],
 ]
 sources.VSS = [
-  ["M9", 67.50, 17.50], ["M9", 67.50, 21.25], ["M9", 67.50, 25.00], ["M9", 67.50, 28.75], ["M9", 67.50, 32.50], ["M9", 72.50, 17.50], ["M9", 72.50, 21.25], ["M9", 72.50, 25.00], ["M9", 72.50, 28.75], ["M9", 72.50, 32.50], ["M9", 77.50, 17.50], ["M9", 77.50, 21.25], ["M9", 77.50, 25.00], ["M9", 77.50, 28.75], ["M9", 77.50, 32.50], ["M9", 82.50, 17.50], ["M9", 82.50, 21.25], ["M9", 82.50, 25.00], ["M9", 82.50, 28.75], ["M9", 82.50, 32.50],
-  ["M9", 67.50, 67.50], ["M9", 67.50, 71.25], ["M9", 67.50, 75.00], ["M9", 67.50, 78.75], ["M9", 67.50, 82.50], ["M9", 72.50, 67.50], ["M9", 72.50, 71.25], ["M9", 72.50, 75.00], ["M9", 72.50, 78.75], ["M9", 72.50, 82.50], ["M9", 77.50, 67.50], ["M9", 77.50, 71.25], ["M9", 77.50, 75.00], ["M9", 77.50, 78.75], ["M9", 77.50, 82.50], ["M9", 82.50, 67.50], ["M9", 82.50, 71.25], ["M9", 82.50, 75.00], ["M9", 82.50, 78.75], ["M9", 82.50, 82.50],
-  ["M9", 67.50, 117.50], ["M9", 67.50, 121.25], ["M9", 67.50, 125.00], ["M9", 67.50, 128.75], ["M9", 67.50, 132.50], ["M9", 72.50, 117.50], ["M9", 72.50, 121.25], ["M9", 72.50, 125.00], ["M9", 72.50, 128.75], ["M9", 72.50, 132.50], ["M9", 77.50, 117.50], ["M9", 77.50, 121.25], ["M9", 77.50, 125.00], ["M9", 77.50, 128.75], ["M9", 77.50, 132.50], ["M9", 82.50, 117.50], ["M9", 82.50, 121.25], ["M9", 82.50, 125.00], ["M9", 82.50, 128.75], ["M9", 82.50, 132.50],
-  ["M9", 67.50, 167.50], ["M9", 67.50, 171.25], ["M9", 67.50, 175.00], ["M9", 67.50, 178.75], ["M9", 67.50, 182.50], ["M9", 72.50, 167.50], ["M9", 72.50, 171.25], ["M9", 72.50, 175.00], ["M9", 72.50, 178.75], ["M9", 72.50, 182.50], ["M9", 77.50, 167.50], ["M9", 77.50, 171.25], ["M9", 77.50, 175.00], ["M9", 77.50, 178.75], ["M9", 77.50, 182.50], ["M9", 82.50, 167.50], ["M9", 82.50, 171.25], ["M9", 82.50, 175.00], ["M9", 82.50, 178.75], ["M9", 82.50, 182.50],
-  ["M9", 67.50, 217.50], ["M9", 67.50, 221.25], ["M9", 67.50, 225.00], ["M9", 67.50, 228.75], ["M9", 67.50, 232.50], ["M9", 72.50, 217.50], ["M9", 72.50, 221.25], ["M9", 72.50, 225.00], ["M9", 72.50, 228.75], ["M9", 72.50, 232.50], ["M9", 77.50, 217.50], ["M9", 77.50, 221.25], ["M9", 77.50, 225.00], ["M9", 77.50, 228.75], ["M9", 77.50, 232.50], ["M9", 82.50, 217.50], ["M9", 82.50, 221.25], ["M9", 82.50, 225.00], ["M9", 82.50, 228.75], ["M9", 82.50, 232.50],
-  ["M9", 67.50, 267.50], ["M9", 67.50, 271.25], ["M9", 67.50, 275.00], ["M9", 67.50, 278.75], ["M9", 67.50, 282.50], ["M9", 72.50, 267.50], ["M9", 72.50, 271.25], ["M9", 72.50, 275.00], ["M9", 72.50, 278.75], ["M9", 72.50, 282.50], ["M9", 77.50, 267.50], ["M9", 77.50, 271.25], ["M9", 77.50, 275.00], ["M9", 77.50, 278.75], ["M9", 77.50, 282.50], ["M9", 82.50, 267.50], ["M9", 82.50, 271.25], ["M9", 82.50, 275.00], ["M9", 82.50, 278.75], ["M9", 82.50, 282.50],
-  ["M9", 67.50, 317.50], ["M9", 67.50, 321.25], ["M9", 67.50, 325.00], ["M9", 67.50, 328.75], ["M9", 67.50, 332.50], ["M9", 72.50, 317.50], ["M9", 72.50, 321.25], ["M9", 72.50, 325.00], ["M9", 72.50, 328.75], ["M9", 72.50, 332.50], ["M9", 77.50, 317.50], ["M9", 77.50, 321.25], ["M9", 77.50, 325.00], ["M9", 77.50, 328.75], ["M9", 77.50, 332.50], ["M9", 82.50, 317.50], ["M9", 82.50, 321.25], ["M9", 82.50, 325.00], ["M9", 82.50, 328.75], ["M9", 82.50, 332.50],
-  ["M9", 67.50, 367.50], ["M9", 67.50, 371.25], ["M9", 67.50, 375.00], ["M9", 67.50, 378.75], ["M9", 67.50, 382.50], ["M9", 72.50, 367.50], ["M9", 72.50, 371.25], ["M9", 72.50, 375.00], ["M9", 72.50, 378.75], ["M9", 72.50, 382.50], ["M9", 77.50, 367.50], ["M9", 77.50, 371.25], ["M9", 77.50, 375.00], ["M9", 77.50, 378.75], ["M9", 77.50, 382.50], ["M9", 82.50, 367.50], ["M9", 82.50, 371.25], ["M9", 82.50, 375.00], ["M9", 82.50, 378.75], ["M9", 82.50, 382.50],
-  ["M9", 67.50, 417.50], ["M9", 67.50, 421.25], ["M9", 67.50, 425.00], ["M9", 67.50, 428.75], ["M9", 67.50, 432.50], ["M9", 72.50, 417.50], ["M9", 72.50, 421.25], ["M9", 72.50, 425.00], ["M9", 72.50, 428.75], ["M9", 72.50, 432.50], ["M9", 77.50, 417.50], ["M9", 77.50, 421.25], ["M9", 77.50, 425.00], ["M9", 77.50, 428.75], ["M9", 77.50, 432.50], ["M9", 82.50, 417.50], ["M9", 82.50, 421.25], ["M9", 82.50, 425.00], ["M9", 82.50, 428.75], ["M9", 82.50, 432.50],
-  ["M9", 167.50, 17.50], ["M9", 167.50, 21.25], ["M9", 167.50, 25.00], ["M9", 167.50, 28.75], ["M9", 167.50, 32.50], ["M9", 172.50, 17.50], ["M9", 172.50, 21.25], ["M9", 172.50, 25.00], ["M9", 172.50, 28.75], ["M9", 172.50, 32.50], ["M9", 177.50, 17.50], ["M9", 177.50, 21.25], ["M9", 177.50, 25.00], ["M9", 177.50, 28.75], ["M9", 177.50, 32.50], ["M9", 182.50, 17.50], ["M9", 182.50, 21.25], ["M9", 182.50, 25.00], ["M9", 182.50, 28.75], ["M9", 182.50, 32.50],
-  ["M9", 167.50, 67.50], ["M9", 167.50, 71.25], ["M9", 167.50, 75.00], ["M9", 167.50, 78.75], ["M9", 167.50, 82.50], ["M9", 172.50, 67.50], ["M9", 172.50, 71.25], ["M9", 172.50, 75.00], ["M9", 172.50, 78.75], ["M9", 172.50, 82.50], ["M9", 177.50, 67.50], ["M9", 177.50, 71.25], ["M9", 177.50, 75.00], ["M9", 177.50, 78.75], ["M9", 177.50, 82.50], ["M9", 182.50, 67.50], ["M9", 182.50, 71.25], ["M9", 182.50, 75.00], ["M9", 182.50, 78.75], ["M9", 182.50, 82.50],
-  ["M9", 167.50, 117.50], ["M9", 167.50, 121.25], ["M9", 167.50, 125.00], ["M9", 167.50, 128.75], ["M9", 167.50, 132.50], ["M9", 172.50, 117.50], ["M9", 172.50, 121.25], ["M9", 172.50, 125.00], ["M9", 172.50, 128.75], ["M9", 172.50, 132.50], ["M9", 177.50, 117.50], ["M9", 177.50, 121.25], ["M9", 177.50, 125.00], ["M9", 177.50, 128.75], ["M9", 177.50, 132.50], ["M9", 182.50, 117.50], ["M9", 182.50, 121.25], ["M9", 182.50, 125.00], ["M9", 182.50, 128.75], ["M9", 182.50, 132.50],
-  ["M9", 167.50, 167.50], ["M9", 167.50, 171.25], ["M9", 167.50, 175.00], ["M9", 167.50, 178.75], ["M9", 167.50, 182.50], ["M9", 172.50, 167.50], ["M9", 172.50, 171.25], ["M9", 172.50, 175.00], ["M9", 172.50, 178.75], ["M9", 172.50, 182.50], ["M9", 177.50, 167.50], ["M9", 177.50, 171.25], ["M9", 177.50, 175.00], ["M9", 177.50, 178.75], ["M9", 177.50, 182.50], ["M9", 182.50, 167.50], ["M9", 182.50, 171.25], ["M9", 182.50, 175.00], ["M9", 182.50, 178.75], ["M9", 182.50, 182.50],
-  ["M9", 167.50, 217.50], ["M9", 167.50, 221.25], ["M9", 167.50, 225.00], ["M9", 167.50, 228.75], ["M9", 167.50, 232.50], ["M9", 172.50, 217.50], ["M9", 172.50, 221.25], ["M9", 172.50, 225.00], ["M9", 172.50, 228.75], ["M9", 172.50, 232.50], ["M9", 177.50, 217.50], ["M9", 177.50, 221.25], ["M9", 177.50, 225.00], ["M9", 177.50, 228.75], ["M9", 177.50, 232.50], ["M9", 182.50, 217.50], ["M9", 182.50, 221.25], ["M9", 182.50, 225.00], ["M9", 182.50, 228.75], ["M9", 182.50, 232.50],
-  ["M9", 167.50, 267.50], ["M9", 167.50, 271.25], ["M9", 167.50, 275.00], ["M9", 167.50, 278.75], ["M9", 167.50, 282.50], ["M9", 172.50, 267.50], ["M9", 172.50, 271.25], ["M9", 172.50, 275.00], ["M9", 172.50, 278.75], ["M9", 172.50, 282.50], ["M9", 177.50, 267.50], ["M9", 177.50, 271.25], ["M9", 177.50, 275.00], ["M9", 177.50, 278.75], ["M9", 177.50, 282.50], ["M9", 182.50, 267.50], ["M9", 182.50, 271.25], ["M9", 182.50, 275.00], ["M9", 182.50, 278.75], ["M9", 182.50, 282.50],
-  ["M9", 167.50, 317.50], ["M9", 167.50, 321.25], ["M9", 167.50, 325.00], ["M9", 167.50, 328.75], ["M9", 167.50, 332.50], ["M9", 172.50, 317.50], ["M9", 172.50, 321.25], ["M9", 172.50, 325.00], ["M9", 172.50, 328.75], ["M9", 172.50, 332.50], ["M9", 177.50, 317.50], ["M9", 177.50, 321.25], ["M9", 177.50, 325.00], ["M9", 177.50, 328.75], ["M9", 177.50, 332.50], ["M9", 182.50, 317.50], ["M9", 182.50, 321.25], ["M9", 182.50, 325.00], ["M9", 182.50, 328.75], ["M9", 182.50, 332.50],
-  ["M9", 167.50, 367.50], ["M9", 167.50, 371.25], ["M9", 167.50, 375.00], ["M9", 167.50, 378.75], ["M9", 167.50, 382.50], ["M9", 172.50, 367.50], ["M9", 172.50, 371.25], ["M9", 172.50, 375.00], ["M9", 172.50, 378.75], ["M9", 172.50, 382.50], ["M9", 177.50, 367.50], ["M9", 177.50, 371.25], ["M9", 177.50, 375.00], ["M9", 177.50, 378.75], ["M9", 177.50, 382.50], ["M9", 182.50, 367.50], ["M9", 182.50, 371.25], ["M9", 182.50, 375.00], ["M9", 182.50, 378.75], ["M9", 182.50, 382.50],
-  ["M9", 167.50, 417.50], ["M9", 167.50, 421.25], ["M9", 167.50, 425.00], ["M9", 167.50, 428.75], ["M9", 167.50, 432.50], ["M9", 172.50, 417.50], ["M9", 172.50, 421.25], ["M9", 172.50, 425.00], ["M9", 172.50, 428.75], ["M9", 172.50, 432.50], ["M9", 177.50, 417.50], ["M9", 177.50, 421.25], ["M9", 177.50, 425.00], ["M9", 177.50, 428.75], ["M9", 177.50, 432.50], ["M9", 182.50, 417.50], ["M9", 182.50, 421.25], ["M9", 182.50, 425.00], ["M9", 182.50, 428.75], ["M9", 182.50, 432.50],
-  ["M9", 267.50, 17.50], ["M9", 267.50, 21.25], ["M9", 267.50, 25.00], ["M9", 267.50, 28.75], ["M9", 267.50, 32.50], ["M9", 272.50, 17.50], ["M9", 272.50, 21.25], ["M9", 272.50, 25.00], ["M9", 272.50, 28.75], ["M9", 272.50, 32.50], ["M9", 277.50, 17.50], ["M9", 277.50, 21.25], ["M9", 277.50, 25.00], ["M9", 277.50, 28.75], ["M9", 277.50, 32.50], ["M9", 282.50, 17.50], ["M9", 282.50, 21.25], ["M9", 282.50, 25.00], ["M9", 282.50, 28.75], ["M9", 282.50, 32.50],
-  ["M9", 267.50, 67.50], ["M9", 267.50, 71.25], ["M9", 267.50, 75.00], ["M9", 267.50, 78.75], ["M9", 267.50, 82.50], ["M9", 272.50, 67.50], ["M9", 272.50, 71.25], ["M9", 272.50, 75.00], ["M9", 272.50, 78.75], ["M9", 272.50, 82.50], ["M9", 277.50, 67.50], ["M9", 277.50, 71.25], ["M9", 277.50, 75.00], ["M9", 277.50, 78.75], ["M9", 277.50, 82.50], ["M9", 282.50, 67.50], ["M9", 282.50, 71.25], ["M9", 282.50, 75.00], ["M9", 282.50, 78.75], ["M9", 282.50, 82.50],
-  ["M9", 267.50, 117.50], ["M9", 267.50, 121.25], ["M9", 267.50, 125.00], ["M9", 267.50, 128.75], ["M9", 267.50, 132.50], ["M9", 272.50, 117.50], ["M9", 272.50, 121.25], ["M9", 272.50, 125.00], ["M9", 272.50, 128.75], ["M9", 272.50, 132.50], ["M9", 277.50, 117.50], ["M9", 277.50, 121.25], ["M9", 277.50, 125.00], ["M9", 277.50, 128.75], ["M9", 277.50, 132.50], ["M9", 282.50, 117.50], ["M9", 282.50, 121.25], ["M9", 282.50, 125.00], ["M9", 282.50, 128.75], ["M9", 282.50, 132.50],
-  ["M9", 267.50, 167.50], ["M9", 267.50, 171.25], ["M9", 267.50, 175.00], ["M9", 267.50, 178.75], ["M9", 267.50, 182.50], ["M9", 272.50, 167.50], ["M9", 272.50, 171.25], ["M9", 272.50, 175.00], ["M9", 272.50, 178.75], ["M9", 272.50, 182.50], ["M9", 277.50, 167.50], ["M9", 277.50, 171.25], ["M9", 277.50, 175.00], ["M9", 277.50, 178.75], ["M9", 277.50, 182.50], ["M9", 282.50, 167.50], ["M9", 282.50, 171.25], ["M9", 282.50, 175.00], ["M9", 282.50, 178.75], ["M9", 282.50, 182.50],
-  ["M9", 267.50, 217.50], ["M9", 267.50, 221.25], ["M9", 267.50, 225.00], ["M9", 267.50, 228.75], ["M9", 267.50, 232.50], ["M9", 272.50, 217.50], ["M9", 272.50, 221.25], ["M9", 272.50, 225.00], ["M9", 272.50, 228.75], ["M9", 272.50, 232.50], ["M9", 277.50, 217.50], ["M9", 277.50, 221.25], ["M9", 277.50, 225.00], ["M9", 277.50, 228.75], ["M9", 277.50, 232.50], ["M9", 282.50, 217.50], ["M9", 282.50, 221.25], ["M9", 282.50, 225.00], ["M9", 282.50, 228.75], ["M9", 282.50, 232.50],
-  ["M9", 267.50, 267.50], ["M9", 267.50, 271.25], ["M9", 267.50, 275.00], ["M9", 267.50, 278.75], ["M9", 267.50, 282.50], ["M9", 272.50, 267.50], ["M9", 272.50, 271.25], ["M9", 272.50, 275.00], ["M9", 272.50, 278.75], ["M9", 272.50, 282.50], ["M9", 277.50, 267.50], ["M9", 277.50, 271.25], ["M9", 277.50, 275.00], ["M9", 277.50, 278.75], ["M9", 277.50, 282.50], ["M9", 282.50, 267.50], ["M9", 282.50, 271.25], ["M9", 282.50, 275.00], ["M9", 282.50, 278.75], ["M9", 282.50, 282.50],
-  ["M9", 267.50, 317.50], ["M9", 267.50, 321.25], ["M9", 267.50, 325.00], ["M9", 267.50, 328.75], ["M9", 267.50, 332.50], ["M9", 272.50, 317.50], ["M9", 272.50, 321.25], ["M9", 272.50, 325.00], ["M9", 272.50, 328.75], ["M9", 272.50, 332.50], ["M9", 277.50, 317.50], ["M9", 277.50, 321.25], ["M9", 277.50, 325.00], ["M9", 277.50, 328.75], ["M9", 277.50, 332.50], ["M9", 282.50, 317.50], ["M9", 282.50, 321.25], ["M9", 282.50, 325.00], ["M9", 282.50, 328.75], ["M9", 282.50, 332.50],
-  ["M9", 267.50, 367.50], ["M9", 267.50, 371.25], ["M9", 267.50, 375.00], ["M9", 267.50, 378.75], ["M9", 267.50, 382.50], ["M9", 272.50, 367.50], ["M9", 272.50, 371.25], ["M9", 272.50, 375.00], ["M9", 272.50, 378.75], ["M9", 272.50, 382.50], ["M9", 277.50, 367.50], ["M9", 277.50, 371.25], ["M9", 277.50, 375.00], ["M9", 277.50, 378.75], ["M9", 277.50, 382.50], ["M9", 282.50, 367.50], ["M9", 282.50, 371.25], ["M9", 282.50, 375.00], ["M9", 282.50, 378.75], ["M9", 282.50, 382.50],
-  ["M9", 267.50, 417.50], ["M9", 267.50, 421.25], ["M9", 267.50, 425.00], ["M9", 267.50, 428.75], ["M9", 267.50, 432.50], ["M9", 272.50, 417.50], ["M9", 272.50, 421.25], ["M9", 272.50, 425.00], ["M9", 272.50, 428.75], ["M9", 272.50, 432.50], ["M9", 277.50, 417.50], ["M9", 277.50, 421.25], ["M9", 277.50, 425.00], ["M9", 277.50, 428.75], ["M9", 277.50, 432.50], ["M9", 282.50, 417.50], ["M9", 282.50, 421.25], ["M9", 282.50, 425.00], ["M9", 282.50, 428.75], ["M9", 282.50, 432.50],
+  ["M9", 21.667, 67.50], ["M9", 21.667, 71.25], ["M9", 21.667, 75.00], ["M9", 21.667, 78.75], ["M9", 21.667, 82.50],
+  ["M9", 28.333, 67.50], ["M9", 28.333, 71.25], ["M9", 28.333, 75.00], ["M9", 28.333, 78.75], ["M9", 28.333, 82.50],
+  ["M9", 21.667, 167.50], ["M9", 21.667, 171.25], ["M9", 21.667, 175.00], ["M9", 21.667, 178.75], ["M9", 21.667, 182.50],
+  ["M9", 28.333, 167.50], ["M9", 28.333, 171.25], ["M9", 28.333, 175.00], ["M9", 28.333, 178.75], ["M9", 28.333, 182.50],
+  ["M9", 21.667, 267.50], ["M9", 21.667, 271.25], ["M9", 21.667, 275.00], ["M9", 21.667, 278.75], ["M9", 21.667, 282.50],
+  ["M9", 28.333, 267.50], ["M9", 28.333, 271.25], ["M9", 28.333, 275.00], ["M9", 28.333, 278.75], ["M9", 28.333, 282.50],
+  ["M9", 21.667, 367.50], ["M9", 21.667, 371.25], ["M9", 21.667, 375.00], ["M9", 21.667, 378.75], ["M9", 21.667, 382.50],
+  ["M9", 28.333, 367.50], ["M9", 28.333, 371.25], ["M9", 28.333, 375.00], ["M9", 28.333, 378.75], ["M9", 28.333, 382.50],
+  ["M9", 68.329, 17.50], ["M9", 68.329, 21.25], ["M9", 68.329, 25.00], ["M9", 68.329, 28.75], ["M9", 68.329, 32.50],
+  ["M9", 74.995, 17.50], ["M9", 74.995, 21.25], ["M9", 74.995, 25.00], ["M9", 74.995, 28.75], ["M9", 74.995, 32.50],
+  ["M9", 81.661, 17.50], ["M9", 81.661, 21.25], ["M9", 81.661, 25.00], ["M9", 81.661, 28.75], ["M9", 81.661, 32.50],
+  ["M9", 68.329, 117.50], ["M9", 68.329, 121.25], ["M9", 68.329, 125.00], ["M9", 68.329, 128.75], ["M9", 68.329, 132.50],
+  ["M9", 74.995, 117.50], ["M9", 74.995, 121.25], ["M9", 74.995, 125.00], ["M9", 74.995, 128.75], ["M9", 74.995, 132.50],
+  ["M9", 81.661, 117.50], ["M9", 81.661, 121.25], ["M9", 81.661, 125.00], ["M9", 81.661, 128.75], ["M9", 81.661, 132.50],
+  ["M9", 68.329, 217.50], ["M9", 68.329, 221.25], ["M9", 68.329, 225.00], ["M9", 68.329, 228.75], ["M9", 68.329, 232.50],
+  ["M9", 74.995, 217.50], ["M9", 74.995, 221.25], ["M9", 74.995, 225.00], ["M9", 74.995, 228.75], ["M9", 74.995, 232.50],
+  ["M9", 81.661, 217.50], ["M9", 81.661, 221.25], ["M9", 81.661, 225.00], ["M9", 81.661, 228.75], ["M9", 81.661, 232.50],
+  ["M9", 68.329, 317.50], ["M9", 68.329, 321.25], ["M9", 68.329, 325.00], ["M9", 68.329, 328.75], ["M9", 68.329, 332.50],
+  ["M9", 74.995, 317.50], ["M9", 74.995, 321.25], ["M9", 74.995, 325.00], ["M9", 74.995, 328.75], ["M9", 74.995, 332.50],
+  ["M9", 81.661, 317.50], ["M9", 81.661, 321.25], ["M9", 81.661, 325.00], ["M9", 81.661, 328.75], ["M9", 81.661, 332.50],
+  ["M9", 68.329, 417.50], ["M9", 68.329, 421.25], ["M9", 68.329, 425.00], ["M9", 68.329, 428.75], ["M9", 68.329, 432.50],
+  ["M9", 74.995, 417.50], ["M9", 74.995, 421.25], ["M9", 74.995, 425.00], ["M9", 74.995, 428.75], ["M9", 74.995, 432.50],
+  ["M9", 81.661, 417.50], ["M9", 81.661, 421.25], ["M9", 81.661, 425.00], ["M9", 81.661, 428.75], ["M9", 81.661, 432.50],
+  ["M9", 121.657, 67.50], ["M9", 121.657, 71.25], ["M9", 121.657, 75.00], ["M9", 121.657, 78.75], ["M9", 121.657, 82.50],
+  ["M9", 128.323, 67.50], ["M9", 128.323, 71.25], ["M9", 128.323, 75.00], ["M9", 128.323, 78.75], ["M9", 128.323, 82.50],
+  ["M9", 121.657, 167.50], ["M9", 121.657, 171.25], ["M9", 121.657, 175.00], ["M9", 121.657, 178.75], ["M9", 121.657, 182.50],
+  ["M9", 128.323, 167.50], ["M9", 128.323, 171.25], ["M9", 128.323, 175.00], ["M9", 128.323, 178.75], ["M9", 128.323, 182.50],
+  ["M9", 121.657, 267.50], ["M9", 121.657, 271.25], ["M9", 121.657, 275.00], ["M9", 121.657, 278.75], ["M9", 121.657, 282.50],
+  ["M9", 128.323, 267.50], ["M9", 128.323, 271.25], ["M9", 128.323, 275.00], ["M9", 128.323, 278.75], ["M9", 128.323, 282.50],
+  ["M9", 121.657, 367.50], ["M9", 121.657, 371.25], ["M9", 121.657, 375.00], ["M9", 121.657, 378.75], ["M9", 121.657, 382.50],
+  ["M9", 128.323, 367.50], ["M9", 128.323, 371.25], ["M9", 128.323, 375.00], ["M9", 128.323, 378.75], ["M9", 128.323, 382.50],
+  ["M9", 168.319, 17.50], ["M9", 168.319, 21.25], ["M9", 168.319, 25.00], ["M9", 168.319, 28.75], ["M9", 168.319, 32.50],
+  ["M9", 174.985, 17.50], ["M9", 174.985, 21.25], ["M9", 174.985, 25.00], ["M9", 174.985, 28.75], ["M9", 174.985, 32.50],
+  ["M9", 181.651, 17.50], ["M9", 181.651, 21.25], ["M9", 181.651, 25.00], ["M9", 181.651, 28.75], ["M9", 181.651, 32.50],
+  ["M9", 168.319, 117.50], ["M9", 168.319, 121.25], ["M9", 168.319, 125.00], ["M9", 168.319, 128.75], ["M9", 168.319, 132.50],
+  ["M9", 174.985, 117.50], ["M9", 174.985, 121.25], ["M9", 174.985, 125.00], ["M9", 174.985, 128.75], ["M9", 174.985, 132.50],
+  ["M9", 181.651, 117.50], ["M9", 181.651, 121.25], ["M9", 181.651, 125.00], ["M9", 181.651, 128.75], ["M9", 181.651, 132.50],
+  ["M9", 168.319, 217.50], ["M9", 168.319, 221.25], ["M9", 168.319, 225.00], ["M9", 168.319, 228.75], ["M9", 168.319, 232.50],
+  ["M9", 174.985, 217.50], ["M9", 174.985, 221.25], ["M9", 174.985, 225.00], ["M9", 174.985, 228.75], ["M9", 174.985, 232.50],
+  ["M9", 181.651, 217.50], ["M9", 181.651, 221.25], ["M9", 181.651, 225.00], ["M9", 181.651, 228.75], ["M9", 181.651, 232.50],
+  ["M9", 168.319, 317.50], ["M9", 168.319, 321.25], ["M9", 168.319, 325.00], ["M9", 168.319, 328.75], ["M9", 168.319, 332.50],
+  ["M9", 174.985, 317.50], ["M9", 174.985, 321.25], ["M9", 174.985, 325.00], ["M9", 174.985, 328.75], ["M9", 174.985, 332.50],
+  ["M9", 181.651, 317.50], ["M9", 181.651, 321.25], ["M9", 181.651, 325.00], ["M9", 181.651, 328.75], ["M9", 181.651, 332.50],
+  ["M9", 168.319, 417.50], ["M9", 168.319, 421.25], ["M9", 168.319, 425.00], ["M9", 168.319, 428.75], ["M9", 168.319, 432.50],
+  ["M9", 174.985, 417.50], ["M9", 174.985, 421.25], ["M9", 174.985, 425.00], ["M9", 174.985, 428.75], ["M9", 174.985, 432.50],
+  ["M9", 181.651, 417.50], ["M9", 181.651, 421.25], ["M9", 181.651, 425.00], ["M9", 181.651, 428.75], ["M9", 181.651, 432.50],
+  ["M9", 221.647, 67.50], ["M9", 221.647, 71.25], ["M9", 221.647, 75.00], ["M9", 221.647, 78.75], ["M9", 221.647, 82.50],
+  ["M9", 228.313, 67.50], ["M9", 228.313, 71.25], ["M9", 228.313, 75.00], ["M9", 228.313, 78.75], ["M9", 228.313, 82.50],
+  ["M9", 221.647, 167.50], ["M9", 221.647, 171.25], ["M9", 221.647, 175.00], ["M9", 221.647, 178.75], ["M9", 221.647, 182.50],
+  ["M9", 228.313, 167.50], ["M9", 228.313, 171.25], ["M9", 228.313, 175.00], ["M9", 228.313, 178.75], ["M9", 228.313, 182.50],
+  ["M9", 221.647, 267.50], ["M9", 221.647, 271.25], ["M9", 221.647, 275.00], ["M9", 221.647, 278.75], ["M9", 221.647, 282.50],
+  ["M9", 228.313, 267.50], ["M9", 228.313, 271.25], ["M9", 228.313, 275.00], ["M9", 228.313, 278.75], ["M9", 228.313, 282.50],
+  ["M9", 221.647, 367.50], ["M9", 221.647, 371.25], ["M9", 221.647, 375.00], ["M9", 221.647, 378.75], ["M9", 221.647, 382.50],
+  ["M9", 228.313, 367.50], ["M9", 228.313, 371.25], ["M9", 228.313, 375.00], ["M9", 228.313, 378.75], ["M9", 228.313, 382.50],
+  ["M9", 268.309, 17.50], ["M9", 268.309, 21.25], ["M9", 268.309, 25.00], ["M9", 268.309, 28.75], ["M9", 268.309, 32.50],
+  ["M9", 274.975, 17.50], ["M9", 274.975, 21.25], ["M9", 274.975, 25.00], ["M9", 274.975, 28.75], ["M9", 274.975, 32.50],
+  ["M9", 281.641, 17.50], ["M9", 281.641, 21.25], ["M9", 281.641, 25.00], ["M9", 281.641, 28.75], ["M9", 281.641, 32.50],
+  ["M9", 268.309, 117.50], ["M9", 268.309, 121.25], ["M9", 268.309, 125.00], ["M9", 268.309, 128.75], ["M9", 268.309, 132.50],
+  ["M9", 274.975, 117.50], ["M9", 274.975, 121.25], ["M9", 274.975, 125.00], ["M9", 274.975, 128.75], ["M9", 274.975, 132.50],
+  ["M9", 281.641, 117.50], ["M9", 281.641, 121.25], ["M9", 281.641, 125.00], ["M9", 281.641, 128.75], ["M9", 281.641, 132.50],
+  ["M9", 268.309, 217.50], ["M9", 268.309, 221.25], ["M9", 268.309, 225.00], ["M9", 268.309, 228.75], ["M9", 268.309, 232.50],
+  ["M9", 274.975, 217.50], ["M9", 274.975, 221.25], ["M9", 274.975, 225.00], ["M9", 274.975, 228.75], ["M9", 274.975, 232.50],
+  ["M9", 281.641, 217.50], ["M9", 281.641, 221.25], ["M9", 281.641, 225.00], ["M9", 281.641, 228.75], ["M9", 281.641, 232.50],
+  ["M9", 268.309, 317.50], ["M9", 268.309, 321.25], ["M9", 268.309, 325.00], ["M9", 268.309, 328.75], ["M9", 268.309, 332.50],
+  ["M9", 274.975, 317.50], ["M9", 274.975, 321.25], ["M9", 274.975, 325.00], ["M9", 274.975, 328.75], ["M9", 274.975, 332.50],
+  ["M9", 281.641, 317.50], ["M9", 281.641, 321.25], ["M9", 281.641, 325.00], ["M9", 281.641, 328.75], ["M9", 281.641, 332.50],
+  ["M9", 268.309, 417.50], ["M9", 268.309, 421.25], ["M9", 268.309, 425.00], ["M9", 268.309, 428.75], ["M9", 268.309, 432.50],
+  ["M9", 274.975, 417.50], ["M9", 274.975, 421.25], ["M9", 274.975, 425.00], ["M9", 274.975, 428.75], ["M9", 274.975, 432.50],
+  ["M9", 281.641, 417.50], ["M9", 281.641, 421.25], ["M9", 281.641, 425.00], ["M9", 281.641, 428.75], ["M9", 281.641, 432.50],
 ]
 
 # Lockup latches of the scan chains

@@ -6,9 +6,9 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Feed the grid from bumps on a 50 um pitch from 25 um inside the die, in columns that alternate
-# VDD and VSS, VDD first, and in rows that hold both. M9 and M8 carry power alone. An offset counts
-# from the core, which starts 1.08 um inside the die, to a strap's centre line.
+# Feed the grid from bumps on a 50 um pitch from 25 um inside the die, VDD and VSS alternating
+# along both rows and columns, with VDD at the lower left. M9 and M8 carry power alone. An offset
+# counts from the core, which starts 1.08 um inside the die, to a strap's centre line.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
@@ -21,17 +21,16 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 
 # M8 straps of the deck's widest M8 (2.0 um), VDD and VSS alternating every 3.125 um, so that a
 # VDD strap lies on each bump row and every pad covers straps of both rails. A rail's straps then
-# cover a third of the die, and carry its current across to the M9 columns.
+# cover a third of the die, and carry its current across under the M9 straps.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -starts_with POWER -offset [expr {25.0 - $core_y}]
 
-# Widen M9 under each bump column into four straps of the deck's widest M9 (2.0 um), 5 um apart,
-# which span the 16 um pad. VDD's columns lie at 25, 125 and 225 um and VSS's at 75, 175 and
-# 275 um. The grid generator drops a strap that comes closer to one of its own net, so the straps
-# stand 3 um apart, not at the deck's 1 um.
-foreach shift {-7.5 -2.5 2.5 7.5} {
-  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -nets VDD -offset [expr {25.0 + $shift - $core_x}]
-  add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 100.0 -nets VSS -offset [expr {75.0 + $shift - $core_x}]
-}
+# M9 straps of the deck's widest M9 (2.0 um) over the whole die, VDD and VSS alternating every
+# 3.333 um, so that each rail covers 30% of the die and both rails have straps under every pad.
+# A VDD strap lies on the first bump column, and 50 um is seven and a half strap pitches, so the
+# next column has a VSS strap on its centre line. The pitch is rounded to the nanometre grid,
+# which moves the last column's straps 25 nm.
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.333 -pitch 6.666 -starts_with POWER \
+  -offset [expr {fmod(25.0 - $core_x, 6.666)}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
