@@ -28,7 +28,22 @@ proc eco_route {edits} {
   }
   global_route -start_incremental
   uplevel #0 $edits
+
+  # Lock every cell that the edits left as it was, so that legalisation moves only new and resized
+  # cells. Unlocked, it moved the top's cells by 21,353 um in all to fit 732 hold buffers, and the
+  # detailed route then rerouted the whole top (top-e1).
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set touched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
