@@ -510,6 +510,11 @@ Function runs (``signoff run --only``) on the RTL:
      - SIGNOFF FAIL, 22 groups pass; routing and LVS pass (their pending rows had to go), DRC
        fails M4.W.3 only (tool row); port skew 53.1 ps, clock-pin slew 96.3 ps at TT on 54 pins;
        slack, electrical and IR as in top-s8; 47 minutes
+   * - own-top-r4
+     - own checks on slice-s9 and top-s9
+     - scan shift (32 of 32 chains), reset check, March over the TAP and AHB (38 of 38) pass;
+       skew 112.7 ps, clock-pin slew 205.8 ps at the clock ports' own wires, flat timing
+       setup -234.5 ps and hold -48.8 ps fail
    * - ir-g12
      - top: IR drop of the rebuilt grid estimated on top-g12's global-route database with
        ``scripts/ir_estimate.tcl`` (checked on top-s7b: 8.70% against sign-off's 8.71%)

@@ -23,9 +23,10 @@ global_route -start_incremental
 
 # Repair the clock nets again on their global routes, to a lower slew than the tree's, since the
 # routed tree of top-r4 read up to 96 ps at the typical corner against 60 ps where its estimate
-# after placement was under 65 ps at the slow corner
+# after placement was under 65 ps at the slow corner. Nothing is estimated again inside the
+# incremental route, where new nets have no routes yet (EST-0104).
 source $::env(FLOW_DIR_BLOCK)/clock_balance.tcl
-repair_clock_slew $::env(CTRC_ROUTE_CLOCK_SLEW) {estimate_parasitics -global_routing}
+repair_clock_slew $::env(CTRC_ROUTE_CLOCK_SLEW)
 
 # Repair slew and capacitance with a margin, which the extracted wires take up
 repair_design -slew_margin $::env(CTRC_ROUTE_SLEW_MARGIN) -cap_margin $::env(CTRC_ROUTE_CAP_MARGIN)
