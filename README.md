@@ -9,35 +9,34 @@ memory path, the re-encryption sequencer and park queues, the neighbour's crossi
 AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7 at 1.0 GHz with
 38 SRAM macros, full scan on 32 chains and March C- BIST on every macro.
 
-**Status: not signed off.** The RTL passes all eleven testbench runs at both levels and is
-frozen (see below). The slice goes from RTL to GDS on its frozen outline with stitched scan, a
-clock tree and routing, with its pins in the order of the top's data flow (design review R24),
-and its whole `signoff run` ends SIGNOFF PASS (run slice-s9). The top's floorplan was reworked in
-this round: the strip is 130 um tall, the request and response ports sit at the middle of the
-south edge, M8 and M9 were rebuilt from the bump currents, and the tree is built to the clock
-limits. On it the top reaches global route with no overflow and setup -123.5 ps at SS, against
--169.3 ps before (run top-g12), and its grid is estimated before routing at 2.38% and 2.52% IR
-drop, against 5.97% and 8.71% (run ir-g12, estimates). Routed without an iteration bound, it ends
-with no violation after 14 iterations in 2 hours and 59 minutes (run top-r4). Sign-off's
-IR, slack and electrical groups on it (run top-s8, partial) read 2.37% and 2.52% IR drop against
-2.0%, setup -188.1 ps and hold -40.0 ps at SS (-216.3 ps and -60.2 ps before), and 439 slew pins
-over 320 ps; routing, DRC, LVS, clocks and the rest of a whole run have not run on it yet.
+**Status: not signed off.** The RTL passes all eleven testbench runs at both levels. The slice
+goes from RTL to GDS on its frozen outline with stitched scan, a clock tree and routing, with its
+pins in the order of the top's data flow (design review R24), and its whole `signoff run` ends
+SIGNOFF PASS (run slice-s9). The top of the current floorplan (130 um strip, request and response
+ports at the middle of the south edge) routes with no violation (run top-r4), and its whole
+`signoff run` ends SIGNOFF FAIL with 22 groups passing (run top-s9): routing and LVS pass, DRC
+fails only the tool item M4.W.3 below, and slack (setup -188.1 ps, hold -40.0 ps at SS), clocks
+(port skew 53.1 ps against 50 ps, clock-pin slew 96.3 ps at TT against 60 ps), electrical (439
+slew pins) and IR (2.37% and 2.52% against 2.0%) stay open. The two failures were pending rows for
+routing and LVS that nothing failed under any more, and they are gone. On the same layouts the
+own checks pass the scan shift through all 32 chains, the reset check, March C- on all 38 macros
+over the TAP and over AHB, SLVT share, hold cells, channels and utilisation, and fail skew through
+the hierarchy (112.7 ps), flat timing (setup -234.5 ps) and clock-pin slew at the three clock
+ports' own wires (own-top-r4). Each miss stands in `signoff/pending` with its figure and cause.
 
-The last whole sign-off run of the top is the earlier floorplan's: its detailed route was bounded to
-two iterations and left 5,170 violations (run top-r3), and its whole `signoff run` ends SIGNOFF
-OPEN (run top-s7b), with 23 checks passing and routing, DRC, LVS, slack (setup -216.3 ps at SS),
-clocks, electrical and IR open. On that layout the March C- run on all 38 macros passes, started
-over the TAP and over AHB (own-top-s8), and skew through the hierarchy (140.3 ps), the top's
-clock-pin slew (192.9 ps) and flat timing (setup -330.6 ps) fail. On top-r4 the own checks that
-ran before landing pass SLVT share, hold cells, channels and utilisation, and skew through the
-hierarchy is 112.7 ps against 100 ps (140.3 ps before; own-top-s9). Each miss stands in
-`signoff/pending` with its figure and cause. The next steps are a whole sign-off run and the own
-checks on top-r4, the RTL change that registers the outbound grant (709 of the 907 endpoints that
-fail at global route), the IR drop at the slices' and park queues' loads, and a routed ECO round
-that reroutes only the nets it changes.
+After that run the RTL and the grid changed, each with a review in the design review table. The
+outbound grant is registered and a request's grant is held until the memory request register is
+empty, so that no slice output, round-robin signal or port reaches a 512-bit select or load
+enable (R25 to R29); this removes the paths behind 709 of the 907 endpoints that failed at
+global route. The bumps now alternate VDD and VSS along rows and columns, with 2.0 um M9 straps
+of both rails over the whole die, which is estimated at 1.68% and 1.85% IR drop (run ir-p9,
+estimate, R30). The repair after global route now uses wires calibrated to sign-off's extraction
+and keeps a fifth of each slew and capacitance limit spare. A top built with these changes is
+placed with setup +0.6 ps (top-p9) and its tree has setup -8.9 ps and hold +4.7 ps (top-c7); its
+global and detailed route were running at landing.
 
-One DRC item is a limit of the `signoff` command, not of the layout: the top reads 2,536 markers
-of M4.W.3 on the M4 pads of the slice grid's vias over the SRAMs' M4 supply stripes, because the
+One DRC item is a limit of the `signoff` command, not of the layout: the top reads 2,819 markers
+of M4.W.3 (run top-s9, version 1.6d of the command) on the M4 pads of the slice grid's vias over the SRAMs' M4 supply stripes, because the
 SRAMs inside the slice GDS have no layout and the command draws black-box pins only at the level
 it checks. The slice's own sign-off on the same GDS, which draws them, has no such marker (runs
 slice-s7 and slice-s9) and stands in; the item stays open in `signoff/pending` with a reason
@@ -72,9 +71,12 @@ The derivation is in the specification's floorplan section.
 ## Targets and results
 
 Figures come from the runs named in the last column, which are listed in the Muggy-CTRC runs table
-with their records in the Muggy-CTRC run records (both in `runs/`). The top's routed figures
-(top-r3, top-s7, top-s7b, own-top-s7, own-top-s8) are of the earlier floorplan, built from
-configuration of commit fb98ad2 with the slice of slice-r3; the rest are of this commit's configuration.
+with their records in the Muggy-CTRC run records (both in `runs/`). The routed figures of top-r3,
+top-s7, top-s7b, own-top-s7 and own-top-s8 are of the earlier floorplan, built from the
+configuration of commit fb98ad2 with the slice of slice-r3. Those of top-p8 to top-r4, top-s8,
+top-s9, own-top-s9 and own-top-r4 are of the current floorplan with the rails in bump columns and
+the outbound grant in the same cycle, built from the configuration of commit d456b5d. The slice's
+and the rest are of this commit's configuration.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
@@ -82,30 +84,30 @@ configuration of commit fb98ad2 with the slice of slice-r3; the rest are of this
 | throughput, randomly hashed hits | 2.0 (review table) | 1.998 (2.000 before the port registers) | open, 0.1% short | `test=random,seed=1` in bench-7 |
 | hit latency without contention | at most 8 cycles | 8 | met | `test=latency` in bench-7 |
 | whole March C- run | under 20,000 cycles | 11,539 | met on RTL and netlists | `test=bist` in bench-7, gate-1 |
-| coverage | 90% of lines and branches | top 99.6% and 97.2%, slice 100% and 99.4% | met | cov-1 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30, 19 of 20; slice 93.3%, 80.0% | met | bench-7, slice-full |
+| coverage | 90% of lines and branches | top 99.76% and 97.55%, slice 100% and 99.4% | met | top-func-s9, cov-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 (one more proved equivalent), 19 of 20; slice 93.3%, 80.0% | met; three survivors without a test yet | top-func-s9, slice-full |
 | slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 29,027 after synthesis | met | slice-s9 |
-| top's own cells | planned 80,000, twice the corrected estimate of 40,000 | 42,207 cells after synthesis, with 97 clock gates | met | top-p8 |
+| top's own cells | planned 80,000, twice the corrected estimate of 40,000 | 41,181 cells after synthesis with the registered outbound grant (42,207 before) | met | top-p9, top-p8 |
 | slice setup and hold, final layout | no violation, SS and FF, every mode | setup +26.7 ps (SS), hold +4.5 ps (FF) | met | slice-s9 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, with the pins in the order of design review R24 | met | slice-s9 |
 | slice IR drop | 0.4% | 0.215% VDD, 0.18% VSS (SRAM power an estimate) | met | slice-s9 |
-| top IR drop | 2.0% | 2.37% VDD, 2.52% VSS on the rebuilt grid (5.97% and 8.71% on the first) (SRAM power an estimate) | open | top-s8, top-s7 |
-| top setup after placement, SS | no worse than -50 ps | +0.2 ps in func, with the slice's routed views | met | top-p8 |
-| top setup and hold after the tree | no violation | setup -20.05 ps, hold +1.28 ps (placement parasitics) | open | top-c6 |
+| top IR drop | 2.0% | 2.37% VDD, 2.52% VSS with the rails in columns (5.97% and 8.71% on the first grid); 1.68% and 1.85% estimated with the rails alternating along rows and columns (SRAM power an estimate) | open | top-s9, top-s7, ir-p9 |
+| top setup after placement, SS | no worse than -50 ps | +0.6 ps in func with the registered outbound grant (+0.2 ps before) | met | top-p9, top-p8 |
+| top setup and hold after the tree | no violation | setup -8.9 ps, hold +4.7 ps (placement parasitics); -20.05 ps and +1.28 ps before | open | top-c7, top-c6 |
 | top setup at global route | no violation | -123.5 ps (907 endpoints, 709 behind the outbound grant), hold -31.7 ps, after slew repair only; -169.3 ps on the earlier floorplan | open | top-g12, top-g11 |
 | top global route | no overflow | 0, 1.79 m of wire | met | top-g12 |
-| top detailed route | no violation | 0 after 14 iterations in 2 hours 59 minutes at 12 threads; 5,170 after two bounded iterations on the earlier floorplan | met by the router; sign-off's routing check not yet run on it | top-r4, top-r3 |
-| top setup and hold, final layout | no violation, SS and FF, every mode | setup -188.1 ps (SS, 1,387 endpoints, behind the outbound grant), hold -40.0 ps (SS), -24.9 ps (FF); no repair after the detailed route (-216.3, -60.2 and -39.3 ps on the earlier floorplan) | open | top-s8, top-s7 |
-| flat timing across both levels | no violation, slow and fast, every mode | setup -330.6 ps (slow), hold -52.0 ps (slow), -34.1 ps (fast); every driver with a load annotated | open | own-top-s7 |
-| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 47.9 ps at SS; hierarchy 112.7 ps at SS, 86.0 ps at FF on top-r4 (140.3 ps on top-r3, with park queue 0's clock pins early) | open | own-top-s9 |
-| clock-pin slew | 100 ps, the constraints' clock-path limit, every mode and corner | slice 57.9 ps; top 192.9 ps at SS on the core clock, 46 of 17,403 pins over | open | own-top-s7 |
-| March C- on the final netlists | every macro passes | 38 of 38 in 11,539 cycles on the top with its slices, started over the TAP and over AHB | met | own-top-s8 |
-| SLVT share | at most 28% of cells | slice 16.11%, top 9.23%, whole block 13.81% | met | own-top-s9 |
-| hold-buffer area | under 10% of cell area | slice 2.68%, top 8.53% (clock delay cells included), whole block 4.80% | met | own-top-s9 |
-| channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | own-top-s9 |
-| slice utilisation | 52% | 52.28% | met | own-top-s9 |
-| scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes through all 32 chains of the routed top with its slices | met | top-p5, own-top-s7 |
-| top sign-off in all four modes | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; open: routing, drc, lvs, slack, clocks, electrical, ir, each in `signoff/pending` | open | top-s7b |
+| top detailed route | no violation | 0 after 14 iterations in 2 hours 59 minutes at 12 threads; sign-off's routing and LVS checks pass on it | met | top-r4, top-s9 |
+| top setup and hold, final layout | no violation, SS and FF, every mode | setup -188.1 ps (SS, 1,387 endpoints, behind the outbound grant), hold -40.0 ps (SS), -24.9 ps (FF); no repair after the detailed route (-216.3, -60.2 and -39.3 ps on the earlier floorplan) | open | top-s9, top-s7 |
+| flat timing across both levels | no violation, slow and fast, every mode | setup -234.5 ps (slow), hold -48.8 ps (slow), -24.2 ps (fast); every driver with a load annotated (-330.6 ps on top-r3) | open | own-top-r4, own-top-s7 |
+| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 47.9 ps at SS; hierarchy 112.7 ps at SS, 86.0 ps at FF on top-r4 (140.3 ps on top-r3, with park queue 0's clock pins early) | open | own-top-r4 |
+| clock-pin slew | 100 ps, the constraints' clock-path limit, every mode and corner | slice 57.9 ps; top tree within the limit but for at most 5 of 17,835 core clock pins; the clock ports' own wires reach 140.8 ps (core_clk), 205.8 ps (ahb_hclk) and 111.7 ps (tap_tck) at their first buffer (192.9 ps on 46 pins on top-r3) | open | own-top-r4, own-top-s7 |
+| March C- on the final netlists | every macro passes | 38 of 38 in 11,539 cycles on the routed top with its slices, started over the TAP and over AHB | met | own-top-r4 |
+| SLVT share | at most 28% of cells | slice 16.11%, top 9.23%, whole block 13.81% | met | own-top-r4 |
+| hold-buffer area | under 10% of cell area | slice 2.68%, top 8.53% (clock delay cells included), whole block 4.80% | met | own-top-r4 |
+| channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | own-top-r4 |
+| slice utilisation | 52% | 52.28% | met | own-top-r4 |
+| scan | 32 chains, each within 5% of the longest | 32 chains of 894 to 896 flops; shift simulation passes through all 32 chains of the routed top with its slices; chain order in `doc/scan_chains.txt` from top-r4 | met | top-p8, own-top-r4 |
+| top sign-off in all four modes | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; routing and LVS pass (their stale pending rows failed and are gone); open: drc (tool item M4.W.3 only), slack, clocks, electrical, ir, each in `signoff/pending` | open | top-s9 |
 
 ## Using the repository
 
