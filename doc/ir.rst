@@ -168,8 +168,8 @@ Both runs fail the ``ir`` check on both rails, and the miss stands in ``signoff/
 ====  =======  =====================  =====  ================================  ============  ==================
 Rail  Run      Worst drop (estimate)  Limit  Peak at                           x, y (um)     Average (estimate)
 ====  =======  =====================  =====  ================================  ============  ==================
-VDD   top-s9   16.6 mV, 2.37%         2.0%   ``u_slice0``                      80.3, 77.9    2.2 mV
-VSS   top-s9   17.6 mV, 2.52%         2.0%   ``u_slice1``                      236.6, 77.5   2.0 mV
+VDD   top-s9   16.6 mV, 2.37%         2.0%   ``u_slice0``                      80.3, 77.9    2.22 mV
+VSS   top-s9   17.6 mV, 2.52%         2.0%   ``u_slice1``                      236.6, 77.5   1.90 mV
 VDD   top-s7b  41.79 mV, 5.97%        2.0%   ``u_park_queue1.u_sram.u_macro``  287.8, 204.9  14.96 mV
 VSS   top-s7b  61.00 mV, 8.71%        2.0%   ``u_slice1``                      236.6, 77.5   30.51 mV
 ====  =======  =====================  =====  ================================  ============  ==================
@@ -183,17 +183,18 @@ the bump rows, so each VSS bump's current ran 5 um along one 1.6 um M9 strap bef
 M8 (28.3 mA in one segment, estimate).
 
 .. figure:: images/ir_ctrc_top_VDD.png
-   :alt: VDD drop map of ctrc_top in run top-s7b
+   :alt: VDD drop map of ctrc_top in run top-s9
 
-   Worst VDD drop in each 3 um bin of the top, run top-s7b on the first grid (estimate). The red
-   square marks the peak. Grey bins hold no supply pin of the top. The four slices show as grey
-   squares with one bin each, and the band between them is the strip. Written by
+   Worst VDD drop in each 3 um bin of the top, run top-s9 on the second grid, with the rails in
+   bump columns (estimate). The red square marks the peak. Grey bins hold no supply pin of the
+   top. The four slices show as grey squares with one bin each, the park queues as grey bars at
+   the strip's ends, and the band between the slices is the strip. Written by
    ``scripts/ir_report.py``.
 
 .. figure:: images/ir_ctrc_top_VSS.png
-   :alt: VSS drop map of ctrc_top in run top-s7b
+   :alt: VSS drop map of ctrc_top in run top-s9
 
-   Worst VSS drop in each 3 um bin of the top, run top-s7b on the first grid (estimate), drawn as
+   Worst VSS drop in each 3 um bin of the top, run top-s9 on the second grid (estimate), drawn as
    for VDD. Written by ``scripts/ir_report.py``.
 
 
