@@ -515,6 +515,10 @@ Function runs (``signoff run --only``) on the RTL:
      - scan shift (32 of 32 chains), reset check, March over the TAP and AHB (38 of 38) pass;
        skew 112.7 ps, clock-pin slew 205.8 ps at the clock ports' own wires, flat timing
        setup -234.5 ps and hold -48.8 ps fail
+   * - top-func-s9
+     - top: lock, design, bench, coverage and mutants on the held outbound grant, 3 jobs
+     - pass: 16 of 16 bench items, 99.76% lines, 97.55% branches, mutants 28 of 30 and 19 of 20;
+       the three survivors are those reasoned equivalent in mut-3
    * - ir-g12
      - top: IR drop of the rebuilt grid estimated on top-g12's global-route database with
        ``scripts/ir_estimate.tcl`` (checked on top-s7b: 8.70% against sign-off's 8.71%)
