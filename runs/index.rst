@@ -519,6 +519,15 @@ Function runs (``signoff run --only``) on the RTL:
      - top: lock, design, bench, coverage and mutants on the held outbound grant, 3 jobs
      - pass: 16 of 16 bench items, 99.76% lines, 97.55% branches, mutants 28 of 30 and 19 of 20;
        the three survivors are those reasoned equivalent in mut-3
+   * - top-p9, top-c7, top-g13
+     - top with the held outbound grant, alternating bumps with M9 over the die, and the repair
+       after global route on calibrated wires with a fifth of each limit spare; 8 threads
+     - 41,181 cells; placement +0.6 ps; tree -8.9 ps, hold +4.7 ps; global route no overflow,
+       1.99 m; after 1,763 repair buffers -192.2 ps and hold -101.3 ps on its estimate
+       (-83.3 ps on placement estimates); three hook attempts stopped on EST-0104; not routed
+   * - ir-p9
+     - top: IR estimate of the alternating bumps on the placed top-p9
+     - 1.68% VDD, 1.85% VSS against 2.0% (estimates)
    * - ir-g12
      - top: IR drop of the rebuilt grid estimated on top-g12's global-route database with
        ``scripts/ir_estimate.tcl`` (checked on top-s7b: 8.70% against sign-off's 8.71%)

@@ -122,9 +122,7 @@ export FASTROUTE_TCL = $(FLOW_DIR_BLOCK)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR_BLOCK)/route_end.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# After global routing, repair the clock nets to 55 ps at the slow corner and the other nets with
-# a fifth of each limit spare (flow/ctrc_top/route_end.tcl)
-export CTRC_ROUTE_CLOCK_SLEW = 55
+# After global routing, repair the nets with a fifth of each limit spare (flow/ctrc_top/route_end.tcl)
 export CTRC_ROUTE_SLEW_MARGIN = 20
 export CTRC_ROUTE_CAP_MARGIN = 20
 
