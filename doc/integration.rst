@@ -31,8 +31,10 @@ routed over it.
 Power
 -----
 
-The macro's M9 grid is fed directly from the package bumps at the 50 um pitch, with VDD and VSS
-alternating, so the macro must be placed on the bump array as its power plan assumes. The macro
+The macro's M9 grid is fed directly from the package bumps at the 50 um pitch, from 25 um inside
+the die, with VDD and VSS alternating along every row and every column and VDD at the array's
+lower left corner. The macro must be placed on a bump array with this pattern and parity, which
+the Muggy-CTRC IR document gives in full. The macro
 has no other supply connection. Its static IR share, bumps to cells, is 2.4% at the power of the
 sustained write-heavy hit stream, which leaves 3% at 1.25 times that power. Drop outside the
 bumps is not part of it. The IR figures that come with the views rest on a fixed SRAM power
