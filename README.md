@@ -32,8 +32,13 @@ global route. The bumps now alternate VDD and VSS along rows and columns, with 2
 of both rails over the whole die, which is estimated at 1.68% and 1.85% IR drop (run ir-p9,
 estimate, R30). The repair after global route now uses wires calibrated to sign-off's extraction
 and keeps a fifth of each slew and capacitance limit spare. A top built with these changes is
-placed with setup +0.6 ps (top-p9) and its tree has setup -8.9 ps and hold +4.7 ps (top-c7); its
-global and detailed route were running at landing.
+placed with setup +0.6 ps (top-p9), its tree has setup -8.9 ps and hold +4.7 ps (top-c7), and it
+reaches global route with no overflow (top-g13). There its estimate reads setup -192.2 ps and hold
+-101.3 ps after 1,763 repair buffers, and placement estimates on the same database -83.3 ps over
+185 endpoints, led by request inputs into the steering, `mem_req_ready` into the request register
+and the memory request and re-encryption output ports. It has not been routed; the detailed route
+takes about three hours and is the next step, followed by the routed ECO round, whose cell moves
+are now limited to new and resized cells.
 
 One DRC item is a limit of the `signoff` command, not of the layout: the top reads 2,819 markers
 of M4.W.3 (run top-s9, version 1.6d of the command) on the M4 pads of the slice grid's vias over the SRAMs' M4 supply stripes, because the
