@@ -8,10 +8,11 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR_BLOCK)/tracks.tcl
 
 # Estimate each layer's wires with the resistance and capacitance per um that sign-off's extraction
-# gave the top's routed nets (run top-s8, a fit over 2,676 nets). The platform's values are 6 to
-# 22% lower, and the long port wires over the south slices, which lie beside dense M7 and over the
-# slices' M6, read up to twice the estimated slew once extracted (output1936/Y, 286 ps estimated
-# after placement, 526 ps extracted). They are set here, before the flow's first estimate on the
+# gave the top's routed nets (run top-s8, fitted over 2,676 nets by scripts/wire_rc_fit.tcl and
+# scripts/wire_rc_fit.py). M7 takes 0.19 fF/um, the median of the long M7 nets, above the fit's
+# 0.179. The platform's values are 6 to 22% lower, and the long port wires over the south slices,
+# which lie beside dense M7 and over the slices' M6, read up to twice the estimated slew once
+# extracted (output1936/Y, 286 ps estimated after placement, 526 ps extracted). They are set here, before the flow's first estimate on the
 # global routes: set in the repair hook after it, the incremental route there stopped with
 # EST-0104 (twice, on the top of top-g13).
 foreach {layer resistance capacitance} {M2 4.85e-2 1.98e-1 M3 3.95e-2 1.56e-1 M4 2.27e-2 2.01e-1 M5 2.00e-2 1.69e-1 M6 1.35e-2 2.10e-1 M7 1.30e-2 1.90e-1} {
