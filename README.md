@@ -163,7 +163,7 @@ Python module (for the layout picture), and `rumur` for `make model`.
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the Tcl flow library and the per-block setup, floorplan, power grid, clock and ECO files |
-| `scripts/` | the project's own checks, the floorplan check, gate-level benches (`gate/`) and the layout picture |
+| `scripts/` | the project's own checks, the floorplan check, gate-level benches (`gate/`), the layout picture, the bump feed points, the IR estimate before routing and the fit of the wire resistance and capacitance |
 | `signoff/` | sign-off configurations, the locked limits and `pending` |
 | `doc/` | specification, interface, design review, protocol models, integration notes and hand-off views, test (TAP, scan, BIST), IR results, scan chain order |
 | `runs/` | run table and run records |
