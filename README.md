@@ -58,8 +58,10 @@ the two crossing-bus stages, seen as red columns at one third and two thirds of 
 
 ## RTL freeze
 
-The RTL is frozen as of commit 43142f7, its last change. After it, an RTL change needs a reason from a report, a
-review finding or a failing test. The outline that 52% utilisation gives on the areas measured
+The RTL was frozen at commit 43142f7. After it, an RTL change needs a reason from a report, a
+review finding or a failing test. One change has followed, with the routed top's timing report as
+its reason: the registered and held outbound grant of commit f8dfa38 (design review R25 to R29),
+which changes the top alone. The outline that 52% utilisation gives on the areas measured
 on the routed slice (run slice-full: 6,671.3 um2 of macros and 4,298.6 um2 of cells and taps) is:
 
 | outline | figure |
