@@ -532,8 +532,8 @@ Function runs (``signoff run --only``) on the RTL:
      - top: routed ECO round on top-r4 with top-s9's parasitics and locked legalisation,
        6 threads
      - setup -188.1 to -32.2 ps on its own timing, 3 hold buffers, 96 slew buffers; 1,167 cells
-       moved; detailed route 17,068 violations after its first iteration (52 minutes), stopped
-       at landing in the second
+       moved; detailed route 17,068 and 2,101 violations after its first two iterations
+       (52 and 50 minutes), stopped at landing in the third
    * - ir-g12
      - top: IR drop of the rebuilt grid estimated on top-g12's global-route database with
        ``scripts/ir_estimate.tcl`` (checked on top-s7b: 8.70% against sign-off's 8.71%)

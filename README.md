@@ -40,8 +40,8 @@ and the memory request and re-encryption output ports. It has not been routed; t
 takes about three hours and is the next step, followed by the routed ECO round. On top-r4 that
 round, with its cell moves now limited to new and resized cells, repaired setup from -188.1 ps to
 -32.2 ps on extracted parasitics with 3 hold buffers, but its detailed route still began with a
-full pass over the die (17,068 violations after the first iteration) and had not ended at
-landing (top-e2).
+full pass over the die (17,068 violations after the first iteration, 2,101 after the second)
+and had not ended at landing (top-e2).
 
 One DRC item is a limit of the `signoff` command, not of the layout: the top reads 2,819 markers
 of M4.W.3 (run top-s9, version 1.6d of the command) on the M4 pads of the slice grid's vias over the SRAMs' M4 supply stripes, because the
