@@ -13,6 +13,9 @@ until the memory request register is empty, and of the power plan with VDD and V
 alternating along rows and columns. Rows R31 to R35 come from the review of the clock ports'
 chains of repeaters through the centre channel, made before a layout was built with it; their
 fixes were made before the first tree was built with the chains (top-c10).
+Rows R36 to R42 come from the review of the change that keeps the south and north margins'
+rows whole and places the ports' own buffers in them, below or above their pins, made before
+the first placement with it.
 Each row gives the fix that the design carries and the test or run that covers it. Cycles are
 counted in rising edges of ``core_clk`` from the accepting edge. A row marked passing names bench
 runs that passed in run bench-7 of the run table (all eleven runs, on the RTL, at both levels) and
@@ -436,3 +439,117 @@ models that ran clean in ``make model``. A row marked open names a run that has 
        integration notes.
      - none, a correction of the specification's Floorplan and Power and clock distribution
        sections and of the integration notes' pin and clock tables, made
+   * - R36
+     - The move takes every cell that stands alone on the net of a south or north port, and
+       1,336 of those 2,046 ports are outputs (the responses, the memory request, the
+       re-encryption command, the ready outputs and the AHB and TAP outputs). At the strip's
+       edge an output buffer drove the wire to the pin itself. In the margin it drives only the
+       pin's 5 fF, the wire falls to the cell ahead of it (the register bit behind
+       ``reenc_block`` or ``mem_req_data``, or a buffer that repair adds at the strip's edge), and
+       the output buffer's own delay is added to the path. With the 100 to 170 ps edge at the
+       wire's end, a BUFx6f or BUFx12f into about 6 fF takes 45 to 60 ps in the kit's slow
+       tables (estimate). The outputs already miss, ``reenc_block[506]`` at -80.5 ps at SS over
+       13 endpoints (top-s11).
+     - serious
+     - Move the buffers of input ports only (710 of the 2,046), whose wire the external driver
+       charged on top-s11, and leave output buffers to the move into the strip. The floorplan
+       check then passes the buffers of input ports only.
+     - made before the first placement with the change (top-p13), which moves 678 buffers of
+       input ports; setup at the outputs on the first routed top with the change, open
+   * - R37
+     - The port's own cell is looked up again at every move, as whatever cell stands alone on
+       the port's net, and hold repair changes that cell. OpenROAD's hold repair walks a failing
+       path from its start and buffers the first driver whose loads have setup slack to spare.
+       On an input path that driver is the port, so the delay cell goes between the pin and the
+       port buffer and becomes the one cell on the port's net. In the clock stage the next move
+       then puts the delay cell in the margin and pulls the port buffer, now off the port's net,
+       to the strip's lower edge, which leaves an HB delay cell driving the 41 fF wire, and the
+       floorplan check passes it. In the ECO round the old buffer is locked and stays in the
+       margin, where the check on the final top fails it. The request inputs already miss hold
+       (-76.7 ps at SS from ``req1_data[37]`` into ``u_steer.park_push_data[101]``, 194
+       endpoints at SS and 650 at FF, top-s11), and the change shortens these paths.
+     - serious
+     - Mark the nets of the south and north input ports dont_touch once their buffers exist, so
+       that neither hold repair nor buffer removal puts a cell on them or takes one off, and
+       check that the repair still resizes the buffer. The other way is to take the chain of
+       single-load buffers and delay cells from the pin as the port's cells and keep all of it
+       in the margin.
+     - made with the first fix: each move marks the port's net dont_touch (top-p13); the clock
+       stage and the ECO round of the first top with the change, with one buffer on every such
+       port net and in its band, open
+   * - R38
+     - The move and the floorplan check take whatever cell stands alone on the net of a south or
+       north port, buffer or not, and the check passes it in either margin at any distance from
+       its pin. The placement repair and the clock stage's setup repair may remove buffers (only
+       the setup repair step after global routing keeps them), and OpenROAD removes a buffer
+       with a port on one side by keeping the port's net. An output buffer at the pin adds delay
+       and little else (R36), so the repair can take it out. The port's net then holds the
+       register bit behind ``reenc_block`` or ``mem_req_data`` (or the inverter behind its QN),
+       the next move puts that cell in the margin, 150 um from its logic and its clock branch,
+       and the check passes it. Nothing fails either when an input port has no buffer in its
+       band, which leaves its external driver on the wire without a message.
+     - minor
+     - Take a port's cell only when its master is a buffer, or a delay cell under R37. Let the
+       check pass it only in the band of its own edge and within a few microns of its pin, and
+       fail a south or north input port that has no buffer there.
+     - made for buffers only and within 20 um of the pin, in the band of either edge (top-p13);
+       a south or north input port without a buffer in its band is not failed yet, open
+   * - R39
+     - Every move sets each port cell to the middle of its band (y = 2.025 um in the south, half
+       a row off the grid), whether or not it already stands legal there, and the legaliser then
+       puts it back. The slew repair after global routing (``route_end.tcl``) and the setup
+       repair step (``grt_repair.tcl``) make this move inside an incremental global route, where
+       each moved cell marks its nets for rerouting. Each of those steps therefore reroutes
+       about 4,100 nets besides its own changes, half of them the 150 um wires over the slices.
+       Incremental routes in these steps stopped on GRT-0228 in top-g15 and top-g16.
+     - minor
+     - Move a port cell only when it lies outside its band or away from its pin, as the move
+       into the strip already leaves alone the cells in the strip. The ECO round needs no
+       change, because it locks every cell that keeps its place and the move skips locked
+       cells.
+     - made: a buffer in its band and within 20 um of its pin is left where it is (top-p13
+       moved 493 buffers at its first legalisation and none at its second), the later steps'
+       logs open
+   * - R40
+     - Before the change each south port's wire ran straight up on M7 from its pin over the
+       slice. Now it drops from the M7 pin to its buffer's M1 pins and rises to M7 again within
+       3.24 um of the edge, so each port needs two via stacks from M7 to M1 in the margin. That
+       is about 13 stacks a micron along the 1,637 memory and re-encryption pins (about 247 um)
+       and 9 a micron along the 68 um of request and response pins, against 15.6 M7 tracks a
+       micron. The band also carries a VDD and a VSS M6 strap of 0.288 um across its middle, M5
+       straps every 5.4 um, M7 straps every 10.8 um and the M1 and M2 rails of its eight rows.
+     - minor
+     - Route the top with the change and read the detailed router's violations within 4.32 um
+       of the south and north edges. With input buffers only (R36) the memory side keeps 524 of
+       its 1,637 buffers and the request side 130 of 318.
+     - the detailed route of the first top with the change, open
+   * - R41
+     - The margin buffers draw their current at the die's edge, about 23 um below the lowest M8
+       strap (on the first bump row, 25 um from the edge), so it rises on the M7 straps alone
+       (0.544 um, one a rail every 10.8 um, 17 ohm over 23 um at 0.401 ohm per square). The 130
+       input buffers of the request ports charge about 41 fF each, which the port's external
+       driver charged before. With a quarter of their bits rising in each cycle of the hit
+       stream they draw about 1 mA a rail in the 68 um span (about 7 uA per um2 against about
+       3.0 over the die), about 0.16 mA a strap and about 3 mV of drop (estimates). The top's
+       share is 14 mV, and top-s11 read 12.96 mV.
+     - minor
+     - Read sign-off's ``ir`` at the margin buffers. If the band is over the share, add M8
+       straps of both rails over each margin, under the M9 straps that already cross it.
+     - sign-off's ``ir`` on the first routed top with the change, open
+   * - R42
+     - The specification's Floorplan section puts the top's logic in the strip, and its Die and
+       channels part has the south signals reach the strip on M7 over the south slices. Its
+       Power and clock distribution section says that the channel's rows hold only the clock
+       ports' repeaters, but the channel's part of the south band now also takes buffers of the
+       request and response pins beside it, and ``core_clk``'s first repeater shares a whole row
+       with them. The IR document has the top's M7 straps feed the strip's cells, the park
+       queues and the slices only. None of them says that the margins keep whole rows for the
+       port buffers. The integration notes stay right, since the timing views carry the pins'
+       new loads.
+     - minor
+     - Add the margin rows (y = 1.08 to 3.24 um and the same band at the north edge) and their
+       port buffers to the Floorplan and Power and clock distribution sections and to the IR
+       document. No requirement is broken, since the margins stay 4.32 um against the 12 um
+       limit, every pin keeps its edge and layer and the slices still route M1 to M6.
+     - none, a correction of the specification's Floorplan and Power and clock distribution
+       sections and of the IR document, made

@@ -2,8 +2,9 @@ Muggy-CTRC IR drop
 ==================
 
 Muggy-CTRC takes its supply from the package bumps straight onto the M9 grid of ``ctrc_top``. The
-top's M9 and M8 carry the current down to its M7 straps, which feed the strip's cells, the two
-park queues and the M6 supply pins of the four ``ctrc_slice`` copies. Each slice spreads the
+top's M9 and M8 carry the current down to its M7 straps, which feed the strip's cells, the input
+port buffers in the south and north margins, the two park queues and the M6 supply pins of the
+four ``ctrc_slice`` copies. Each slice spreads the
 current over its own grid to its cells and nine SRAM macros. The static drops of the two levels
 add at a slice's cells, so each level is judged against its own share of the limit. The drop
 figures are static drop from the sign-off command's ``ir`` check at the workload's power. Drop in

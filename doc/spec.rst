@@ -542,7 +542,10 @@ leaves on the east edge, and scan chains 0 to 15 are on the west edge and 16 to 
 edge, all within the strip's height. The south edge carries about 1,960 signals. They reach the
 strip on M7 over the south slices, which route only to M6. Across 286 um of slice width M7 offers
 about 4,470 tracks, so the signals take less than half of them and the rest carry the power
-straps. Inside the strip, the two crossing stages stand at about one third and two thirds of the
+straps. Each input port on the south and north edges drives its own buffer, placed in the
+margin's placement rows (y = 1.08 to 3.24 um, and the same band at the north edge) within
+20 um of its pin, and that buffer drives the wire across the slice. The margins keep whole rows
+for these buffers alone. Output ports are driven from the strip. Inside the strip, the two crossing stages stand at about one third and two thirds of the
 die width, each slice's fill and eviction buses run straight across the strip between the facing
 slices of a column, and the re-encryption sequencer sits near the strip's centre.
 
@@ -642,7 +645,7 @@ strap of its rail under the pad, three or two straps depending on the column.
 
 ``core_clk`` enters at the centre of the south edge and rises through the centre channel to the
 strip's centre, and ``ahb_hclk`` and ``tap_tck`` enter at the channel's north end and come down
-it. The channel keeps placement rows, which hold only each clock port's repeaters: a BUFx12f
+it. The channel keeps placement rows beside the slices, which hold only each clock port's repeaters: a BUFx12f
 beside the pin and then one about every 36 um to the strip's edge (six for each port), fixed in
 place after the tree is built. They add to the top's clock insertion delay, which the timing
 views give, in each clock domain alike. From there a balanced H-structure drives the four slice clock pins, each 132.5 um

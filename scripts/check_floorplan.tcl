@@ -136,7 +136,8 @@ if {$level eq "ctrc_slice"} {
 }
 
 # Keep-outs: no cell in a macro's halo, and at the top no cell outside the strip, taps and
-# endcaps aside, and the clock ports' fixed repeaters in the centre channel (clock_ports.tcl).
+# endcaps aside, the clock ports' fixed repeaters in the centre channel (clock_ports.tcl) and
+# the input port buffers in the south and north margins.
 # Global placement is not legal yet, so before detailed placement the cells in keep-outs are
 # counted and not failed.
 set legal [expr {![string match {3_[1-4]_*} $stage]}]
@@ -147,7 +148,28 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
   }
 }
+
+# An input port's own buffer may stand in the south or north margin's rows at the top, within
+# 20 um of its pin (into_strip.tcl): the one buffer on the net of an input port on that edge,
+# clock ports aside
+set port_cells [dict create]
+if {$level eq "ctrc_top"} {
+  set die [$block getDieArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk ahb_hclk tap_tck}} continue
+    set box [$bterm getBBox]
+    if {[$box yMin] > [$die yMin] && [$box yMax] < [$die yMax]} continue
+    set terms [$net getITerms]
+    if {[llength $terms] == 1 && [string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+      dict set port_cells [[[lindex $terms 0] getInst] getName] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set south_reach [expr {[[$south_west getBBox] yMin] - [ord::microns_to_dbu 1.08]}]
+  set north_reach [expr {[[$north_west getBBox] yMax] + [ord::microns_to_dbu 1.08]}]
+}
 set intruders 0
+set margin_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
@@ -165,7 +187,12 @@ foreach inst [$block getInsts] {
     }
   }
   if {$level eq "ctrc_top" && ($y < [ord::microns_to_dbu $strip_bottom] || $y > [ord::microns_to_dbu $strip_top])} {
-    set inside 1
+    if {([$box yMax] <= $south_reach || [$box yMin] >= $north_reach) && [dict exists $port_cells [$inst getName]]
+        && abs($x - [dict get $port_cells [$inst getName]]) <= [ord::microns_to_dbu 20.0]} {
+      incr margin_buffers
+    } else {
+      set inside 1
+    }
   }
   if {$inside && [incr intruders] <= 5 && $legal} {
     fail "[$inst getName] lies in a keep-out at ([format %.2f [microns $x]], [format %.2f [microns $y]]) um"
@@ -174,7 +201,7 @@ foreach inst [$block getInsts] {
 if {$intruders > 5 && $legal} {
   fail "[expr {$intruders - 5}] more cells lie in keep-outs"
 }
-puts "check: $intruders cells in keep-outs[expr {$legal ? {} : {, before legalisation}}]"
+puts "check: $intruders cells in keep-outs[expr {$legal ? {} : {, before legalisation}}], $margin_buffers input port buffers in the margins"
 
 # pin sides and layers
 proc pin_box {term} {

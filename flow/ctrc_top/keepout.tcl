@@ -11,7 +11,8 @@ set strip_top [expr {$strip_bottom + [grid_up $::env(CTRC_STRIP_HEIGHT) 2.16]}]
 # Keep the standard cells in the strip, and the channel and margins beside the slices free for
 # wires. Beside the slices only the rows in the outer margins and in the centre channel stay,
 # because the placement checker needs rows at every height of the core, and the clock ports'
-# repeaters stand in the channel (clock_ports.tcl); the rows under the slices go. The blockages
+# repeaters stand in the channel (clock_ports.tcl); the rows under the slices go. The south and
+# north margins keep their whole rows for the port buffers (into_strip.tcl). The blockages
 # are soft, since hard ones would make the checker reject the taps in the margin rows. Global
 # placement still leaves cells over the slice rows, which into_strip.tcl moves before each
 # legalisation; it leaves the fixed clock port repeaters where they are.
@@ -33,9 +34,13 @@ foreach slice [instances_of ctrc_slice] {
   }
 }
 set cut 0
+lassign [margin_bands] south north
+set south_reach [ord::microns_to_dbu [lindex $south 1]]
+set north_reach [ord::microns_to_dbu [lindex $north 0]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $row_bottom && [$box yMax] <= $row_top} continue
+  if {[$box yMax] <= $south_reach || [$box yMin] >= $north_reach} continue
   set site [$row getSite]
   set site_width [$site getWidth]
   set name [$row getName]
@@ -54,9 +59,9 @@ foreach row [$block getRows] {
   }
   incr cut
 }
-foreach {bottom top} [list [$core yMin] $row_bottom $row_top [$core yMax]] {
+foreach {bottom top} [list $south_reach $row_bottom $row_top $north_reach] {
   set blockage [odb::dbBlockage_create $block $core_left $bottom $core_right $top]
   $blockage setSoft
 }
-puts [format "keep-out: %d rows cut to the margins and the centre channel, placement blocked outside y = %.2f to %.2f um" \
-  $cut [ord::dbu_to_microns $row_bottom] [ord::dbu_to_microns $row_top]]
+puts [format "keep-out: %d rows cut to the margins and the centre channel, placement blocked from y = %.2f to %.2f um and %.2f to %.2f um" \
+  $cut [ord::dbu_to_microns $south_reach] [ord::dbu_to_microns $row_bottom] [ord::dbu_to_microns $row_top] [ord::dbu_to_microns $north_reach]]
