@@ -64,7 +64,7 @@ docs:
 
 # Layout picture for the README: the top with each slice drawn from its own layout
 PICTURE_STAGE ?= 6_final
-PICTURE_ODB ?= $(BUILD)/flow/ctrc_top/results/asap7/ctrc_top/base/$(PICTURE_STAGE).odb
+PICTURE_ODB ?= $(BUILD)/flow/ctrc_top/results/asap7/ctrc_top/eco/$(PICTURE_STAGE).odb
 PICTURE_SLICE_ODB ?= $(BUILD)/flow/ctrc_slice/results/asap7/ctrc_slice/base/6_final.odb
 PICTURE ?= doc/images/ctrc_top.png
 picture:

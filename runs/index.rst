@@ -729,5 +729,19 @@ Function runs (``signoff run --only``) on the RTL:
      - top: ``signoff run --only slack,electrical`` on eco-r4 with slice-s10, 8 jobs
      - SIGNOFF PARTIAL, both open: setup -656.2 ps (509 endpoints) on the memory fill inputs, hold
        -55.4 ps, 444 slew pins (worst at the round's hold buffers, 1,072 ps): worse than top-r7
+   * - eco-t3
+     - top: the ECO round's edit step on top-r7 with every signal wire removed first and the
+       changes timed on the placement estimate, inside the incremental global route, 2 threads
+       (scratch driver)
+     - stopped in the setup repair: GRT-0703 on a resized cell's pin outside its net's global
+       route
+   * - eco-t4
+     - top: as eco-t3 without the incremental global route (the committed edit step), 2 threads
+     - loaded setup -81.4 ps, hold -68.3 ps; after the edits setup -32.4 ps, hold -11.9 ps on
+       ``mem_fill_data[99]`` (a skew of the tree), new nets with wire; 1,097 new cells, 2,287
+       nets to route again
+   * - eco-g1
+     - top: the route step's whole global route on eco-t4's edit, 3 threads (scratch)
+     - no overflow, 1,918,100 um; not routed further
 
 The runs that decided something have records in the Muggy-CTRC run records document.

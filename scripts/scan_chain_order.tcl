@@ -179,7 +179,7 @@ proc segment_difference {elements listed} {
 }
 
 if {[catch {
-  set top_odb [setting SCAN_ORDER_TOP_ODB $root/build/flow/ctrc_top/results/asap7/ctrc_top/base/6_final.odb]
+  set top_odb [setting SCAN_ORDER_TOP_ODB $root/build/flow/ctrc_top/results/asap7/ctrc_top/eco/6_final.odb]
   set slice_odb [setting SCAN_ORDER_SLICE_ODB $root/build/flow/ctrc_slice/results/asap7/ctrc_slice/base/6_final.odb]
   set top_list [setting SCAN_ORDER_TOP_CHAINS [file dirname $top_odb]/scan_chains.txt]
   set slice_list [setting SCAN_ORDER_SLICE_CHAINS [file dirname $slice_odb]/scan_chains.txt]

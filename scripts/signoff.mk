@@ -26,9 +26,10 @@ OPENROAD_CHECK = openroad -exit -no_splash -threads 2
 
 # Thread counts of the recorded runs: the detailed router's result depends on its thread count
 SIGNOFF_FLOW_CORES ?= 8
-SIGNOFF_ROUTE_CORES ?= 12
+SIGNOFF_ROUTE_CORES ?= 14
 
-# Build both levels to GDS, run sign-off on each, the slice first, and then every own check.
+# Build both levels to GDS, the top through its ECO round (whose final database and GDS the top's
+# sign-off configuration reads), run sign-off on each, the slice first, and then every own check.
 # A failing run or check does not stop the others, and the summary at the end decides.
 signoff:
 	mkdir -p $(OWN_BUILD)
@@ -37,7 +38,7 @@ signoff:
 	for stage in synth floorplan place cts grt grt-repair; do \
 	  $(MAKE) --no-print-directory FLOW_CORES=$(SIGNOFF_FLOW_CORES) flow-top-$$stage || exit 1; \
 	done
-	$(MAKE) --no-print-directory FLOW_CORES=$(SIGNOFF_ROUTE_CORES) flow-top-route flow-top-finish
+	$(MAKE) --no-print-directory FLOW_CORES=$(SIGNOFF_ROUTE_CORES) flow-top-route flow-top-finish flow-top-eco
 	$(SIGNOFF) run signoff/ctrc_slice.toml --out $(SLICE_RUN) 2>&1 | tee $(OWN_BUILD)/signoff-slice.log; \
 	  echo "ctrc_slice $$(tail -n 1 $(OWN_BUILD)/signoff-slice.log)" >> $(OWN_BUILD)/signoff.status
 	$(SIGNOFF) run signoff/ctrc_top.toml -D slice_run=$(SLICE_RUN) --out $(TOP_RUN) 2>&1 | tee $(OWN_BUILD)/signoff-top.log; \

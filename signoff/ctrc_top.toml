@@ -11,8 +11,8 @@ slice_run = "build/signoff-runs/slice-signoff"
 
 [files]
 synth = "build/flow/ctrc_top/results/asap7/ctrc_top/base/1_2_yosys.v"
-odb = "build/flow/ctrc_top/results/asap7/ctrc_top/base/6_final.odb"
-gds = "build/flow/ctrc_top/results/asap7/ctrc_top/base/6_final.gds"
+odb = "build/flow/ctrc_top/results/asap7/ctrc_top/eco/6_final.odb"
+gds = "build/flow/ctrc_top/results/asap7/ctrc_top/eco/6_final.gds"
 
 # Modes
 [[mode]]

@@ -44,23 +44,54 @@ proc eco_footprint {master} {
   return $shapes
 }
 
-# The nets that the round changes have no parasitics until sign-off extracts them, and the
-# resizer times them with wire load models (EST-0027), which the kit's Liberty does not define,
-# so they read no wire. Every other net keeps its extracted parasitics. Estimating the changed
+# While the level is routed, the nets that the round changes have no parasitics until sign-off
+# extracts them, and the resizer times them with wire load models (EST-0027), which the kit's
+# Liberty does not define, so they read no wire. Every other net keeps its extracted parasitics.
+# The slice's round still edits so; the top's times its changes on the placement estimate
+# (eco_time_changes_on_placement). Estimating the changed
 # nets from global routes failed on a routed top loaded from its database: with the parasitics
 # source set to detailed routing, insert_buffer stopped in the detailed placer (SIGFPE in
 # pointOffMacro) and repair_design found no global route for a net it buffered (RSZ-0074).
 
-# Apply the edits between incremental global routes, legalise and destroy the wires of every
+# Time the nets that the round changes on the placement estimate. The detailed route that follows
+# the edits routes every net again from the guides (eco_detail), so every signal wire is removed
+# here, before the edits: the repair commands force the detailed routing source, which leaves a
+# changed net without parasitics, only while the level is routed. With the placement source, a
+# net that an edit changes is estimated from its Steiner tree, and every other net keeps the
+# parasitics of the extraction. On eco-r4, whose edits were timed without wire, a hold buffer put
+# beside its loads on a memory fill input left the port's 150 um wire to a cell of less drive,
+# and sign-off read 1,072 ps of slew there (run top-s13q). The incremental global route does not
+# serve with this source: repair_timing stopped in it on a resized cell's pin (GRT-0703, trial
+# eco-t3), so the edits run without it and the route step routes the level globally again.
+proc eco_time_changes_on_placement {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  if {[design_is_routed]} {
+    error "eco: the level still reads as routed with its signal wires removed"
+  }
+  est::set_parasitics_src placement
+  puts "eco: wires of $removed nets removed; changed nets are timed on the placement estimate"
+}
+
+# Apply the edits between incremental global routes (or, without them, leave the global route to
+# the route step), legalise and destroy the wires of every
 # net whose pins moved or changed shape, so that the detailed route rebuilds them (eco_detail).
-proc eco_edit {edits} {
+proc eco_edit {edits {incremental 1}} {
   remove_fillers
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
   }
-  global_route -start_incremental
+  if {$incremental} {
+    global_route -start_incremental
+  }
   uplevel #0 $edits
 
   # Lock every cell that keeps its place and footprint, so that legalisation moves only new
@@ -139,7 +170,9 @@ proc eco_edit {edits} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  if {$incremental} {
+    global_route -end_incremental
+  }
   puts "eco: $moved cells moved or changed footprint, [dict size $touched] nets to route again"
 }
 

@@ -1,6 +1,7 @@
-# Top ECO round, edit step: the routed top is extracted as the kit's rules give, repaired on those
-# parasitics (eco_edits.tcl) and saved with the wires of every changed net removed, for the
-# detailed route of eco_route.tcl
+# Top ECO round, edit step: the routed top is extracted as the kit's rules give, its signal wires
+# are removed, and it is repaired on those parasitics with the nets that the repair changes on the
+# placement estimate (eco_edits.tcl), then saved for the global and detailed route of
+# eco_route.tcl
 
 source $::env(FLOW_DIR_COMMON)/eco_round.tcl
 source $::env(FLOW_DIR_BLOCK)/clock_balance.tcl
@@ -23,8 +24,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-eco_edit top_eco_edits
-puts "eco: timing after the edits, before their nets are routed (new nets without wire)"
+eco_time_changes_on_placement
+eco_edit top_eco_edits 0
+puts "eco: timing after the edits, the changed nets on the placement estimate"
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -fields {slew cap} -digits 1
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_edit.odb

@@ -5,14 +5,19 @@
 # the database keeps: loaded from a database it did so with the other nets' wires kept and with
 # them marked fixed (runs eco-r1 and eco-r2), and a second call in the route stage's own session
 # did so too (a trial on the flow's stock example design). So the round's route is a whole
-# detailed route, from the global routes of the route stage and the incremental global routes of
-# the changed nets.
+# global and detailed route of the edited level.
 
 source $::env(FLOW_DIR_COMMON)/eco_round.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_0_eco_edit.odb
 read_sdc $::env(CTRC_ECO_SDC)
+# The edit step times its changes on the placement estimate and leaves the global route to this
+# step: the whole level is routed globally again with the global route stage's arguments
+# (the layers as the floorplan stage sets them, pin access first as in the global route stage)
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 eco_detail [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
