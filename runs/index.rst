@@ -743,5 +743,20 @@ Function runs (``signoff run --only``) on the RTL:
    * - eco-g1
      - top: the route step's whole global route on eco-t4's edit, 3 threads (scratch)
      - no overflow, 1,918,100 um; not routed further
+   * - top-c14
+     - top: tree stage of commit d795cc3 on top-p12's placement, 6 threads
+     - setup -8.91 ps, hold +4.05 ps with 7,486 hold buffers; registers 687.3 to 718.2 ps at SS
+       on the estimate, no leaf left out of the balancing
+   * - top-c15
+     - top: the same tree stage on top-p13's placement (input port buffers in the margins), 6
+       threads
+     - setup -18.07 ps, hold +3.59 ps with 7,841 hold buffers; registers 810.2 to 848.1 ps, about
+       125 ps later than top-c14 (not traced)
+   * - top-g19
+     - top: global route of top-c14, 6 threads
+     - no overflow, 1.92 m; setup -174.3 ps (8.06 ns in all), hold -45.9 ps on the estimate
+   * - top-g19s
+     - top: the setup repair step on top-g19
+     - setup -7.2 ps (13.3 ps in all), hold -45.9 ps; top-g17s read -63.3 ps
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -31,6 +31,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_check_types -max_slew -max_capacitance -violators -digits 1
 report_checks -path_delay max -fields {slew cap} -digits 1
 report_checks -path_delay min -fields {slew cap} -digits 1
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_edit.odb

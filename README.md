@@ -62,22 +62,29 @@ The input ports' buffers now stand in the south and north margins' rows beside t
 (top-c10). Its global route has no overflow, but the setup repair step after it stopped on
 GRT-0232 congestion (top-g18), so it is not routed.
 
-Hold and the remaining slew are left to the ECO round on extracted parasitics (`flow-top-eco`).
-Its edit step now extracts the routed top itself; on top-r7 it takes setup to +0.07 ps and hold
-from -68.3 ps to -21.4 ps on its own view with 1,153 hold buffers (eco-t2). The kit's detailed
-router routes every net again in any call (eco-r1, eco-r2, drt-t1), so the round's route step is
-a whole detailed route of the edited top. Its first run to the end (eco-r4, on top-r7) took
-2 h 59 min at 14 threads and left no violation in the router's own count, but its sign-off
-slack and electrical groups read it worse than top-r7: setup -656.2 ps on the memory fill inputs
-and 444 slew pins, led by the round's own hold buffers, whose new nets the edit step times
-without wire (top-s13q). It is not the top to sign off; the round must time its new nets with
-wire first.
+Hold and the remaining slew are left to the ECO round on extracted parasitics (`flow-top-eco`,
+part of `make signoff`). Its edit step extracts the routed top itself. The kit's detailed router
+routes every net again in any call (eco-r1, eco-r2, drt-t1), so the round's route step is a whole
+route of the edited top. Its first run to the end (eco-r4, on top-r7: 2 h 59 min at 14 threads,
+no violation in the router's own count) read worse than top-r7 in sign-off's slack and electrical
+groups: setup -656.2 ps on the memory fill inputs and 444 slew pins, led by the round's own hold
+buffers, whose new nets the edit step had timed without wire (top-s13q). The edit step now
+removes every signal wire first and times the nets it changes on the placement estimate, the
+rest on the extraction, and the route step routes the edited top globally again before the
+detailed route: on top-r7 the edit ends at setup -32.4 ps and hold -11.9 ps with its new nets
+timed with wire (eco-t4; eco-t2 read +0.07 ps and -21.4 ps with none), and the global route of
+that edit has no overflow (eco-g1). No top has been routed and signed off through this round
+yet.
 
 The traced tree causes are fixed in the tree flow, judged after the tree on top-r7's placement:
 setup -8.91 ps and hold +4.05 ps after the stage, against -58.10 ps and -30.23 ps, with the
-registers at 656.7 to 701.4 ps at SS on the estimate against 699.6 to 801.8 ps (top-c12; one
-register left on a mixed leaf there, fixed in top-c13, which was stopped before its end). No
-top has been routed with it yet.
+registers at 687.3 to 718.2 ps at SS on the estimate against 699.6 to 801.8 ps and no leaf left
+out of the balancing (top-c14; top-c12 left one register on a mixed leaf). Its global route has
+no overflow, and the setup repair step after it ends at -7.2 ps (13.3 ps in all), against
+-63.3 ps on the top of top-r7 (top-g19s, top-g17s). On the placement with the input port buffers
+in the margins, the same tree flow balances the registers within 38 ps but about 125 ps later,
+at 810.2 to 848.1 ps, with setup -18.07 ps and hold +3.59 ps after the stage (top-c15); the
+cause of the later tree is not traced.
 
 On the routed top the own checks pass the scan shift through all 32 chains, the reset check,
 March C- on all 38 macros over the TAP and over AHB, SLVT share, hold cells, channels and
@@ -134,8 +141,9 @@ configuration of commit 92a23c7. top-p11 and top-c9 come from the stitch of comm
 top-g16 to top-r6, top-s11 and own-top-r6 from the configuration of commit f38659f (the slew
 limit on every pin and the setup repair step after global route); top-p12 to top-r7, top-s12
 and own-top-r7 from the clock ports' chains of commit 8b309ce; top-p13 to top-g18 from the input
-port buffers in the margins of commit 4b3e54b; the slice's figures and the rest from this
-commit's configuration.
+port buffers in the margins of commit 4b3e54b; top-c14, top-c15 and top-g19 from the tree flow
+of commit d795cc3 on the placements of top-p12 and top-p13; the slice's figures and the rest from
+this commit's configuration.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
@@ -152,8 +160,8 @@ commit's configuration.
 | slice IR drop | 0.4% | 0.215% VDD, 0.18% VSS (SRAM power an estimate) | met | slice-s10, slice-s9 |
 | top IR drop | 2.0% | 1.69% VDD, 1.85% VSS with the bumps alternating along rows and columns (2.37% and 2.52% with the rails in columns, 5.97% and 8.71% on the first grid; SRAM power an estimate) | met | top-s12, top-s11, top-s10, top-s9, top-s7 |
 | top setup after placement, SS | no worse than -50 ps | +0.14 ps in func with the input port buffers in the margins, where the floorplan check fails on one cell in a channel row (+0.08 ps with the clock ports' pins at the channel's ends) | met | top-p13, top-p12 |
-| top setup and hold after the tree | no violation | setup -14.55 ps, hold +0.76 ps on placement parasitics with the input port buffers in the margins, the hold repair ending below its cap (-58.1 ps and -30.2 ps before, after a hold repair that stopped at its 12% cap) | open | top-c11, top-c10 |
-| top setup at global route | no violation | -63.3 ps (73.8 ps in all) and hold -47.2 ps after the setup repair step on the top that was then routed (top-r7); with the margin buffers -256.1 ps and hold -100.4 ps before the step, and -28.8 ps in the step, whose incremental route stopped on GRT-0232 | open | top-g17s, top-g18 |
+| top setup and hold after the tree | no violation | setup -8.91 ps, hold +4.05 ps on placement parasitics, registers within 30.9 ps at SS (-18.07 ps and +3.59 ps with the input port buffers in the margins; -58.1 ps and -30.2 ps with the tree of top-r7) | open | top-c14, top-c15, top-c10 |
+| top setup at global route | no violation | -7.2 ps (13.3 ps in all) and hold -45.9 ps after the setup repair step with the new tree (-174.3 ps before it); -63.3 ps on the top of top-r7; with the margin buffers and the tree of top-r7, -28.8 ps in the step, whose incremental route stopped on GRT-0232 | open | top-g19s, top-g17s, top-g18 |
 | top global route | no overflow | 0, 1.92 m of wire (1.99 m with the margin buffers) | met | top-g17, top-g18 |
 | top detailed route | no violation | one short on M6 (`req1_data[10]`) at the router's bound of 64 iterations, 4 hours 1 minute at 12 threads, 1.79 m; sign-off's routing check fails on it and LVS passes (0 on top-r6, 1.85 m) | open | top-r7, top-s12, top-r6 |
 | top setup and hold, final layout | no violation, SS and FF, every mode | setup -38.7 ps at SS into the response merge (77 endpoints), output setup -82.0 ps at `mem_req_data[40]`, hold -75.5 ps (SS) and -50.3 ps (FF) on the memory fill inputs, removal -26.4 ps; no repair after the detailed route (-69.7 ps, -80.5 ps and -76.7 ps on top-r6) | open | top-s12, top-s11 |
@@ -165,7 +173,7 @@ commit's configuration.
 | hold-buffer area | under 10% of cell area | slice 2.68%, top 8.45% (clock delay cells included), whole block 4.84% | met | own-top-r7 |
 | channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | own-top-r7 |
 | slice utilisation | 52% | 52.28% | met | own-top-r7 |
-| scan | 32 chains, each within 5% of the longest | 32 chains of 896 to 897 flops; shift simulation passes through all 32 chains of the routed top with its slices; chain order in `doc/scan_chains.txt` from top-r6, whose chains differ from top-r7's | met | own-top-r7, own-top-r6 |
+| scan | 32 chains, each within 5% of the longest | 32 chains of 896 to 897 flops; shift simulation passes through all 32 chains of the routed top with its slices; chain order in `doc/scan_chains.txt` from the ECO round's routed top on top-r7's placement (eco-r4) | met | own-top-r7, own-top-r6 |
 | top sign-off in all four modes | SIGNOFF PASS | SIGNOFF FAIL: 24 groups pass; IR, LVS, levels and crossings pass; routing fails on one M6 short, now in `signoff/pending`; open: drc (tool item M4.W.3 only), slack, clocks, electrical, each in `signoff/pending` | open | top-s12 |
 
 ## Using the repository
@@ -188,7 +196,7 @@ levels. Other targets:
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`; not part of `make ci`) |
 | `make flow-slice` | the slice from RTL to GDS and its timing views (LEF, slow, typical, fast) |
 | `make flow-top` | the top from RTL to GDS, after the slice |
-| `make signoff` | both levels from a clean checkout (8 threads to global route and the setup repair after it, 12 for the detailed route and finish, as the run records), `signoff run` on each (slice first), then every own check below; it fails unless both levels give SIGNOFF PASS and every check passes |
+| `make signoff` | both levels from a clean checkout (8 threads to global route and the setup repair after it, 14 for the top's detailed route, finish and ECO round, as the run records), `signoff run` on each (slice first, the top on the ECO round's final layout), then every own check below; it fails unless both levels give SIGNOFF PASS and every check passes |
 | `make check-skew`, `check-clock-slew`, `check-flat-timing`, `check-slvt`, `check-hold-buffers`, `check-channels`, `check-utilisation`, `check-scan-shift`, `check-scan-order`, `check-x-reset`, `check-march` | the project's own checks of what `signoff` does not measure, on the final layouts that the sign-off runs export |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, scan chain order) into `build/handoff`, as the integration document lists them |
 | `make scan-order` | writes `doc/scan_chains.txt` again from the final databases |
