@@ -758,5 +758,14 @@ Function runs (``signoff run --only``) on the RTL:
    * - top-g19s
      - top: the setup repair step on top-g19
      - setup -7.2 ps (13.3 ps in all), hold -45.9 ps; top-g17s read -63.3 ps
+   * - outslew
+     - top: OpenSTA on top-r7 with top-s12's SS and FF parasitics, one thread (scratch)
+     - slews equal sign-off's; 151 of 1,881 output port drivers over 300 ps, all BUFx2 to BUFx4;
+       ``repair_design`` without a global route stopped with a segmentation fault
+   * - eco-t5
+     - top: eco-t4 with the output port drivers over 256 ps swapped to the strongest buffer, 1
+       thread
+     - 367 drivers swapped; flow's slew count 789 to 521, all but 12 of them output port pins;
+       setup -32.4 ps, hold -11.9 ps
 
 The runs that decided something have records in the Muggy-CTRC run records document.
