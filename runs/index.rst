@@ -751,7 +751,7 @@ Function runs (``signoff run --only``) on the RTL:
      - top: the same tree stage on top-p13's placement (input port buffers in the margins), 6
        threads
      - setup -18.07 ps, hold +3.59 ps with 7,841 hold buffers; registers 810.2 to 848.1 ps, about
-       125 ps later than top-c14 (not traced)
+       125 ps later than top-c14, 86 ps of it between the clock port's chain and the tree's root
    * - top-g19
      - top: global route of top-c14, 6 threads
      - no overflow, 1.92 m; setup -174.3 ps (8.06 ns in all), hold -45.9 ps on the estimate

@@ -83,8 +83,9 @@ out of the balancing (top-c14; top-c12 left one register on a mixed leaf). Its g
 no overflow, and the setup repair step after it ends at -7.2 ps (13.3 ps in all), against
 -63.3 ps on the top of top-r7 (top-g19s, top-g17s). On the placement with the input port buffers
 in the margins, the same tree flow balances the registers within 38 ps but about 125 ps later,
-at 810.2 to 848.1 ps, with setup -18.07 ps and hold +3.59 ps after the stage (top-c15); the
-cause of the later tree is not traced.
+at 810.2 to 848.1 ps, with setup -18.07 ps and hold +3.59 ps after the stage (top-c15); 86 ps
+of that lies between the clock port's chain and the tree's root buffer, where the slew repair
+put two group buffers and two wire buffers, and why the root net is longer there is not traced.
 
 On the routed top the own checks pass the scan shift through all 32 chains, the reset check,
 March C- on all 38 macros over the TAP and over AHB, SLVT share, hold cells, channels and
