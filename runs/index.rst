@@ -767,5 +767,12 @@ Function runs (``signoff run --only``) on the RTL:
        thread
      - 367 drivers swapped; flow's slew count 789 to 521, all but 12 of them output port pins;
        setup -32.4 ps, hold -11.9 ps
+   * - top-g20
+     - top: global route of top-c15 (margin buffers), 2 threads
+     - no overflow, 1.98 m; setup -238.2 ps (113.0 ns in all), hold -82.8 ps on the estimate
+   * - top-g20s
+     - top: the setup repair step on top-g20
+     - -24.6 ps in its passes, then -336.1 ps (8.80 ns) after 107 of its cells were moved from
+       outside the strip into it; not routed
 
 The runs that decided something have records in the Muggy-CTRC run records document.

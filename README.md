@@ -85,7 +85,10 @@ no overflow, and the setup repair step after it ends at -7.2 ps (13.3 ps in all)
 in the margins, the same tree flow balances the registers within 38 ps but about 125 ps later,
 at 810.2 to 848.1 ps, with setup -18.07 ps and hold +3.59 ps after the stage (top-c15); 86 ps
 of that lies between the clock port's chain and the tree's root buffer, where the slew repair
-put two group buffers and two wire buffers, and why the root net is longer there is not traced.
+put two group buffers and two wire buffers, and why the root net is longer there is not traced. Its
+global route has no overflow but reads setup -238.2 ps on the estimate, and the setup repair
+step's -24.6 ps became -336.1 ps when 107 of its cells, placed along wires that cross the slices
+where no row stands, were moved back into the strip (top-g20, top-g20s); it is not routed.
 
 On the routed top the own checks pass the scan shift through all 32 chains, the reset check,
 March C- on all 38 macros over the TAP and over AHB, SLVT share, hold cells, channels and
