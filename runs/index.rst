@@ -774,5 +774,16 @@ Function runs (``signoff run --only``) on the RTL:
      - top: the setup repair step on top-g20
      - -24.6 ps in its passes, then -336.1 ps (8.80 ns) after 107 of its cells were moved from
        outside the strip into it; not routed
+   * - top-r8
+     - top: detailed route of top-g19s, 14 threads
+     - no violation after 7 iterations, 2 h 25 min, 1.79 m, 872,291 vias, peak 32.0 GB
+   * - top-s14q
+     - top: ``signoff run --only slack,electrical,clocks`` on top-r8 with slice-s10, 8 jobs
+     - SIGNOFF PARTIAL: port skew passes; clock-pin slew 105.3 ps at TT (31 pins), setup -43.2
+       ps, output setup -44.2 ps, hold -55.1 ps (SS), removal -3.7 ps, 190 slew pins
+   * - eco-t6
+     - top: the ECO round's edit step on top-r8, 2 threads
+     - 356 output drivers swapped, 738 new cells; setup +1.42 ps, hold -8.25 ps on its own view;
+       not routed
 
 The runs that decided something have records in the Muggy-CTRC run records document.
