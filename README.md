@@ -81,7 +81,11 @@ setup -8.91 ps and hold +4.05 ps after the stage, against -58.10 ps and -30.23 p
 registers at 687.3 to 718.2 ps at SS on the estimate against 699.6 to 801.8 ps and no leaf left
 out of the balancing (top-c14; top-c12 left one register on a mixed leaf). Its global route has
 no overflow, and the setup repair step after it ends at -7.2 ps (13.3 ps in all), against
--63.3 ps on the top of top-r7 (top-g19s, top-g17s). On the placement with the input port buffers
+-63.3 ps on the top of top-r7 (top-g19s, top-g17s). Routed at 14 threads it has no violation in the router's count
+(top-r8), and sign-off's slack, electrical and clocks groups on it (top-s14q) pass port skew for
+the first time, with clock-pin slew 105.3 ps at TT on 31 pins, setup -43.2 ps, output setup
+-44.2 ps, hold -55.1 ps at SS and 190 slew pins still open; the ECO round's edit step on it
+reads setup +1.42 ps and hold -8.25 ps (eco-t6), and its route step has not run. On the placement with the input port buffers
 in the margins, the same tree flow balances the registers within 38 ps but about 125 ps later,
 at 810.2 to 848.1 ps, with setup -18.07 ps and hold +3.59 ps after the stage (top-c15); 86 ps
 of that lies between the clock port's chain and the tree's root buffer, where the slew repair
