@@ -29,6 +29,19 @@ flow_script = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/$(2) RUN_LOG_NA
 flow_modes = for mode in $(FLOW_MODES); do \
   CTRC_MODE=$$mode CTRC_STAGE=$(2) $(call flow_script,$(1),flow/common/report_mode.tcl,report_$(2)_$$mode) || exit 1; done
 
+# Content stamps of the stages (scripts/flow_stamp.py): before a stage, the stages whose inputs
+# are unchanged are dated so that the flow skips them, whatever the checkout's dates; after it,
+# the stages that ran are stamped. $(call flow_stamp,ACTION,LEVEL,STAGE)
+FLOW_STAMP = python3 $(FLOW_ROOT)/scripts/flow_stamp.py
+flow_stamp = $(FLOW_STAMP) $(1) $(2) $(3) --root $(FLOW_ROOT) --work $(FLOW_WORK)/$(2) --cores $(FLOW_CORES)
+# $(call flow_stage,LEVEL,STAGE,ORFS TARGET): one stage of the flow between its stamps, each on a
+# recipe line of its own, so that make -n runs neither stamp step
+define flow_stage
+$(call flow_stamp,restore,$(1),$(2))
+$(call flow_orfs,$(1)) $(3)
+$(call flow_stamp,record,$(1),$(2))
+endef
+
 .PHONY: flow-place flow-check flow-ci
 
 # Targets of each level

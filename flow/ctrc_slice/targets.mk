@@ -5,31 +5,31 @@
   flow-slice-eco
 
 flow-slice-synth:
-	$(call flow_orfs,ctrc_slice) synth
+	$(call flow_stage,ctrc_slice,synth,synth)
 
 flow-slice-floorplan:
-	$(call flow_orfs,ctrc_slice) floorplan
+	$(call flow_stage,ctrc_slice,floorplan,floorplan)
 
 flow-slice-place:
-	$(call flow_orfs,ctrc_slice) place
+	$(call flow_stage,ctrc_slice,place,place)
 	$(call flow_modes,ctrc_slice,3_place)
 
 flow-slice-report:
 	$(call flow_modes,ctrc_slice,3_place)
 
 flow-slice-cts:
-	$(call flow_orfs,ctrc_slice) cts
+	$(call flow_stage,ctrc_slice,cts,cts)
 
 # Global route alone, to judge overflow before the detailed route
 flow-slice-grt:
-	$(call flow_orfs,ctrc_slice) grt
+	$(call flow_stage,ctrc_slice,grt,grt)
 
 flow-slice-route:
-	$(call flow_orfs,ctrc_slice) route
+	$(call flow_stage,ctrc_slice,route,route)
 
 # Fill, final report and GDS
 flow-slice-finish:
-	$(call flow_orfs,ctrc_slice) finish
+	$(call flow_stage,ctrc_slice,finish,finish)
 
 # Write the slice's abstract from the routed database, each timing view in a session of its own.
 # CI writes early views from its globally placed slice with SLICE_VIEW_STAGE=3_3_place_gp.

@@ -4,21 +4,21 @@
   flow-top-eco flow-top-eco-edit flow-top-route flow-top-finish flow-top-report
 
 flow-top-synth:
-	$(call flow_orfs,ctrc_top) synth
+	$(call flow_stage,ctrc_top,synth,synth)
 
 flow-top-floorplan:
-	$(call flow_orfs,ctrc_top) floorplan
+	$(call flow_stage,ctrc_top,floorplan,floorplan)
 
 flow-top-place:
-	$(call flow_orfs,ctrc_top) place
+	$(call flow_stage,ctrc_top,place,place)
 	$(call flow_modes,ctrc_top,3_place)
 
 flow-top-cts:
-	$(call flow_orfs,ctrc_top) cts
+	$(call flow_stage,ctrc_top,cts,cts)
 
 # Global route alone, to judge overflow before the detailed route
 flow-top-grt:
-	$(call flow_orfs,ctrc_top) grt
+	$(call flow_stage,ctrc_top,grt,grt)
 
 # Setup repair on the global routes' estimate, in a session of its own (flow/ctrc_top/grt_repair.tcl).
 # It writes the global route's database again and a mark beside it, and runs once on each global
@@ -26,6 +26,7 @@ flow-top-grt:
 TOP_BASE_RESULTS = $(FLOW_WORK)/ctrc_top/results/asap7/ctrc_top/base
 TOP_BASE_LOGS = $(FLOW_WORK)/ctrc_top/logs/asap7/ctrc_top/base
 flow-top-grt-repair: flow-top-grt
+	$(call flow_stamp,restore,ctrc_top,grt_repair)
 	@if [ -f $(TOP_BASE_RESULTS)/5_1_grt.repaired ] && [ $(TOP_BASE_RESULTS)/5_1_grt.repaired -nt $(TOP_BASE_LOGS)/5_1_grt.log ]; then \
 	  echo "flow-top-grt-repair: already run on this global route"; \
 	else \
@@ -33,13 +34,14 @@ flow-top-grt-repair: flow-top-grt
 	  $(call flow_orfs,ctrc_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ctrc_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair || exit 1; \
 	  test -f $(TOP_BASE_RESULTS)/5_1_grt.repaired; \
 	fi
+	$(call flow_stamp,record,ctrc_top,grt_repair)
 
 flow-top-route: flow-top-grt-repair
-	$(call flow_orfs,ctrc_top) route
+	$(call flow_stage,ctrc_top,route,route)
 
 # Fill, final report and GDS with the slices' GDS merged
 flow-top-finish: flow-top-route
-	$(call flow_orfs,ctrc_top) finish
+	$(call flow_stage,ctrc_top,finish,finish)
 
 flow-top-report:
 	$(call flow_modes,ctrc_top,3_place)
@@ -51,8 +53,8 @@ flow-top: flow-slice flow-slice-abstract
 # The ECO round on the routed top, as the flow variant eco: the edit step on the top's own
 # extraction (flow/ctrc_top/eco.tcl) saves the edited database, and the route step
 # (flow/ctrc_top/eco_route.tcl) routes it in full at the route stage's thread count and fills it;
-# then the final report and GDS. Each step runs again only when its input database is newer than
-# its output.
+# then the final report and GDS. Each step runs again only when its stamp no longer holds
+# (scripts/flow_stamp.py), and then its input database is newer than its output.
 TOP_ECO_RESULTS = $(FLOW_WORK)/ctrc_top/results/asap7/ctrc_top
 TOP_ECO_ENV = CTRC_ECO_START=$(TOP_ECO_RESULTS)/base/5_2_route.odb CTRC_ECO_SDC=$(TOP_ECO_RESULTS)/base/5_route.sdc \
   CTRC_ECO_DRC_REPORT=$(FLOW_WORK)/ctrc_top/reports/asap7/ctrc_top/base/5_route_drc.rpt
@@ -64,6 +66,14 @@ $(TOP_ECO_RESULTS)/eco/6_0_eco_edit.odb: $(TOP_ECO_RESULTS)/base/5_2_route.odb
 $(TOP_ECO_RESULTS)/eco/6_1_fill.odb: $(TOP_ECO_RESULTS)/eco/6_0_eco_edit.odb
 	$(TOP_ECO_ENV) $(call flow_orfs,ctrc_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/ctrc_top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	test -f $@
-flow-top-eco-edit: $(TOP_ECO_RESULTS)/eco/6_0_eco_edit.odb
-flow-top-eco: $(TOP_ECO_RESULTS)/eco/6_1_fill.odb
-	$(call flow_orfs,ctrc_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+flow-top-eco-edit:
+	$(call flow_stamp,restore,ctrc_top,eco_edit)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(TOP_ECO_RESULTS)/eco/6_0_eco_edit.odb
+	$(call flow_stamp,record,ctrc_top,eco_edit)
+flow-top-eco:
+	$(call flow_stamp,restore,ctrc_top,eco_final)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(TOP_ECO_RESULTS)/eco/6_1_fill.odb
+	$(call flow_stamp,record,ctrc_top,eco_route)
+	$(call flow_stamp,holds,ctrc_top,eco_final) || \
+	  $(call flow_orfs,ctrc_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call flow_stamp,record,ctrc_top,eco_final)

@@ -204,7 +204,7 @@ levels. Other targets:
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`; not part of `make ci`) |
 | `make flow-slice` | the slice from RTL to GDS and its timing views (LEF, slow, typical, fast) |
 | `make flow-top` | the top from RTL to GDS, after the slice |
-| `make signoff` | both levels from a clean checkout (8 threads to global route and the setup repair after it, 14 for the top's detailed route, finish and ECO round, as the run records), `signoff run` on each (slice first, the top on the ECO round's final layout), then every own check below; it fails unless both levels give SIGNOFF PASS and every check passes |
+| `make signoff` | both levels from a clean checkout (8 threads to global route and the setup repair after it, 14 for the top's detailed route, finish and ECO round, as the run records), `signoff run` on each (slice first, the top on the ECO round's final layout), then every own check below; it fails unless both levels give SIGNOFF PASS and every check passes. Each stage keeps a content stamp of the files it reads and of its thread count (`scripts/flow_stamp.py`), so a stopped run resumes from the first stage whose inputs changed, whatever the checkout's file dates; a build without stamps runs from synthesis |
 | `make check-skew`, `check-clock-slew`, `check-flat-timing`, `check-slvt`, `check-hold-buffers`, `check-channels`, `check-utilisation`, `check-scan-shift`, `check-scan-order`, `check-x-reset`, `check-march` | the project's own checks of what `signoff` does not measure, on the final layouts that the sign-off runs export |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, scan chain order) into `build/handoff`, as the integration document lists them |
 | `make scan-order` | writes `doc/scan_chains.txt` again from the final databases |
