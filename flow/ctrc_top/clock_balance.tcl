@@ -807,23 +807,40 @@ proc repair_clock_slew {limit wire_limit {estimate {}} {rounds 2} {split 1}} {
       if {[string match clock_group_* [[$driver getInst] getName]]} continue
       set driver_location [term_location $driver]
       set loads {}
+      set macro_loads {}
       foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
         lassign [$term getAvgXY] found x y
-        lappend loads [list [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] $x $y]
+        set load [list [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] $x $y]
+        if {[[[$term getInst] getMaster] isBlock]} {
+          lappend macro_loads $load
+        } else {
+          lappend loads $load
+        }
       }
+      # A macro's clock pins (25 fF each on the register files) beside registers on one leaf
+      # get a buffer of their own, however close they lie: on top-r8 the park queue's register
+      # file hung on a register leaf and slowed the wire to the leaf's registers to 89 ps at TT
+      # (run top-s14q), where no group was wide enough to split
       set groups [cluster_loads $loads [ord::microns_to_dbu $wire_limit]]
+      set own {}
+      if {[llength $macro_loads] && [llength $loads]} {
+        set own [list $macro_loads]
+      } elseif {[llength $macro_loads]} {
+        set groups [cluster_loads $macro_loads [ord::microns_to_dbu $wire_limit]]
+      }
       set placed 0
-      foreach group $groups {
+      foreach group [concat $own $groups] {
         set count [llength $group]
         set sum_x [tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]
         set sum_y [tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]]
         set centroid [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
         set location [list [expr {([lindex $centroid 0] + [lindex $driver_location 0]) / 2.0}] \
           [expr {([lindex $centroid 1] + [lindex $driver_location 1]) / 2.0}]]
-        if {[distance $location $driver_location] < $near} continue
-        if {$count == 1 && [distance $location $centroid] < $near} continue
-        set cell [expr {$count > 8 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        set macro_group [expr {[llength $own] && $group eq [lindex $own 0]}]
+        if {!$macro_group && [distance $location $driver_location] < $near} continue
+        if {!$macro_group && $count == 1 && [distance $location $centroid] < $near} continue
+        set cell [expr {$count > 8 || $macro_group ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
         insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [lmap load $group {lindex $load 0}] \
           -location $location -buffer_name clock_group_$buffered -net_name clock_group_net_$buffered
         incr buffered

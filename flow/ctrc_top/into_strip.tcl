@@ -4,10 +4,10 @@ source $::env(FLOW_DIR_COMMON)/geometry.tcl
 
 # Move every cell that global placement or repair left over the blocked slice rows to the
 # nearest edge of the strip, so that legalisation searches near it and not across the slices.
-# An input port's buffer on the south or north edge goes to the margin rows beside its pin
-# instead, so that it drives the wire across the slices and the port's driver does not (on top-r6
-# req0_data[17] reached its first buffer at the strip's edge through 41 fF and 176 ps, run
-# top-s11). Output buffers stay in the strip, since at the pin they would only add their own
+# With CTRC_MARGIN_BUFFERS at 1, an input port's buffer on the south or north edge goes to the
+# margin rows beside its pin instead, so that it drives the wire across the slices and the port's
+# driver does not (on top-r6 req0_data[17] reached its first buffer at the strip's edge through
+# 41 fF and 176 ps, run top-s11). Output buffers stay in the strip, since at the pin they would only add their own
 # delay to a wire that the cell ahead of them still drives.
 set block [ord::get_db_block]
 set slice [lindex [instances_of ctrc_slice] 0]
@@ -15,7 +15,7 @@ set bottom [ord::microns_to_dbu [expr {$::env(CTRC_MARGIN) + [macro_height $slic
 set top [ord::microns_to_dbu [expr {$::env(CTRC_MARGIN) + [macro_height $slice] + [grid_up $::env(CTRC_STRIP_HEIGHT) 2.16] - 1.08}]]
 set moved 0
 set ported 0
-set port_cells [margin_port_cells]
+set port_cells [expr {$::env(CTRC_MARGIN_BUFFERS) ? [margin_port_cells] : [dict create]}]
 lassign [margin_bands] south north
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]

@@ -11,8 +11,9 @@ set strip_top [expr {$strip_bottom + [grid_up $::env(CTRC_STRIP_HEIGHT) 2.16]}]
 # Keep the standard cells in the strip, and the channel and margins beside the slices free for
 # wires. Beside the slices only the rows in the outer margins and in the centre channel stay,
 # because the placement checker needs rows at every height of the core, and the clock ports'
-# repeaters stand in the channel (clock_ports.tcl); the rows under the slices go. The south and
-# north margins keep their whole rows for the port buffers (into_strip.tcl). The blockages
+# repeaters stand in the channel (clock_ports.tcl); the rows under the slices go. With
+# CTRC_MARGIN_BUFFERS at 1, the south and north margins keep their whole rows for the port
+# buffers (into_strip.tcl). The blockages
 # are soft, since hard ones would make the checker reject the taps in the margin rows. Global
 # placement still leaves cells over the slice rows, which into_strip.tcl moves before each
 # legalisation; it leaves the fixed clock port repeaters where they are.
@@ -34,9 +35,14 @@ foreach slice [instances_of ctrc_slice] {
   }
 }
 set cut 0
-lassign [margin_bands] south north
-set south_reach [ord::microns_to_dbu [lindex $south 1]]
-set north_reach [ord::microns_to_dbu [lindex $north 0]]
+if {$::env(CTRC_MARGIN_BUFFERS)} {
+  lassign [margin_bands] south north
+  set south_reach [ord::microns_to_dbu [lindex $south 1]]
+  set north_reach [ord::microns_to_dbu [lindex $north 0]]
+} else {
+  set south_reach [$core yMin]
+  set north_reach [$core yMax]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $row_bottom && [$box yMax] <= $row_top} continue

@@ -40,6 +40,11 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR_BLOCK)/outline.tcl
 export CTRC_STRIP_HEIGHT = 130
 export CTRC_CHANNEL = 10.8
 export CTRC_MARGIN = 4.32
+# Input port buffers in the south and north margins' rows beside their pins (keepout.tcl,
+# into_strip.tcl), 1 to use them. Off: on the top with them the setup repair on the global routes
+# put 107 of its cells outside the strip, and moving them back left -336.1 ps (top-g20s), where
+# the top without them ended at -7.2 ps (top-g19s) and went on to its detailed route (top-r8).
+export CTRC_MARGIN_BUFFERS ?= 0
 export CTRC_XBUS_STAGES = u_xbus_stage1 u_xbus_stage2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
