@@ -3,6 +3,9 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 8
+# The top's detailed route, its fill and final report, and its ECO round run at a thread count of
+# their own, pinned since the detailed router's result depends on it
+FLOW_ROUTE_CORES ?= 14
 FLOW_STUB ?= 0
 FLOW_MODES = func shift capture bist
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -24,22 +27,22 @@ endif
 FLOW_ENV = CTRC_ROOT=$(FLOW_ROOT) CTRC_WORK=$(FLOW_WORK) CTRC_SLICE_RTL="$(FLOW_SLICE_RTL)" CTRC_TOP_RTL="$(FLOW_TOP_RTL)"
 flow_orfs = $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/setup.mk WORK_HOME=$(or $(2),$(FLOW_WORK))/$(1) \
-  NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+  NUM_CORES=$(or $(3),$(FLOW_CORES)) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 flow_script = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/$(2) RUN_LOG_NAME_STEM=$(3)
 flow_modes = for mode in $(FLOW_MODES); do \
   CTRC_MODE=$$mode CTRC_STAGE=$(2) $(call flow_script,$(1),flow/common/report_mode.tcl,report_$(2)_$$mode) || exit 1; done
 
 # Content stamps of the stages (scripts/flow_stamp.py): before a stage, the stages whose inputs
 # are unchanged are dated so that the flow skips them, whatever the checkout's dates; after it,
-# the stages that ran are stamped. $(call flow_stamp,ACTION,LEVEL,STAGE)
+# the stages that ran are stamped. $(call flow_stamp,ACTION,LEVEL,STAGE[,CORES])
 FLOW_STAMP = python3 $(FLOW_ROOT)/scripts/flow_stamp.py
-flow_stamp = $(FLOW_STAMP) $(1) $(2) $(3) --root $(FLOW_ROOT) --work $(FLOW_WORK)/$(2) --cores $(FLOW_CORES)
-# $(call flow_stage,LEVEL,STAGE,ORFS TARGET): one stage of the flow between its stamps, each on a
-# recipe line of its own, so that make -n runs neither stamp step
+flow_stamp = $(FLOW_STAMP) $(1) $(2) $(3) --root $(FLOW_ROOT) --work $(FLOW_WORK)/$(2) --cores $(or $(4),$(FLOW_CORES))
+# $(call flow_stage,LEVEL,STAGE,ORFS TARGET[,CORES]): one stage of the flow between its stamps,
+# each on a recipe line of its own, so that make -n runs neither stamp step
 define flow_stage
-$(call flow_stamp,restore,$(1),$(2))
-$(call flow_orfs,$(1)) $(3)
-$(call flow_stamp,record,$(1),$(2))
+$(call flow_stamp,restore,$(1),$(2),$(4))
+$(call flow_orfs,$(1),,$(4)) $(3)
+$(call flow_stamp,record,$(1),$(2),$(4))
 endef
 
 .PHONY: flow-place flow-check flow-ci

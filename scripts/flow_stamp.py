@@ -51,9 +51,11 @@ STAGE_FILES = {
                 "flow/ctrc_top/clock_ports.tcl", "flow/ctrc_top/slice_insertion.tcl",
                 "flow/common/clock_tree.tcl", "constraints/ctrc_slice/func.sdc",
                 "/opt/signoff/sdc.tcl"],
+        # The repair step writes the global route's database anew, so that a change of its
+        # script runs the global route again too, and the repair never runs twice on one route
         "grt": ["flow/ctrc_top/route.tcl", "flow/ctrc_top/fastroute.tcl",
-                "flow/ctrc_top/route_end.tcl", "flow/ctrc_top/tracks.tcl"],
-        "grt_repair": ["flow/ctrc_top/grt_repair.tcl"],
+                "flow/ctrc_top/route_end.tcl", "flow/ctrc_top/tracks.tcl",
+                "flow/ctrc_top/grt_repair.tcl"],
         "finish": ["flow/ctrc_top/final.tcl"],
         "eco_edit": ["flow/ctrc_top/eco.tcl", "flow/ctrc_top/eco_edits.tcl",
                      "flow/common/eco_round.tcl"],

@@ -34,11 +34,9 @@ SIGNOFF_ROUTE_CORES ?= 14
 signoff:
 	mkdir -p $(OWN_BUILD)
 	rm -f $(OWN_BUILD)/signoff.status
-	$(MAKE) --no-print-directory FLOW_CORES=$(SIGNOFF_FLOW_CORES) flow-slice
-	for stage in synth floorplan place cts grt grt-repair; do \
-	  $(MAKE) --no-print-directory FLOW_CORES=$(SIGNOFF_FLOW_CORES) flow-top-$$stage || exit 1; \
+	for target in flow-slice $(addprefix flow-top-,synth floorplan place cts grt grt-repair route finish eco); do \
+	  $(MAKE) --no-print-directory FLOW_CORES=$(SIGNOFF_FLOW_CORES) FLOW_ROUTE_CORES=$(SIGNOFF_ROUTE_CORES) $$target || exit 1; \
 	done
-	$(MAKE) --no-print-directory FLOW_CORES=$(SIGNOFF_ROUTE_CORES) flow-top-route flow-top-finish flow-top-eco
 	$(SIGNOFF) run signoff/ctrc_slice.toml --out $(SLICE_RUN) 2>&1 | tee $(OWN_BUILD)/signoff-slice.log; \
 	  echo "ctrc_slice $$(tail -n 1 $(OWN_BUILD)/signoff-slice.log)" >> $(OWN_BUILD)/signoff.status
 	$(SIGNOFF) run signoff/ctrc_top.toml -D slice_run=$(SLICE_RUN) --out $(TOP_RUN) 2>&1 | tee $(OWN_BUILD)/signoff-top.log; \

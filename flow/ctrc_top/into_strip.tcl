@@ -7,8 +7,8 @@ source $::env(FLOW_DIR_COMMON)/geometry.tcl
 # With CTRC_MARGIN_BUFFERS at 1, an input port's buffer on the south or north edge goes to the
 # margin rows beside its pin instead, so that it drives the wire across the slices and the port's
 # driver does not (on top-r6 req0_data[17] reached its first buffer at the strip's edge through
-# 41 fF and 176 ps, run top-s11). Output buffers stay in the strip, since at the pin they would only add their own
-# delay to a wire that the cell ahead of them still drives.
+# 41 fF and 176 ps, run top-s11). Output buffers stay in the strip, since at the pin they would
+# only add their own delay to a wire that the cell ahead of them still drives.
 set block [ord::get_db_block]
 set slice [lindex [instances_of ctrc_slice] 0]
 set bottom [ord::microns_to_dbu [expr {$::env(CTRC_MARGIN) + [macro_height $slice] + 1.08}]]

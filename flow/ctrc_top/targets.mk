@@ -37,11 +37,11 @@ flow-top-grt-repair: flow-top-grt
 	$(call flow_stamp,record,ctrc_top,grt_repair)
 
 flow-top-route: flow-top-grt-repair
-	$(call flow_stage,ctrc_top,route,route)
+	$(call flow_stage,ctrc_top,route,route,$(FLOW_ROUTE_CORES))
 
 # Fill, final report and GDS with the slices' GDS merged
 flow-top-finish: flow-top-route
-	$(call flow_stage,ctrc_top,finish,finish)
+	$(call flow_stage,ctrc_top,finish,finish,$(FLOW_ROUTE_CORES))
 
 flow-top-report:
 	$(call flow_modes,ctrc_top,3_place)
@@ -61,19 +61,19 @@ TOP_ECO_ENV = CTRC_ECO_START=$(TOP_ECO_RESULTS)/base/5_2_route.odb CTRC_ECO_SDC=
 $(TOP_ECO_RESULTS)/eco/6_0_eco_edit.odb: $(TOP_ECO_RESULTS)/base/5_2_route.odb
 	mkdir -p $(TOP_ECO_RESULTS)/eco
 	cp $(TOP_ECO_RESULTS)/base/5_route.sdc $(TOP_ECO_RESULTS)/eco/
-	$(TOP_ECO_ENV) $(call flow_orfs,ctrc_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/ctrc_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
+	$(TOP_ECO_ENV) $(call flow_orfs,ctrc_top,,$(FLOW_ROUTE_CORES)) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/ctrc_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
 	test -f $@
 $(TOP_ECO_RESULTS)/eco/6_1_fill.odb: $(TOP_ECO_RESULTS)/eco/6_0_eco_edit.odb
-	$(TOP_ECO_ENV) $(call flow_orfs,ctrc_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/ctrc_top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	$(TOP_ECO_ENV) $(call flow_orfs,ctrc_top,,$(FLOW_ROUTE_CORES)) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/ctrc_top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	test -f $@
 flow-top-eco-edit:
-	$(call flow_stamp,restore,ctrc_top,eco_edit)
+	$(call flow_stamp,restore,ctrc_top,eco_edit,$(FLOW_ROUTE_CORES))
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(TOP_ECO_RESULTS)/eco/6_0_eco_edit.odb
-	$(call flow_stamp,record,ctrc_top,eco_edit)
+	$(call flow_stamp,record,ctrc_top,eco_edit,$(FLOW_ROUTE_CORES))
 flow-top-eco:
-	$(call flow_stamp,restore,ctrc_top,eco_final)
+	$(call flow_stamp,restore,ctrc_top,eco_final,$(FLOW_ROUTE_CORES))
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(TOP_ECO_RESULTS)/eco/6_1_fill.odb
-	$(call flow_stamp,record,ctrc_top,eco_route)
-	$(call flow_stamp,holds,ctrc_top,eco_final) || \
-	  $(call flow_orfs,ctrc_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	$(call flow_stamp,record,ctrc_top,eco_final)
+	$(call flow_stamp,record,ctrc_top,eco_route,$(FLOW_ROUTE_CORES))
+	$(call flow_stamp,holds,ctrc_top,eco_final,$(FLOW_ROUTE_CORES)) || \
+	  $(call flow_orfs,ctrc_top,,$(FLOW_ROUTE_CORES)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call flow_stamp,record,ctrc_top,eco_final,$(FLOW_ROUTE_CORES))
