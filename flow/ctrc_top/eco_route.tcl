@@ -18,6 +18,10 @@ read_sdc $::env(CTRC_ECO_SDC)
 source $::env(FASTROUTE_TCL)
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+# Give the detailed router M7 as its top layer again, as the global route stage does
+# (route_end.tcl): with the global router's M8 left in place, the round's route put 72 nets on M8
+# and left one M8 spacing error (run eco-r5, sign-off top-s15)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 eco_detail [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
