@@ -785,5 +785,16 @@ Function runs (``signoff run --only``) on the RTL:
      - top: the ECO round's edit step on top-r8, 2 threads
      - 356 output drivers swapped, 738 new cells; setup +1.42 ps, hold -8.25 ps on its own view;
        not routed
+   * - mtest
+     - top: the tree's slew repair with macro clock pins grouped, on top-r8's extraction, 1 thread
+     - 8 slow clock nets split into 25 groups, none left over 65 ps (one left before)
+   * - eco-r5
+     - top: the ECO round's route step on eco-t6, 14 threads
+     - no violation after 6 iterations, 2 h 40 min, 1.78 m, 859,262 vias, peak 32.9 GB
+   * - top-s15
+     - top: whole ``signoff run`` on eco-r5 with slice-s10, 7 jobs, ``--record``
+     - SIGNOFF FAIL, 24 groups pass: routing (72 nets on M8), drc (M4.W.3 2,683, M8.S.5 1); setup
+       -111.7 ps, output setup -75.6 ps, hold -35.7 ps, port skew 59.8 ps, clock-pin slew
+       86.7 ps, 218 slew pins
 
 The runs that decided something have records in the Muggy-CTRC run records document.

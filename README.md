@@ -11,36 +11,36 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 
 ![Top with its slices](doc/images/ctrc_top.png)
 
-*The top after the ECO round's detailed route (run eco-r4, no violation in the router's own
-count; not signed off, and read worse than top-r7 in slack, run top-s13q), each slice drawn from its routed layout (run slice-r4) and mirrored
-as placed (R0 south-west, MY south-east, MX north-west, R180 north-east), drawn by `make picture
-PICTURE_ODB=build/flow/ctrc_top/results/asap7/ctrc_top/eco/6_final.odb` from that final
-database; wires are not drawn. Cells
-are green, flops and latches red and macros blue. The 130 um strip between the slice rows holds
-the top's logic, the two park queues at its ends and the two crossing-bus stages, seen as red
-columns at one third and two thirds of the width.*
+*The top after the ECO round's detailed route of top-r8 (run eco-r5, no violation in the
+router's own count; its sign-off run top-s15 fails, see below), each slice drawn from its routed
+layout (run slice-r4) and mirrored as placed (R0 south-west, MY south-east, MX north-west, R180
+north-east), drawn by `make picture` from that final database
+(`build/flow/ctrc_top/results/asap7/ctrc_top/eco/6_final.odb`); wires are not drawn. Cells are
+green, flops and latches red and macros blue. The 130 um strip between the slice rows holds the
+top's logic, the two park queues at its ends and the two crossing-bus stages, seen as red columns
+at one third and two thirds of the width.*
 
 **Status: not signed off, and release 1.0 is not made.** The slice is signed off: its whole
 `signoff run` ends SIGNOFF PASS (runs slice-s9 and slice-s10), and so does its `--release` run
-(slice-release-s11). The top was last routed with the clock ports chained through the centre
-channel (run top-r7), which left one short on M6, and its whole `signoff run` ends SIGNOFF FAIL
-with 24 groups passing (run top-s12): IR, LVS, levels, crossings and the function groups pass,
-routing fails on that short, and drc, slack, clocks and electrical are open on their pending
-rows. The short now has a pending row too, so everything that still fails is in
-`signoff/pending`. The top routed before it (top-r6) had no routing violation. Open, with their
-figures:
+(slice-release-s11). The top was last routed with the balanced tree (top-r8) and then through
+the ECO round (eco-r5); its whole `signoff run` ends SIGNOFF FAIL with 24 groups passing (run
+top-s15, commit 6263296's sign-off configuration): IR (1.85%), LVS, levels, crossings, gatesim
+and the function groups pass; routing and drc fail on the M8 wires of the round's route, whose
+cause is fixed in the flow (commit 8a5474a) but not yet routed, and on the M4.W.3 tool item;
+slack, clocks and electrical are open. Everything that still fails is in `signoff/pending`. Open,
+with their figures:
 
 | open item | figure (run) |
 |---|---|
-| top routing | one short on M6, `req1_data[10]` against slice 0's routing obstruction in its north-east corner, the route's last violation (top-r7, top-s12); the ECO round's whole route of the edited top ends with no violation in the router's own count (eco-r4), which no sign-off run has read yet |
-| top slack | setup -38.7 ps at SS from a slice's response valid into the response merge (77 endpoints), output setup -82.0 ps at `mem_req_data[40]`, hold -75.5 ps at SS (shift and capture) and -50.3 ps at FF on the memory fill inputs, removal -26.4 ps at the AHB reset synchroniser; no repair after the detailed route yet (top-s12) |
-| top clocks | port skew 75.9 ps against 50 ps, clock-pin slew 97.1 ps at TT against 60 ps (top-s12) |
-| top electrical | 194 pins over the 320 ps slew limit at SS, worst 454.7 ps on the memory fill inputs (top-s12) |
-| top drc | M4.W.3 only, 2,891 markers, a limit of the `signoff` command (below) (top-s12) |
-| skew through the hierarchy (own check) | 122.5 ps at SS, 103.0 ps at FF in shift and capture against 100 ps (own-top-r7) |
-| clock-pin slew (own check) | 115.1 ps at SS on 12 core clock pins against 100 ps; the `ahb_hclk` and `tap_tck` trees pass (own-top-r7) |
-| flat timing (own check) | setup -89.5 ps at `mem_req_data[40]` and -72.6 ps into slice 2's minor SRAM, hold -79.0 ps on the memory fill inputs (own-top-r7) |
-| release 1.0 | `make signoff` from a clean checkout and `signoff run --release` on the top not run |
+| top routing | 72 nets on M8, above the top layer M7, from the ECO round's route step, which left the global router's M8 as the detailed router's top layer (eco-r5, top-s15); fixed in the route step (commit 8a5474a), not rerun |
+| top slack | setup -111.7 ps at SS from a slice's response valid into the response merge (153 endpoints), output setup -75.6 ps at `reenc_page[35]`, hold -35.7 ps at SS and -21.8 ps at FF on the memory fill inputs (top-s15); before the ECO round the same top read -43.2 ps, -44.2 ps and -55.1 ps (top-s14q): the round gained hold and lost setup, which its edit step read at +1.42 ps (eco-t6); the loss is not traced |
+| top clocks | port skew 59.8 ps against 50 ps at one register, clock-pin slew 86.7 ps at TT against 60 ps on 19 pins (top-s15); the slew is traced to a register file's clock pins on a register leaf, which the tree's slew repair now buffers apart (commit 7e7137c, trial mtest), not yet on a routed top |
+| top electrical | 218 pins over the 320 ps slew limit at SS, worst 561.8 ps (top-s15); about 40 lie on input port wires across the south slices, where no buffer can stand on this floorplan |
+| top drc | M4.W.3, 2,683 markers, a limit of the `signoff` command (below), and one M8.S.5 marker among the M8 wires (top-s15) |
+| skew through the hierarchy (own check) | see `signoff/pending` (own-top-s15) |
+| clock-pin slew (own check) | see `signoff/pending` (own-top-s15) |
+| flat timing (own check) | see `signoff/pending` (own-top-s15) |
+| release 1.0 | `make signoff` from a clean checkout started (commit 6263296) and not ended; `signoff run --release` on the top not run |
 
 The clock misses of top-r6 had a traced cause (run record clk-s11): OpenROAD routes the clock
 nets that clock registers directly as signals, on M2 and M3, and estimates them so, and the tree's
@@ -56,11 +56,13 @@ added after the balancing and placed at their loads rather than along the wire, 
 tail, and the balancing aims about 55 ps high at a lockup latch's falling edge; the clock-pin slew
 on top-r7 is not traced yet.
 
-The input ports' buffers now stand in the south and north margins' rows beside their pins
+The input ports' buffers could stand in the south and north margins' rows beside their pins
 (commit 4b3e54b, design review R36 to R42). After the tree that top reads setup -14.6 ps and hold
 +0.8 ps with the hold repair ending below its cap (top-c11), against -58.1 ps and -30.2 ps
 (top-c10). Its global route has no overflow, but the setup repair step after it stopped on
-GRT-0232 congestion (top-g18), so it is not routed.
+GRT-0232 congestion (top-g18), so it is not routed. The flow now leaves them out
+(`CTRC_MARGIN_BUFFERS = 0`), since with the later tree that placement's global-route repair
+ended at -336.1 ps (top-g20s) against -7.2 ps without them (top-g19s).
 
 Hold and the remaining slew are left to the ECO round on extracted parasitics (`flow-top-eco`,
 part of `make signoff`). Its edit step extracts the routed top itself. The kit's detailed router
@@ -73,8 +75,9 @@ removes every signal wire first and times the nets it changes on the placement e
 rest on the extraction, and the route step routes the edited top globally again before the
 detailed route: on top-r7 the edit ends at setup -32.4 ps and hold -11.9 ps with its new nets
 timed with wire (eco-t4; eco-t2 read +0.07 ps and -21.4 ps with none), and the global route of
-that edit has no overflow (eco-g1). No top has been routed and signed off through this round
-yet.
+that edit has no overflow (eco-g1). Through this round top-r8 routed with no violation in the
+router's count (eco-r5) and reads hold -35.7 ps against -55.1 ps before it, but setup -111.7 ps
+against -43.2 ps, with 72 nets on M8 whose cause is fixed since (top-s15).
 
 The traced tree causes are fixed in the tree flow, judged after the tree on top-r7's placement:
 setup -8.91 ps and hold +4.05 ps after the stage, against -58.10 ps and -30.23 ps, with the
@@ -85,7 +88,8 @@ no overflow, and the setup repair step after it ends at -7.2 ps (13.3 ps in all)
 (top-r8), and sign-off's slack, electrical and clocks groups on it (top-s14q) pass port skew for
 the first time, with clock-pin slew 105.3 ps at TT on 31 pins, setup -43.2 ps, output setup
 -44.2 ps, hold -55.1 ps at SS and 190 slew pins still open; the ECO round's edit step on it
-reads setup +1.42 ps and hold -8.25 ps (eco-t6), and its route step has not run. On the placement with the input port buffers
+reads setup +1.42 ps and hold -8.25 ps (eco-t6), and its route and sign-off are eco-r5 and
+top-s15 above. On the placement with the input port buffers
 in the margins, the same tree flow balances the registers within 38 ps but about 125 ps later,
 at 810.2 to 848.1 ps, with setup -18.07 ps and hold +3.59 ps after the stage (top-c15); 86 ps
 of that lies between the clock port's chain and the tree's root buffer, where the slew repair
@@ -111,7 +115,7 @@ Release 1.0 is not made. What it needs and where each part stands:
 
 | step | state |
 |---|---|
-| `make signoff` from a clean checkout (both levels to GDS, both sign-off runs, every own check) | not run as one command; its steps have run one by one on the recorded layouts (the top's detailed route alone takes three to four hours at 12 threads, top-r6 and top-r7) |
+| `make signoff` from a clean checkout (both levels to GDS, both sign-off runs, every own check) | started at commit 6263296 in a clean clone with an empty build folder: the slice to GDS and the top through its tree within about 80 minutes, then the top's global route; it had not ended when the session ended, and its stages' content stamps let it resume from the first stage whose inputs changed; the top's detailed route and the ECO round's route take about 2.5 hours each at 14 threads (top-r8, eco-r5) |
 | `signoff run --release` on the slice | SIGNOFF PASS on slice-r4 (slice-release-s11), not after a clean-checkout build |
 | `signoff run --release` on the top | not run: the top's whole run does not pass (top-s12) |
 | hand-off views (`make handoff`) | built from top-r6 and slice-r4, status 0 (handoff-s11); views of a top that is not signed off |
