@@ -796,5 +796,9 @@ Function runs (``signoff run --only``) on the RTL:
      - SIGNOFF FAIL, 24 groups pass: routing (72 nets on M8), drc (M4.W.3 2,683, M8.S.5 1); setup
        -111.7 ps, output setup -75.6 ps, hold -35.7 ps, port skew 59.8 ps, clock-pin slew
        86.7 ps, 218 slew pins
+   * - own-top-s15
+     - both levels: own checks on slice-s10 and top-s15 (simulations not run)
+     - skew through the hierarchy and clock-pin slew pass for the first time (92.0 ps, 95.6 ps);
+       flat timing setup -120.8 ps, hold -33.5 ps slow and -21.4 ps fast; the rest pass
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -37,9 +37,7 @@ with their figures:
 | top clocks | port skew 59.8 ps against 50 ps at one register, clock-pin slew 86.7 ps at TT against 60 ps on 19 pins (top-s15); the slew is traced to a register file's clock pins on a register leaf, which the tree's slew repair now buffers apart (commit 7e7137c, trial mtest), not yet on a routed top |
 | top electrical | 218 pins over the 320 ps slew limit at SS, worst 561.8 ps (top-s15); about 40 lie on input port wires across the south slices, where no buffer can stand on this floorplan |
 | top drc | M4.W.3, 2,683 markers, a limit of the `signoff` command (below), and one M8.S.5 marker among the M8 wires (top-s15) |
-| skew through the hierarchy (own check) | see `signoff/pending` (own-top-s15) |
-| clock-pin slew (own check) | see `signoff/pending` (own-top-s15) |
-| flat timing (own check) | see `signoff/pending` (own-top-s15) |
+| flat timing (own check) | setup -120.8 ps at slow into the response merge, hold -33.5 ps at slow on the memory fill inputs and -21.4 ps at fast inside the response merge (own-top-s15); skew through the hierarchy (92.0 ps) and clock-pin slew (95.6 ps) now pass against 100 ps |
 | release 1.0 | `make signoff` from a clean checkout started (commit 6263296) and not ended; `signoff run --release` on the top not run |
 
 The clock misses of top-r6 had a traced cause (run record clk-s11): OpenROAD routes the clock
@@ -98,9 +96,10 @@ global route has no overflow but reads setup -238.2 ps on the estimate, and the 
 step's -24.6 ps became -336.1 ps when 107 of its cells, placed along wires that cross the slices
 where no row stands, were moved back into the strip (top-g20, top-g20s); it is not routed.
 
-On the routed top the own checks pass the scan shift through all 32 chains, the reset check,
-March C- on all 38 macros over the TAP and over AHB, SLVT share, hold cells, channels and
-utilisation (own-top-r7).
+On the top through the ECO round the own checks pass skew through the hierarchy, clock-pin slew,
+the scan shift through all 32 chains, chain order, SLVT share, hold cells, channels and
+utilisation, and flat timing fails (own-top-s15); the reset check and March C- on all 38 macros
+over the TAP and over AHB last ran on top-r7, where they pass (own-top-r7).
 
 One DRC item is a limit of the `signoff` command, not of the layout: the top reads 2,891 markers
 of M4.W.3 (run top-s12, version 1.6d of the command) on the M4 pads of the slice grid's vias over
