@@ -78,6 +78,10 @@ name = ["out_valid", "out_kind*"]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
+name = ["rsp_valid", "rsp_port"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
 name = ["out_page*", "out_entry*", "out_line*", "out_data*"]
 output_ns = [0.0, 0.4]
 
@@ -99,7 +103,7 @@ name = ["slice_id*", "in_valid", "in_port", "in_data*", "rsp_credit*", "fill_val
 input_ns = [0.0, 0.3]
 
 [[timing.port]]
-name = ["stat_event*", "rsp_valid", "rsp_port", "rsp_tag*", "rsp_major*", "rsp_minor*", "bist_busy", "bist_done", "bist_fail*"]
+name = ["stat_event*", "rsp_tag*", "rsp_major*", "rsp_minor*", "bist_busy", "bist_done", "bist_fail*"]
 output_ns = [0.0, 0.3]
 
 # Drivers and loads of every port

@@ -58,9 +58,13 @@ set_input_delay -min 0 {*}$core [get_ports {in_valid in_port in_data[*]}]
 set_output_delay -max 600 {*}$core [get_ports in_ready]
 set_output_delay -min 0 {*}$core [get_ports in_ready]
 
-# responses and credits
-set_output_delay -max 300 {*}$core [get_ports {rsp_valid rsp_port rsp_tag[*] rsp_major[*] rsp_minor[*]}]
-set_output_delay -min 0 {*}$core [get_ports {rsp_valid rsp_port rsp_tag[*] rsp_major[*] rsp_minor[*]}]
+# Responses and credits. The top's response merge turns every slice's rsp_valid and rsp_port
+# into a grant for each port within the cycle and selects the payload by it into the port
+# register and the queue enables, so those two leave the top 650 ps, as out_valid does.
+set_output_delay -max 650 {*}$core [get_ports {rsp_valid rsp_port}]
+set_output_delay -min 0 {*}$core [get_ports {rsp_valid rsp_port}]
+set_output_delay -max 300 {*}$core [get_ports {rsp_tag[*] rsp_major[*] rsp_minor[*]}]
+set_output_delay -min 0 {*}$core [get_ports {rsp_tag[*] rsp_major[*] rsp_minor[*]}]
 set_input_delay -max 300 {*}$core [get_ports {rsp_credit[*]}]
 set_input_delay -min 0 {*}$core [get_ports {rsp_credit[*]}]
 

@@ -281,6 +281,7 @@ module ctrc_slice
   ctrc_slice_pipe u_pipe (
     .clk                (core_clk),
     .reset              (reset),
+    .reset_in           (!rst_n),
     .out_of_reset       (out_of_reset),
     .issue_valid        (issue_valid),
     .issue_source       (issue_source),

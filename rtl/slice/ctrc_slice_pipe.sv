@@ -6,6 +6,7 @@ module ctrc_slice_pipe
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         reset_in,
   input  logic                         out_of_reset,
   // stage 1 load
   input  logic                         issue_valid,
@@ -344,17 +345,18 @@ module ctrc_slice_pipe
     end
   end
 
-  // register the response
+  // Clear the response at the edge that loads the reset register as well, so that it drops
+  // from the edge after rst_n falls and leaves the slice straight from this flop. The top's
+  // response merge spends most of the cycle behind rsp_valid.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_in) begin
       rsp_valid_q <= 1'b0;
     end else begin
       rsp_valid_q <= (s4_answer && !s4_overflow) || overflow_answer;
     end
   end
 
-  // drop the response from the edge after rst_n falls
-  assign rsp_valid = rsp_valid_q && !reset;
+  assign rsp_valid = rsp_valid_q;
 
   always_ff @(posedge clk) begin
     if (overflow_answer) begin
