@@ -179,7 +179,8 @@ models that ran clean in ``make model``. A row marked open names a run that has 
        requests to the page already past the park check are answered under the new major before
        re-encryption.
      - serious
-     - Check for a free entry before the block is changed or the message sent. Without one, move
+     - Check for two free entries before the block is changed or the message sent, because the
+       check is registered and an entry can be allocated in the same cycle. Without them, move
        the write and its younger requests in order to the retry queue and let installs proceed.
      - ``test=overflow`` (overflow with all entries waiting for a fill, then with four more
        misses retried), pipeline model, passing

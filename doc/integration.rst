@@ -103,7 +103,7 @@ re-encryption engine that is listed in the interface document's section on dutie
 neighbouring units. Three of these need attention at chip level, because a memory or engine
 model with unlimited queues does not show their failure.
 
-- The memory controller accepts evictions and up to 64 outstanding fill requests (4 x
+- The memory controller accepts evictions and up to 32 outstanding fill requests (4 x
   ``MSHR_ENTRIES``) without waiting for fill data to be taken, and orders an eviction ahead of a
   later fill of the same page.
 - The controller completes the DRAM accesses that use counters returned before ``reenc_valid``
@@ -148,11 +148,12 @@ codes, register map, start rules and macro numbering are in the interface docume
 TAP
 ---
 
-The TAP is a complete IEEE 1149.1 controller with a 4-bit instruction register, IDCODE
-``32'h1C7C_0001`` and BYPASS. The macro has no boundary-scan register, because it does not sit at
-the chip's pins, so connect its TAP behind the chip's TAP as a private test port, for example in
-the chip's TAP chain. ``tap_tdo`` has no output enable and is driven low outside Shift-IR and
-Shift-DR, so a shared TDO line needs a multiplexer at chip level.
+The TAP follows IEEE 1149.1, with a 4-bit instruction register, IDCODE ``32'h1C7C_0001`` and BYPASS.
+It ignores TMS at the first two rising edges of TCK after ``tap_trst_n`` rises, so hold TMS high
+there. The macro has no boundary-scan register, because it does not sit at the chip's pins, so
+connect its TAP behind the chip's TAP as a private test port, for example in the chip's TAP chain.
+``tap_tdo`` has no output enable and is driven low outside Shift-IR and Shift-DR, so a shared TDO
+line needs a multiplexer at chip level.
 
 
 Hand-off views

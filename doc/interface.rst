@@ -104,9 +104,9 @@ Port                   Dir    Width  Clock       Budget  Function
 ``xbus_out_data``      out    512    core_clk    400 ps  ``xbus_in_data`` two cycles later, east edge
 =====================  =====  =====  ==========  ======  ===========================================
 
-A word sampled on ``xbus_in_*`` at edge *n* is driven on ``xbus_out_*`` after edge *n* + 2, with no
-back-pressure. The two stages belong to the neighbour's path, and the top only places and scans
-them.
+A word sampled on ``xbus_in_*`` at edge *n* is driven on ``xbus_out_*`` after edge *n* + 1, so that
+the next unit samples it at edge *n* + 2. There is no back-pressure. The two stages belong to the
+neighbour's path, and the top only places and scans them.
 
 AHB-Lite
 ~~~~~~~~
@@ -186,12 +186,15 @@ are high.
 - The memory controller holds ``mem_fill_valid``, ``mem_fill_id`` and ``mem_fill_data`` unchanged
   until the block takes them.
 - ``reenc_done`` is a one-cycle pulse, one for each accepted command, in the order in which the
-  commands were accepted. A pulse with no command outstanding is ignored.
+  commands were accepted. Each cycle in which ``reenc_done`` is high is one pulse. A command is
+  outstanding from the edge after the one that transfers it until its pulse, and a pulse with no
+  command outstanding is ignored.
 - The block presents at most one memory request every two cycles and at most one re-encryption
   command every two cycles.
-- While the core domain is in reset, ``reqN_ready`` and ``mem_fill_ready`` are low, and
-  ``rspN_valid``, ``mem_req_valid`` and ``reenc_valid`` are low. The crossing stages are not
-  reset and keep passing ``xbus_in_*``.
+- While the core domain is in reset, ``reqN_ready`` and ``mem_fill_ready`` are low.
+  ``rspN_valid``, ``mem_req_valid`` and ``reenc_valid`` are low from the second rising edge of
+  ``core_clk`` at which ``core_rst_n`` is low. At the first, they can still present what was
+  registered before it fell. The crossing stages are not reset and keep passing ``xbus_in_*``.
 
 ``reqN_ready`` is high only while all of the following hold:
 
@@ -213,8 +216,8 @@ Each accepted request is answered once, on the port of its request, with its tag
 *L* of page *P* is answered with the major of *P* and the minor of *L*. A write is answered with
 the minor incremented by one, and that counter is stored. A write that finds the minor at 127
 overflows. It is answered with ``{major + 1, 0}``, the page's major becomes ``major + 1`` and all
-64 minors become 0, and a re-encryption command for the page is sent. No counter is returned to
-two writes of one line.
+64 minors become 0, and a re-encryption command for the page is sent. A major of all ones wraps
+to 0. No counter is returned to two writes of one line.
 
 The block serves the requests to one page one at a time, and each response carries the counter
 of its line at the point where its request is served. For each page the serving order is the
@@ -289,17 +292,20 @@ The outcomes below follow from the ordering rule above, and list what the rule l
    * - An overflow while an entry replays after its fill
      - The entry's remaining requests stay in it and are answered after ``reenc_done``, in their
        order and ahead of requests to the page that wait in the retry queue.
-   * - An overflow with all miss-status entries in use
-     - Nothing is changed until an entry frees. The write and the younger requests wait in the
-       retry queue, and fills go on installing. The write is then answered as an ordinary
-       overflow.
+   * - An overflow with fewer than two free miss-status entries
+     - An overflow needs two free miss-status entries. With fewer, nothing is changed. The write
+       and the younger requests wait in the retry queue, and fills go on installing. The write
+       re-enters each time an entry frees and is counted as a retry each time it is turned back.
+       Once two entries are free, it is answered as an ordinary overflow.
    * - A request to a page that is being re-encrypted
      - A request to the page that is accepted at or after the edge at which the page's
        re-encryption message reaches the top is written into the park queue of its port. While that
        queue is not empty, each new request of the port is parked behind it. Parked requests are
        replayed in port order, each once its page is no longer being re-encrypted, and are answered
-       with counters under the new major. A port's ready falls while its park queue holds 126 or
-       more requests in its macro. A request parked in an empty park queue reaches its slice's
+       with counters under the new major. A request accepted up to the edge after the one that
+       samples the page's ``reenc_done`` can still be parked. A port's ready falls while its park
+       queue holds 126 or more requests in its macro. Besides its macro, each park queue holds up
+       to three requests in registers. A request parked in an empty park queue reaches its slice's
        input queue 5 edges after its accepting edge at the earliest, and a port whose queue is not
        empty keeps parking until the queue drains.
    * - Two overflows of one slice in quick succession, or more pages than table entries
@@ -343,7 +349,7 @@ Memory controller
 
 - Order an eviction ahead of any later fill request of the same page, so that the fill returns
   the evicted block.
-- Accept evictions and up to 4 x ``MSHR_ENTRIES`` outstanding fill requests (64 with 16 entries)
+- Accept evictions and up to 4 x ``MSHR_ENTRIES`` outstanding fill requests (32 with 8 entries)
   without waiting for any fill data to be accepted. A slice cannot take a fill while its dirty
   victim's eviction waits for ``mem_req_ready``, so a controller whose ready depends on
   ``mem_fill_ready`` can deadlock with the block.
@@ -378,9 +384,10 @@ The AHB slave decodes ``ahb_haddr[11:0]``. Only aligned 32-bit accesses (``ahb_h
 supported. Any other size, a misaligned or unmapped address (0x01C, and 0x040 and above), or an
 access to a core-domain register while the core domain is in reset completes with the two-cycle
 ERROR response, a cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high followed by a cycle with
-both high. IDLE and BUSY transfers get a zero-wait OKAY response. ``ahb_hreadyout`` is low while
-the slave is in reset, as given in the specification's section on resets, so a transfer started
-then waits. ``ahb_hrdata`` is 0 except in the last cycle of a read.
+both high. An access that completes with ERROR has no effect. IDLE and BUSY transfers get a
+zero-wait OKAY response. ``ahb_hreadyout`` is low while the slave is in reset, as given in the
+specification's section on resets, so a transfer started then waits. ``ahb_hrdata`` is 0 except in
+the last cycle of a read.
 
 ==========  ================  ======  =================================================
 Offset      Register          Access  Content
@@ -394,7 +401,9 @@ Offset      Register          Access  Content
 0x00C       BIST_CONTROL      WO      bit 0 START, write 1 to request a BIST run
 0x010       BIST_FAIL0        RO      fail bits of macros 0 to 31
 0x014       BIST_FAIL1        RO      bits [5:0], fail bits of macros 32 to 37
-0x018       BIST_CYCLES       RO      core cycles of the last whole BIST run
+0x018       BIST_CYCLES       RO      core cycles from the accepted start, counting
+                                      while the run goes on and held at done. A core
+                                      reset clears it.
 0x020       STAT_REQUESTS     RO      requests accepted on both ports, parked ones
                                       included
 0x024       STAT_HITS         RO      requests answered from the cache without a
@@ -404,7 +413,8 @@ Offset      Register          Access  Content
 0x02C       STAT_MERGES       RO      requests merged into an entry that waits for a
                                       fill or a re-encryption
 0x030       STAT_RETRIES      RO      requests that found their entry or the table
-                                      full, and overflows that found no free entry
+                                      full, and overflows that found fewer than two
+                                      free entries, each time
 0x034       STAT_EVICTIONS    RO      dirty victims sent to the memory controller
 0x038       STAT_OVERFLOWS    RO      overflows that opened a re-encryption entry
 0x03C       STAT_PARKED       RO      requests written to a park queue
@@ -412,19 +422,19 @@ Offset      Register          Access  Content
 
 ID, CONTROL and STATUS are in the AHB domain and answer without wait states. The registers from
 0x00C to 0x03C are in the core domain and are reached through a four-phase request and acknowledge
-handshake across the clock domains, which adds four to six wait states. A core-domain read returns
-the register's value at the core edge that sees the request. An access that starts within three
-``ahb_hclk`` cycles after the core domain leaves reset can still get ERROR. Writes to read-only
-registers are ignored,
-BIST_CONTROL reads 0, and reserved bits read 0. The STATUS bits are passed through synchronizers
-and follow the core domain up to three ``ahb_hclk`` cycles late. BIST pass reads 1 only together
-with BIST done. Statistics counters are
-32 bits wide and wrap, and a core reset or a STAT_CLEAR write clears them. Counters read 0 from
-about one ``ahb_hclk`` and five ``core_clk`` cycles after the STAT_CLEAR write, and events in the
-core cycle of the clear and the cycle before it may be lost. A request taken back into the retry
-queue behind a failing one, or flushed by an overflow, is not counted as a retry. A retried
-request is counted again by what happens when it re-enters, and a replayed request is not counted
-again.
+handshake across the clock domains, which adds four to six wait states, or up to seven when the
+address phase comes at the edge that completes another core-domain access. A core-domain read
+returns the register's value at the core edge that sees the request. An access that starts within
+three ``ahb_hclk`` cycles after the core domain leaves reset can still get ERROR. Writes to
+read-only registers are ignored, BIST_CONTROL reads 0, and reserved bits read 0. The STATUS bits are
+passed through synchronizers and follow the core domain up to three ``ahb_hclk`` cycles late. BIST
+pass reads 1 only together with BIST done. Statistics counters are 32 bits wide and wrap, and a core
+reset or a STAT_CLEAR write clears them. Counters read 0 from about one ``ahb_hclk`` and five
+``core_clk`` cycles after the STAT_CLEAR write, and events in the core cycle of the clear and the
+cycle before it may be lost. A request taken back into the retry queue behind a failing one, or
+flushed by an overflow, is not counted as a retry. A retried request is counted again by what
+happens when it re-enters. A request replayed from its miss-status entry is not counted again. A
+parked request is counted by its lookup when it reaches its slice, like any other request.
 
 
 BIST start rules
@@ -439,11 +449,11 @@ A BIST run is requested by writing 1 to BIST_CONTROL.START or by Update-DR with 
 - The ports close one edge after a start is accepted. If a request accepted before they closed is
   seen in the 4 cycles after the start, the start is cancelled as rejected and the ports open
   again.
-- A start requested during a core reset is ignored and not flagged.
+- A start requested during a core reset is ignored and not flagged, except that a BIST_RUN
+  Update-DR less than one ``core_clk`` cycle before ``core_rst_n`` rises can start a run.
 - From an accepted start until the next core reset, ``req0_ready``, ``req1_ready`` and
   ``mem_fill_ready`` stay low.
-- The run tests slice 0, 1, 2 and 3 and then the park queues, one after another. BIST_CYCLES counts
-  the core cycles from the accepted start to done.
+- The run tests slice 0, 1, 2 and 3 and then the park queues, one after another.
 - The results stay readable until the next core reset. BIST_FAIL0 and BIST_FAIL1 show each
   partition's bits from the end of its run, while BIST_STATUS shows fail bits only once done
   is set.
@@ -455,10 +465,11 @@ reset the core domain before any traffic.
 TAP instructions
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture value is
-``4'b0001``. IDCODE is selected in Test-Logic-Reset. A new instruction, and test mode with it,
-takes effect on the falling edge of TCK in Update-IR. Data registers are shifted LSB first, and
-the 1-bit registers capture 0. ``tap_tdo`` is low outside Shift-IR and Shift-DR.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture value is ``4'b0001``.
+IDCODE is selected in Test-Logic-Reset. The TAP ignores TMS at the first two rising edges of TCK
+after ``tap_trst_n`` rises, so hold TMS high there. A new instruction, and test mode with it, takes
+effect on the falling edge of TCK in Update-IR. Data registers are shifted LSB first, and the 1-bit
+registers capture 0. ``tap_tdo`` is low outside Shift-IR and Shift-DR.
 
 ======  ==============  ===========  =====================================================
 Code    Instruction     DR length    Data register

@@ -210,19 +210,20 @@ fill to the slice named by ``mem_fill_id`` until that slice takes it.
 Minor overflow and parking
 --------------------------
 
-A write that finds its minor at 127 overflows at stage 4. If the miss-status table has no free
-entry, nothing is changed. The write and the younger requests behind it move in order to the
-retry queue, the write is counted as a retry, and installs go on until an entry frees.
+A write that finds its minor at 127 overflows at stage 4. Except during a replay, described below,
+an overflow needs two free miss-status entries, because it is decided from a registered flag and an
+entry can be allocated in the same cycle. With fewer, nothing is changed. The write and the younger
+requests behind it move in order to the retry queue, and installs go on until an entry frees. The
+write is counted as a retry each time it is turned back.
 
-With an entry available, the write is answered with ``{major + 1, 0}``, the entry becomes the
-page's REENC entry, and the younger requests in stages 1 to 3 are flushed into the retry queue in
-order. The slice then drains its write-back buffers and reads the whole block. At one edge it
+With two entries free, the write is answered with ``{major + 1, 0}``, the lowest free entry becomes
+the page's REENC entry, and the younger requests in stages 1 to 3 are flushed into the retry queue
+in order. The slice then drains its write-back buffers and reads the whole block. At one edge it
 loads the re-encryption message (page, overflowing line, entry and old block) into its outbound
-register and writes ``major + 1`` with all 64 minors cleared, at least two cycles after the
-write's response has left the slice. The flushed requests re-enter once the entry is open, so
-those to the page merge into it, and so does any later request to the page that reaches the
-slice. No request to the page other than the overflowing write is answered before the page's
-re-encryption is done.
+register and writes ``major + 1`` with all 64 minors cleared, at least two cycles after the write's
+response has left the slice. The flushed requests re-enter once the entry is open, so those to the
+page merge into it, and so does any later request to the page that reaches the slice. No request to
+the page other than the overflowing write is answered before the page's re-encryption is done.
 
 An overflow can also occur while an entry replays after its fill. The replaying entry then turns
 into the REENC entry itself, and its unanswered requests keep their merge slots, ahead of anything
@@ -304,11 +305,13 @@ cleared asynchronously, and it stays in Test-Logic-Reset for two rising edges of
 ``tap_trst_n`` rises. In test mode ``ahb_hresetn`` has no effect and ``core_rst_n`` only clears
 the three ready gates, as described under modes below.
 
-No port accepts a transfer while the logic behind it is in reset. ``req0_ready``, ``req1_ready``
-and ``mem_fill_ready`` are low at every edge at which ``core_rst_n`` is low, and stay low until
-the core domain is out of reset. The first request or fill can be accepted at the fourth rising
-edge of ``core_clk`` after ``core_rst_n`` rises, or at the fifth when the release falls close to
-an edge. ``ahb_hreadyout`` is low while the AHB slave is in reset, from the fall of
+No port accepts a transfer while the logic behind it is in reset. ``req0_ready``, ``req1_ready`` and
+``mem_fill_ready`` are low at every edge at which ``core_rst_n`` is low, and stay low until the core
+domain is out of reset. ``rspN_valid``, ``mem_req_valid`` and ``reenc_valid`` are low from the
+second rising edge of ``core_clk`` at which ``core_rst_n`` is low. At the first, they can still
+present what was registered before it fell. The first request or fill can be accepted at the fourth
+rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the fifth when the release falls close
+to an edge. ``ahb_hreadyout`` is low while the AHB slave is in reset, from the fall of
 ``ahb_hresetn`` until the second rising edge of ``ahb_hclk`` after it rises. This departs from the
 AMBA recommendation that a slave drives HREADYOUT high in reset, because no port may accept a
 transfer while the logic behind it is in reset. A transfer started in the first cycle after
@@ -323,15 +326,17 @@ Reset              Effect when it is asserted alone
                    message registers, re-encryption table, park queue pointers, statistics
                    counters and the BIST controller with its results. The SRAM contents are
                    kept but become invalid. Requests, fills and re-encryption commands in
-                   flight are dropped without a response. No response, fill request,
+                   flight are dropped without a response, and no new response, fill request,
                    eviction or re-encryption command is sent during the reset. The crossing
                    stages are not reset and go on passing the neighbour's bus. AHB accesses to
                    ID, CONTROL and STATUS are answered as usual and STATUS bit 0 reads 1, while
                    an access to a core-domain register completes with an ERROR response. An
                    access already waiting when the reset starts completes with ERROR, or with
                    OKAY and the value read before the reset. A BIST start requested during the
-                   reset, over AHB or the TAP, is ignored. The TAP works as usual, and
-                   BIST_STATUS reads 0 until BIST runs again.
+                   reset, over AHB or the TAP, is ignored and not flagged, except that a
+                   BIST_RUN Update-DR less than one ``core_clk`` cycle before ``core_rst_n``
+                   rises can start a run. The TAP works as usual, and BIST_STATUS reads 0
+                   until BIST runs again.
 ``ahb_hresetn``    Returns the AHB slave to idle. A core-domain access in progress is
                    abandoned, so a BIST start it carries is made once or not at all and a
                    statistics clear may be lost. The core side of the handshake returns to

@@ -83,12 +83,12 @@ strip.
 TAP
 ---
 
-The TAP has a 4-bit instruction register, which captures ``4'b0001``. Data registers are shifted
-LSB first, and every register other than IDCODE and BIST_STATUS is one bit long and captures 0. A
-new instruction takes effect on the falling edge of TCK in Update-IR. The TAP is cleared
-asynchronously by ``tap_trst_n`` and stays in Test-Logic-Reset for two rising edges of TCK after
-it rises. Test-Logic-Reset selects IDCODE. The block has no boundary-scan register, so EXTEST,
-SAMPLE/PRELOAD and every unused code select the bypass bit.
+The TAP has a 4-bit instruction register, which captures ``4'b0001``. Data registers are shifted LSB
+first, and every register other than IDCODE and BIST_STATUS is one bit long and captures 0. A new
+instruction takes effect on the falling edge of TCK in Update-IR. The TAP is cleared asynchronously
+by ``tap_trst_n``. It ignores TMS at the first two rising edges of TCK after ``tap_trst_n`` rises,
+so hold TMS high there. Test-Logic-Reset selects IDCODE. The block has no boundary-scan register, so
+EXTEST, SAMPLE/PRELOAD and every unused code select the bypass bit.
 
 ======  ============  ======  =================================================================
 Code    Instruction   Length  Data register
@@ -472,9 +472,9 @@ park queues                 128 words                     10 x 128 + 3 =
 whole run                                                 11,539
 ==========================  ============================  ===============
 
-BIST_CYCLES counts the ``core_clk`` cycles from the accepted start to done. The testbench reads
-11,539 in runs bench-2 and bench-7 (``test=bist``), against the specification's limit of 20,000
-cycles. At 1.0 GHz the run takes about 11.5 us, or about 580 TCK cycles.
+The testbench reads 11,539 in BIST_CYCLES in runs bench-2 and bench-7 (``test=bist``), against the
+specification's limit of 20,000 cycles. At 1.0 GHz the run takes about 11.5 us, or about 580 TCK
+cycles.
 
 Starting over the TAP
 ~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +491,8 @@ Starting over AHB
 ~~~~~~~~~~~~~~~~~
 
 Use aligned 32-bit accesses. BIST_CONTROL, BIST_FAIL0, BIST_FAIL1 and BIST_CYCLES are in the core
-domain and take four to six wait states, and an access to them during a core reset ends with an
+domain and take four to six wait states, or up to seven when the address phase comes at the edge
+that completes another core-domain access. An access to them during a core reset ends with an
 ERROR response.
 
 ==========  ============  ======  ==========================================================
@@ -503,7 +504,8 @@ Offset      Register      Access  Content
 0x00C       BIST_CONTROL  WO      bit 0 START, write 1 to request a run
 0x010       BIST_FAIL0    RO      fail bits of macros 0 to 31
 0x014       BIST_FAIL1    RO      bits [5:0], fail bits of macros 32 to 37
-0x018       BIST_CYCLES   RO      ``core_clk`` cycles of the last run, from start to done
+0x018       BIST_CYCLES   RO      ``core_clk`` cycles from the accepted start, counting while the
+                                  run goes on and held at done. A core reset clears it.
 ==========  ============  ======  ==========================================================
 
 1. Reset the core domain, and send no request before the start.
@@ -524,7 +526,8 @@ document, section BIST start rules.
 
 - A start is rejected once a request has been accepted on either port since the last core reset,
   or once a run has started since then. A second run therefore needs a core reset first.
-- A start requested during a core reset is ignored and not flagged as rejected.
+- A start requested during a core reset is ignored and not flagged as rejected, except that a
+  BIST_RUN Update-DR less than one ``core_clk`` cycle before ``core_rst_n`` rises can start a run.
 - The ports close one edge after an accepted start. A request accepted just before and seen in the
   four cycles after the start cancels it, and it is then flagged as rejected.
 - A start over AHB and one over the TAP in the same cycle count as one.
