@@ -293,8 +293,8 @@ reason = "one-TCK-cycle request, twenty core cycles long, through a two-flop syn
 # AHB to core register handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.request_q", "u_ahb_slave.acknowledge_q", "u_ahb_slave.clear_hold"]
-reason = "four-phase request and acknowledge, each through a two-flop synchroniser"
+from = ["u_ahb_slave.request_q", "u_ahb_slave.acknowledge_q", "u_ahb_slave.refusal_q", "u_ahb_slave.clear_hold"]
+reason = "four-phase request, answered by an acknowledge or a refusal, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"

@@ -66,6 +66,7 @@ module ctrc_ahb_slave (
   logic        write_hold;
   logic        start_hold;
   logic        acknowledge_sync;
+  logic        refusal_sync;
   logic        core_out_of_reset_sync;
   logic        running_sync;
   logic        done_sync;
@@ -75,6 +76,7 @@ module ctrc_ahb_slave (
   // core_clk domain
   logic        request_sync;
   logic        acknowledge_q;
+  logic        refusal_q;
   logic        access_edge;
   logic [31:0] core_value;
   logic [31:0] core_rdata;
@@ -88,6 +90,12 @@ module ctrc_ahb_slave (
     .clk (ahb_clk),
     .d   (acknowledge_q),
     .q   (acknowledge_sync)
+  );
+
+  ctrc_sync2 u_refusal_sync (
+    .clk (ahb_clk),
+    .d   (refusal_q),
+    .q   (refusal_sync)
   );
 
   ctrc_sync2 u_core_state_sync (
@@ -183,8 +191,13 @@ module ctrc_ahb_slave (
             end
           end
         end
+        // Refuse an access while the core domain is seen in reset, before its request is raised.
+        // A raised request is decided by the core side alone, which returns the outcome.
         CORE_START: begin
-          if (!acknowledge_sync) begin
+          if (!core_out_of_reset_sync) begin
+            state <= ERROR_END;
+            resp_q <= 1'b1;
+          end else if (!acknowledge_sync && !refusal_sync) begin
             state <= CORE_WAIT;
             request_q <= 1'b1;
             start_hold <= write_hold && index_hold == BIST_CONTROL && hwdata[0];
@@ -198,7 +211,7 @@ module ctrc_ahb_slave (
             if (!write_hold) begin
               rdata_q <= core_rdata;
             end
-          end else if (!core_out_of_reset_sync) begin
+          end else if (refusal_sync) begin
             state <= ERROR_END;
             request_q <= 1'b0;
             resp_q <= 1'b1;
@@ -242,16 +255,15 @@ module ctrc_ahb_slave (
     .q   (clear_sync)
   );
 
-  // acknowledge by following the request
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      acknowledge_q <= 1'b0;
-    end else begin
-      acknowledge_q <= request_sync;
-    end
-  end
+  // Answer each request once, with an acknowledge if the access is made and a refusal if the core
+  // domain is in reset. Both follow the request through a core reset, because a request still
+  // high when the reset ends has been answered already and must not be taken again.
+  assign access_edge = request_sync & ~acknowledge_q & ~refusal_q;
 
-  assign access_edge = request_sync & ~acknowledge_q;
+  always_ff @(posedge core_clk) begin
+    acknowledge_q <= request_sync & (acknowledge_q | (access_edge & core_rst_n));
+    refusal_q <= request_sync & (refusal_q | (access_edge & ~core_rst_n));
+  end
 
   // read a core register
   always_comb begin
@@ -272,8 +284,8 @@ module ctrc_ahb_slave (
   end
 
   // The held index and start bit are stable from before the request rises until the acknowledge
-  // returns, so the request synchroniser qualifies them. The read data needs no reset because
-  // the acknowledge synchroniser qualifies it.
+  // or refusal returns, so the request synchroniser qualifies them. The read data needs no reset
+  // because the acknowledge synchroniser qualifies it.
   always_ff @(posedge core_clk) begin
     if (core_rst_n && access_edge) begin
       core_rdata <= core_value;
