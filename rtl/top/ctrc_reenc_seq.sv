@@ -65,6 +65,9 @@ module ctrc_reenc_seq
   logic [PAGE_BITS-1:0]                           command_page;
   logic [5:0]                                     command_line;
   logic [BLOCK_BITS-1:0]                          command_block;
+  logic                                           command_transfer;
+  logic [TABLE_BITS:0]                            outstanding_q;
+  logic                                           done_accepted;
   logic                                           done_q;
   logic                                           release_q;
   logic [3:0]                                     release_valid_q;
@@ -197,6 +200,22 @@ module ctrc_reenc_seq
     end
   end
 
+  // Count the commands that the engine holds, each from the edge after its transfer. A pulse is
+  // taken only while the count before its edge is not zero, so a pulse with no command outstanding
+  // is ignored and every pulse taken completes the oldest table entry.
+  assign command_transfer = command_valid_q & reenc_ready;
+  assign done_accepted = reenc_done & (outstanding_q != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding_q <= '0;
+    end else if (command_transfer && !done_accepted) begin
+      outstanding_q <= outstanding_q + 1'b1;
+    end else if (done_accepted && !command_transfer) begin
+      outstanding_q <= outstanding_q - 1'b1;
+    end
+  end
+
   // Release the slice one cycle before the table entry frees, so the slice has seen the release
   // before any request to the page can pass the park check again.
   always_ff @(posedge clk) begin
@@ -206,14 +225,21 @@ module ctrc_reenc_seq
       release_valid_q <= 4'b0000;
       release_pointer <= '0;
     end else begin
-      done_q <= reenc_done;
-      release_q <= done_q & table_valid_q[release_pointer];
+      done_q <= done_accepted;
+      release_q <= done_q;
       for (int s = 0; s < 4; s++) begin
-        release_valid_q[s] <= done_q & table_valid_q[release_pointer] & (table_slice[release_pointer] == 2'(s));
+        release_valid_q[s] <= done_q & (table_slice[release_pointer] == 2'(s));
       end
-      if (done_q && table_valid_q[release_pointer]) begin
+      if (done_q) begin
         release_pointer <= release_pointer + 1'b1;
       end
+    end
+  end
+
+  // check that a taken pulse finds its table entry
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(done_q && !table_valid_q[release_pointer]));
     end
   end
 
