@@ -359,8 +359,8 @@ clock given below.
 Reset              core_clk      ahb_hclk      tap_tck       Reason
 =================  ============  ============  ============  ===============================================
 ``core_rst_n``     8             3             none          The slice needs 2 edges, and the AHB slave must
-                                                             see the reset through its synchronizer to end
-                                                             a core-domain access with ERROR.
+                                                             see the reset through its synchronizer to refuse
+                                                             a core-domain access that starts in it.
 ``ahb_hresetn``    none          2             none          The AHB slave needs one edge in reset, and the
                                                              core side of its handshake recovers by itself.
 ``tap_trst_n``     none          none          1             The TAP is cleared asynchronously, so a pulse
