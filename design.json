@@ -93,7 +93,8 @@
       "+test=stress +seed=2",
       "+test=resets +verilator+rand+reset+2",
       "+test=scan",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=bist_release,reenc_done"
     ]
   },
   "spec": "doc/spec.rst",

@@ -87,6 +87,8 @@ module ctrc_tb;
   real core_period = 1.0;
   real ahb_period = 2.5;
   real tck_period = 20.0;
+  real ahb_stretch = 0.0;
+  realtime ahb_last_rise = 0.0;
 
   // request and response ports
   logic req0_valid = 1'b0;
@@ -264,6 +266,22 @@ module ctrc_tb;
   longint page_answered[page_t];
   int page_latency[page_t];
 
+  // engine that also pulses reenc_done with no command outstanding
+  localparam int STRAY_NONE = 0;
+  localparam int STRAY_IDLE = 1;
+  localparam int STRAY_ONCE = 2;
+  localparam int STRAY_WAITING = 3;
+  int stray_mode = STRAY_NONE;
+  longint stray_cycle = -1;
+  int stray_hold_cycles = 0;
+  int stray_held = 0;
+  int stray_pulses = 0;
+  int own_pulses = 0;
+  longint reenc_first_valid = -1;
+  longint reenc_first_taken = -1;
+  bit page_held[page_t];
+  longint page_held_since[page_t];
+
   // crossing bus
   bit xbus_busy = 1;
   bit xbus_checking = 0;
@@ -415,13 +433,16 @@ module ctrc_tb;
     end
   end
 
+  // A stretch lengthens one low phase, which moves the AHB edges against the core edges.
   initial begin
     #0.13;
     forever begin
       ahb_hclk = 1'b1;
+      ahb_last_rise = $realtime;
       #(ahb_period / 2.0);
       ahb_hclk = 1'b0;
-      #(ahb_period / 2.0);
+      #(ahb_period / 2.0 + ahb_stretch);
+      ahb_stretch = 0.0;
     end
   end
 
@@ -551,8 +572,13 @@ module ctrc_tb;
       major = port == 0 ? rsp0_major : rsp1_major;
       minor = port == 0 ? rsp0_minor : rsp1_minor;
       if (valid === 1'b1) begin
+        int overflows_before;
         last_progress = cycle;
+        overflows_before = model.overflows;
         if (model.respond(port, int'(tag), major, minor, request)) begin
+          if (stray_mode != STRAY_NONE) begin
+            held_page_check(request, model.overflows != overflows_before);
+          end
           latency = int'(cycle - request.cycle);
           page_answered[request.line[41:6]] = cycle;
           page_latency[request.line[41:6]] = latency;
@@ -569,6 +595,20 @@ module ctrc_tb;
     end
     stat_overflows = model.overflows;
   endtask
+
+  // A page is held from its overflow's answer until the engine's own pulse for its command.
+  function automatic void held_page_check(request_t request, bit overflowed);
+    page_t page;
+    page = request.line[41:6];
+    if (page_held.exists(page)) begin
+      fail($sformatf("%s answered at cycle %0d, before the engine's own reenc_done for the page's command (overflow answered at cycle %0d)",
+                     model.describe(request), cycle, page_held_since[page]));
+    end
+    if (overflowed) begin
+      page_held[page] = 1;
+      page_held_since[page] = cycle;
+    end
+  endfunction
 
   // Offer requests in order on each port and record those taken at the coming edge.
   task automatic request_agent();
@@ -728,13 +768,27 @@ module ctrc_tb;
   task automatic reenc_agent();
     logic [553:0] word;
     command_t command;
+    int outstanding;
     if (!core_active()) begin
       reenc_ready = 1'b0;
       reenc_done = 1'b0;
       reenc_done_last = 0;
       return;
     end
+
+    // Commands taken at earlier edges and not yet pulsed are the ones outstanding at the coming edge.
+    outstanding = commands.size();
     reenc_ready = chance(reenc_ready_percent);
+    if (reenc_valid === 1'b1 && reenc_first_valid < 0) begin
+      reenc_first_valid = cycle;
+    end
+    if (stray_mode != STRAY_NONE) begin
+      reenc_ready = 1'b1;
+      if (stray_mode == STRAY_WAITING && reenc_valid === 1'b1 && outstanding == 0 && stray_held < stray_hold_cycles) begin
+        reenc_ready = 1'b0;
+        stray_held++;
+      end
+    end
     word = {reenc_page, reenc_line, reenc_block};
     if (reenc_waiting && (reenc_valid !== 1'b1 || word !== reenc_held)) begin
       fail("reenc command changed or dropped while waiting for reenc_ready");
@@ -763,6 +817,10 @@ module ctrc_tb;
         command.major = reenc_block[63:0];
         command.due = cycle + random_range(reenc_delay_min, reenc_delay_max);
         commands.push_back(command);
+        stray_held = 0;
+        if (reenc_first_taken < 0) begin
+          reenc_first_taken = cycle;
+        end
       end else begin
         reenc_waiting = 1;
         reenc_held = word;
@@ -772,11 +830,26 @@ module ctrc_tb;
     if (commands.size() > 0 && commands[0].due <= cycle && !reenc_done_last) begin
       reenc_done = 1'b1;
       model.reenc_done(commands[0].page, commands[0].major);
+      page_held.delete(commands[0].page);
+      own_pulses++;
       commands.pop_front();
       last_progress = cycle;
+    end else if (outstanding == 0 && stray_due()) begin
+      reenc_done = 1'b1;
+      stray_pulses++;
     end
-    reenc_done_last = reenc_done;
+    reenc_done_last = reenc_done && stray_mode == STRAY_NONE;
   endtask
+
+  // Pulse with no command outstanding, which the block must ignore
+  function automatic bit stray_due();
+    case (stray_mode)
+      STRAY_IDLE: return 1;
+      STRAY_ONCE: return cycle == stray_cycle;
+      STRAY_WAITING: return reenc_valid === 1'b1 && reenc_ready == 1'b0;
+      default: return 0;
+    endcase
+  endfunction
 
   // The overflowing write and every earlier response of the page are presented before the command
   // rises. Later requests to the page wait for reenc_done, so none of them can be answered here.
@@ -1154,13 +1227,9 @@ module ctrc_tb;
 
 `include "tb/ctrc_tb_tests.svh"
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_state = mix64(64'(seed) ^ 64'h5EED_0000_0000_0000);
-    $display("test %s seed %0d core period %.3f ns", test_name, seed, core_period);
-    power_up();
-    case (test_name)
+  task automatic run_test(string name);
+    $display("test %s", name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "bist": test_bist();
@@ -1172,9 +1241,28 @@ module ctrc_tb;
       "resets": test_resets();
       "scan": test_scan();
       "ahb": test_ahb();
-      default: abandon($sformatf("unknown test %s", test_name));
+      "bist_release": test_bist_release();
+      "reenc_done": test_reenc_done();
+      default: abandon($sformatf("unknown test %s", name));
     endcase
-    wait_idle("end of run");
+    wait_idle($sformatf("end of %s", name));
+  endtask
+
+  // One run can take several tests, separated by commas, one after another.
+  initial begin
+    int from;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = mix64(64'(seed) ^ 64'h5EED_0000_0000_0000);
+    $display("test %s seed %0d core period %.3f ns", test_name, seed, core_period);
+    power_up();
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     model.final_check();
     flush_model_errors();
     $display("totals: %0d requests, %0d answered since the last core reset, %0d fill requests, %0d evictions, %0d overflows, %0d commands, %0d crossing-bus cycles",

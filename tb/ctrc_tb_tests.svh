@@ -1962,3 +1962,405 @@
       fail($sformatf("pipelined reads of ID and CONTROL: %08h and %08h", first, second));
     end
   endtask
+
+  // Core-domain accesses around the release of a minimum-length core reset
+
+  localparam int RELEASE_PORT_WINDOW = 300;
+
+  realtime core_last_rise = 0.0;
+  always @(posedge core_clk) core_last_rise = $realtime;
+
+  int release_errors = 0;
+  int release_okays = 0;
+  int release_in_reset = 0;
+
+  function automatic real wrap_period(real value, real period);
+    return value - $floor(value / period) * period;
+  endfunction
+
+  // Move the AHB edges to a phase of the core period after each core edge (and half a period on).
+  task automatic ahb_align(real phase);
+    @(posedge ahb_hclk);
+    ahb_stretch = wrap_period(phase - (ahb_last_rise - core_last_rise), core_period);
+    repeat (2) @(posedge ahb_hclk);
+  endtask
+
+  // One transfer from an address phase at the next rising edge but one, with each data-phase cycle
+  // traced as w (wait), e (first ERROR cycle), O (OKAY) or E (last ERROR cycle).
+  task automatic ahb_traced(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output int status, output string trace);
+    string code;
+    status = AHB_HUNG;
+    rdata = '0;
+    trace = "";
+
+    // address phase
+    @(negedge ahb_hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    #(ahb_period * 0.25);
+    if (ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("AHB %s of %03h: HREADYOUT low at the planned address phase", write ? "write" : "read", address));
+      ahb_idle();
+      return;
+    end
+
+    // data phase
+    @(negedge ahb_hclk);
+    ahb_idle();
+    ahb_hwdata = wdata;
+    for (int waits = 0; waits < 100; waits++) begin
+      #(ahb_period * 0.25);
+      case ({ahb_hreadyout, ahb_hresp})
+        2'b00: code = "w";
+        2'b01: code = "e";
+        2'b10: code = "O";
+        2'b11: code = "E";
+        default: code = "x";
+      endcase
+      trace = {trace, code};
+      if (ahb_hreadyout === 1'b1) begin
+        break;
+      end
+      @(negedge ahb_hclk);
+    end
+    rdata = ahb_hrdata;
+
+    // An OKAY is waits then one ready cycle, an ERROR is waits then the two-cycle ERROR response.
+    status = AHB_HUNG;
+    if (trace.len() >= 1 && trace[trace.len() - 1] == "O" && trace.len() - 1 == count_waits(trace)) begin
+      status = AHB_OKAY;
+    end else if (trace.len() >= 2 && trace.substr(trace.len() - 2, trace.len() - 1) == "eE" &&
+                 trace.len() - 2 == count_waits(trace)) begin
+      status = AHB_ERROR;
+    end else begin
+      fail($sformatf("AHB %s of %03h: malformed response, data-phase cycles %s", write ? "write" : "read", address, trace));
+    end
+  endtask
+
+  function automatic int count_waits(string trace);
+    int waits;
+    waits = 0;
+    for (int i = 0; i < trace.len() && trace[i] == "w"; i++) begin
+      waits++;
+    end
+    return waits;
+  endfunction
+
+  // Reset the core for a minimum length with every clock running, and put a core-domain access at the
+  // slot-th AHB edge from 6 ns before the release. The ports must open at the fourth or fifth core
+  // edge after the release and stay open unless an OKAY START began a run.
+  task automatic release_trial(input int reset_cycles, input real release_phase, input real ahb_phase, input int slot,
+                               input bit read);
+    realtime assert_time;
+    realtime release_time;
+    realtime address_time;
+    real offset;
+    logic [31:0] data;
+    logic [31:0] status_word;
+    int status;
+    string trace;
+    string label;
+    int open_edge;
+    int close_edge;
+    bit early;
+    longint address_cycle;
+    longint done_cycle;
+    int reported;
+    int errors_before;
+    page_t page;
+
+    // start from rest after a core reset, with statistics that a stale read would show
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset before a release trial");
+    if (read) begin
+      page = new_page(slot % 4, 60);
+      issue(page, 0, 0);
+      issue(page, 1, 0);
+      wait_idle("requests before a release trial", 3000);
+    end
+    wait_cycles(20);
+    ahb_align(ahb_phase);
+
+    // plan the reset and the address phase
+    @(posedge core_clk);
+    assert_time = $realtime + release_phase * core_period;
+    release_time = assert_time + reset_cycles * core_period;
+    address_time = ahb_last_rise + ahb_period * $ceil((release_time - 6.0 - ahb_last_rise) / ahb_period);
+    address_time = address_time + slot * ahb_period;
+    offset = address_time - release_time;
+    if (offset > 9.0) begin
+      return;
+    end
+    label = read ? "STAT_REQUESTS read" : "START write";
+    label = $sformatf("%s at %.2f ns (reset %0d, release %.2f ns and AHB %.2f ns after a core edge)", label, offset,
+                      reset_cycles, release_phase * core_period, ahb_phase);
+    open_edge = -1;
+    close_edge = -1;
+    early = 0;
+    fork
+      begin
+        #(assert_time - $realtime);
+        core_rst_n = 1'b0;
+        #(release_time - $realtime);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(address_time - 0.75 * ahb_period - $realtime);
+        address_cycle = cycle;
+        ahb_traced(!read, read ? REG_STAT_REQUESTS : REG_BIST_CONTROL, 32'h0000_0001, data, status, trace);
+      end
+      begin
+        #(release_time - $realtime);
+        for (int edges = 1; edges <= RELEASE_PORT_WINDOW; edges++) begin
+          @(posedge core_clk);
+          @(negedge core_clk);
+          if (req0_ready === 1'b1 && req1_ready === 1'b1 && mem_fill_ready === 1'b1) begin
+            if (open_edge < 0) begin
+              open_edge = edges + 1;
+            end
+          end else if (open_edge >= 0 && close_edge < 0) begin
+            close_edge = edges + 1;
+          end
+          if (edges <= 2 && (req0_ready !== 1'b0 || req1_ready !== 1'b0 || mem_fill_ready !== 1'b0)) begin
+            early = 1;
+          end
+        end
+      end
+    join
+    $display("bist_release: %s: %s after %0d wait states (%s), ports open at edge %0d%s", label,
+             ahb_status_name(status), count_waits(trace), trace, open_edge,
+             close_edge > 0 ? $sformatf(", closed at edge %0d", close_edge) : "");
+    if (status != AHB_OKAY && status != AHB_ERROR) begin
+      return;
+    end
+    errors_before = errors;
+    if (status == AHB_ERROR) begin
+      release_errors++;
+    end else begin
+      release_okays++;
+    end
+
+    // outcome against the offset
+    if (offset < 0.0) begin
+      release_in_reset++;
+      if (status != AHB_ERROR) begin
+        fail($sformatf("%s: address phase in the core reset, expected ERROR, seen OKAY", label));
+      end
+    end
+    if (offset > 3.0 * ahb_period + 0.01 && status != AHB_OKAY) begin
+      fail($sformatf("%s: more than three AHB cycles after the release, expected OKAY, seen ERROR", label));
+    end
+
+    // the ports open at the fourth or fifth edge and stay open unless a run was started
+    if (read || status == AHB_ERROR) begin
+      if (early || open_edge < 4 || open_edge > 5) begin
+        fail($sformatf("%s ended with %s: request and fill ports open at edge %0d after the release, expected edge 4 or 5",
+                       label, ahb_status_name(status), open_edge));
+      end
+      if (close_edge > 0) begin
+        fail($sformatf("%s ended with %s: request and fill ports closed at edge %0d after the release with no traffic",
+                       label, ahb_status_name(status), close_edge));
+      end
+    end
+
+    // an ERROR has no effect, and an OKAY read returns the counter cleared by the reset
+    if (read || status == AHB_ERROR) begin
+      ahb_read(REG_STATUS, status_word);
+      if (status_word[4:1] !== 4'b0000) begin
+        fail($sformatf("%s ended with %s: STATUS %08h afterwards, expected bits 4 to 1 clear (no BIST run)", label,
+                       ahb_status_name(status), status_word));
+      end
+      if (read && status == AHB_OKAY && data !== 32'h0) begin
+        fail($sformatf("%s ended with OKAY and read %08h, expected 0 after the core reset", label, data));
+      end
+      ahb_expect(REG_STAT_REQUESTS, 32'h0, "STAT_REQUESTS after a release trial");
+
+      // Send traffic only through ports that stayed open, so one failing trial does not end the sweep.
+      if (errors != errors_before) begin
+        return;
+      end
+      page = new_page(slot % 4, 61);
+      issue(page, 0, 1);
+      issue(page, 1, 1);
+      wait_idle("traffic after a release trial", 3000);
+      ahb_expect(REG_STAT_REQUESTS, 32'h2, "STAT_REQUESTS after traffic following a release trial");
+      return;
+    end
+
+    // an OKAY START runs BIST exactly once
+    wait_cycles(40);
+    ahb_read(REG_STATUS, status_word);
+    if (status_word[1] !== 1'b1 || status_word[4] !== 1'b0) begin
+      fail($sformatf("%s ended with OKAY: STATUS %08h, expected BIST running and the start not rejected", label,
+                     status_word));
+      return;
+    end
+    ports_blocked_expected = 1;
+    bist_wait_ahb(status_word, done_cycle);
+    bist_check_cycles(done_cycle - address_cycle, reported, "release-trial");
+    wait_cycles(200);
+    ahb_read(REG_STATUS, status_word);
+    if (status_word[4:1] !== 4'b0110) begin
+      fail($sformatf("%s ended with OKAY: STATUS %08h after the run, expected done and pass, not running, not rejected",
+                     label, status_word));
+    end
+    ahb_expect(REG_BIST_CYCLES, 32'(reported), "BIST_CYCLES after one run");
+  endtask
+
+  task automatic test_bist_release();
+    real alignments[5][2];
+    int writes_in_reset;
+
+    // AHB phase and release phase, in ns after a core edge
+    alignments = '{'{0.05, 0.25}, '{0.25, 0.65}, '{0.45, 0.05}, '{0.65, 0.85}, '{0.85, 0.45}};
+    tap_leave_reset();
+    $display("bist_release: START writes around the release of a %0d-cycle core reset, 5 alignments",
+             CORE_RESET_CYCLES);
+    for (int a = 0; a < 5; a++) begin
+      for (int slot = 0; slot < 7; slot++) begin
+        release_trial(CORE_RESET_CYCLES, alignments[a][1] / core_period, alignments[a][0], slot, 0);
+      end
+    end
+
+    $display("bist_release: START writes around the release of a 10-cycle core reset");
+    for (int a = 0; a < 2; a++) begin
+      for (int slot = 0; slot < 7; slot++) begin
+        release_trial(10, alignments[a + 2][1] / core_period, alignments[a + 2][0], slot, 0);
+      end
+    end
+    writes_in_reset = release_in_reset;
+
+    $display("bist_release: STAT_REQUESTS reads around the release, 2 alignments");
+    for (int a = 0; a < 2; a++) begin
+      for (int slot = 0; slot < 7; slot++) begin
+        release_trial(CORE_RESET_CYCLES, alignments[2 * a + 1][1] / core_period, alignments[2 * a + 1][0], slot, 1);
+      end
+    end
+
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset after the release trials");
+    $display("bist_release: %0d accesses ended with ERROR and %0d with OKAY, %0d writes with the address phase in the reset",
+             release_errors, release_okays, writes_in_reset);
+    if (writes_in_reset == 0 || release_okays == 0) begin
+      fail("bist_release: the sweep did not reach both an address phase in the reset and an OKAY access");
+    end
+  endtask
+
+  // reenc_done pulses with no command outstanding, which the block must ignore
+
+  // Overflow a cached line, then send requests to its page that must wait for the engine's own pulse.
+  task automatic stray_case(page_t page, longint base);
+    issue(page, 1, 1, base);
+    issue(page, 0, 0, base + 2);
+    issue(page, 2, 1, base + 14);
+    issue(page, 4, 0, base + 21);
+    issue(page, 3, 0, base + 40);
+  endtask
+
+  task automatic test_reenc_done();
+    page_t first;
+    page_t second;
+    page_t group[$];
+    page_t page;
+    longint base;
+    int commands_before;
+    int own_before;
+    int strays_before;
+    int before_valid;
+    int at_transfer;
+
+    reenc_delay_min = 80;
+    reenc_delay_max = 80;
+
+    // strays in every cycle with nothing outstanding, and a second overflow while the first is outstanding
+    $display("reenc_done: stray pulses in every cycle with no command outstanding, two overflows");
+    stray_mode = STRAY_IDLE;
+    first = new_page(0, 5);
+    dram.preset_minor(first, 3, 7'd127);
+    second = new_page(1, 5);
+    dram.preset_minor(second, 2, 7'd127);
+    group.delete();
+    group.push_back(first);
+    group.push_back(second);
+    warm(group, "stray warm-up");
+    commands_before = model.commands;
+    own_before = own_pulses;
+    strays_before = stray_pulses;
+    reenc_first_taken = -1;
+    base = cycle + 4;
+    issue(first, 3, 1, base);
+    issue(first, 6, 0, base + 8);
+    issue(first, 4, 1, base + 21);
+    issue(first, 9, 0, base + 40);
+    issue(second, 2, 1, base + 30);
+    issue(second, 5, 0, base + 36);
+    issue(second, 8, 1, base + 60);
+    issue(first, 12, 1, base + 120);
+    wait_idle("stray pulses while idle");
+    $display("reenc_done: %0d commands, %0d own pulses, %0d stray pulses, first command taken at cycle %0d",
+             model.commands - commands_before, own_pulses - own_before, stray_pulses - strays_before, reenc_first_taken);
+    if (model.commands - commands_before != 2 || own_pulses - own_before != 2) begin
+      fail($sformatf("reenc_done: two overflows gave %0d commands and %0d own pulses", model.commands - commands_before,
+                     own_pulses - own_before));
+    end
+    read_back(group, "stray read-back");
+
+    // one stray pulse at each edge from before the message to after the transfer
+    $display("reenc_done: a single stray pulse at each of 24 edges around the command's transfer");
+    stray_mode = STRAY_ONCE;
+    before_valid = 0;
+    at_transfer = 0;
+    for (int k = 0; k < 24; k++) begin
+      page = new_page(k % 4, 10 + k);
+      dram.preset_minor(page, 1, 7'd127);
+      group.delete();
+      group.push_back(page);
+      warm(group, "single stray warm-up");
+      reenc_first_valid = -1;
+      reenc_first_taken = -1;
+      base = cycle + 4;
+      stray_cycle = base + 6 + k;
+      stray_case(page, base);
+      wait_idle("single stray pulse");
+      if (stray_cycle == reenc_first_valid - 1) begin
+        before_valid++;
+        $display("reenc_done: pulse at edge %0d, the edge before reenc_valid was first sampled", stray_cycle);
+      end
+      if (stray_cycle == reenc_first_taken && reenc_first_taken == reenc_first_valid) begin
+        at_transfer++;
+        $display("reenc_done: pulse at edge %0d, the edge that transferred the command", stray_cycle);
+      end
+    end
+    $display("reenc_done: %0d pulses at the edge before reenc_valid was first sampled, %0d at the transferring edge",
+             before_valid, at_transfer);
+    if (before_valid == 0 || at_transfer == 0) begin
+      fail("reenc_done: the single-pulse sweep missed the edge before the command or its transferring edge");
+    end
+
+    // strays only while the command waits for reenc_ready
+    stray_mode = STRAY_WAITING;
+    for (int h = 0; h < 2; h++) begin
+      stray_hold_cycles = h == 0 ? 1 : 12;
+      $display("reenc_done: %0d stray pulses while the command waits with reenc_ready low", stray_hold_cycles);
+      page = new_page(h + 2, 40);
+      dram.preset_minor(page, 1, 7'd127);
+      group.delete();
+      group.push_back(page);
+      warm(group, "waiting stray warm-up");
+      strays_before = stray_pulses;
+      stray_held = 0;
+      base = cycle + 4;
+      stray_case(page, base);
+      wait_idle("stray pulses while the command waits");
+      if (stray_pulses - strays_before != stray_hold_cycles) begin
+        fail($sformatf("reenc_done: %0d stray pulses sent while the command waited, expected %0d",
+                       stray_pulses - strays_before, stray_hold_cycles));
+      end
+    end
+    stray_mode = STRAY_NONE;
+    $display("reenc_done: %0d own pulses and %0d stray pulses in all", own_pulses, stray_pulses);
+  endtask
