@@ -72,3 +72,41 @@ proc repair_after_tree {sdc} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# After the SRAMs hang on register leaves: give each SRAM clock pin a buffer of its own, driven
+# from the net in front of its leaf's buffer, so that it is clocked about as late as the leaf's
+# registers. On the leaf itself a minor SRAM's clock pin slowed its registers' clock to 62.5 ps
+# at TT against the 60 ps limit.
+proc buffer_sram_clocks {detached} {
+  set moved {}
+  foreach entry $detached {
+    set term [lindex $entry 0]
+    set leaf [$term getNet]
+    set driver NULL
+    foreach other [$leaf getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} continue
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    $term disconnect
+    $term connect [$input getNet]
+    lappend moved [list $term [$driver getAvgXY]]
+  }
+
+  # Estimate the changed nets again, which insert_buffer requires
+  estimate_parasitics -placement
+  set count 0
+  foreach entry $moved {
+    lassign $entry term location
+    lassign $location found x y
+    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_clock_$count -net_name sram_clock_net_$count
+    incr count
+  }
+  puts "clock: $count SRAM clock pins given a buffer beside their leaf's buffer"
+}

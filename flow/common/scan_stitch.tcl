@@ -304,6 +304,16 @@ for {set k 0} {$k < $chains} {incr k} {
   if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
     set net [[[lindex $loads 0] getInst] findITerm Y]
     set net [expr {[$net getNet] ne "NULL" ? [$net getNet] : $net}]
+  } else {
+    # Give a scan input that placement left unbuffered a buffer of its own. A chain's first
+    # flop on the port's own wire missed hold by 7.9 ps at SS in sign-off, where the flow's
+    # estimate had met it.
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$k"]
+    [$buffer findITerm A] connect $net
+    set net [scan_net $block "scan_in_buffer_${k}_y"]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[scan_location $source]
+    $buffer setPlacementStatus PLACED
   }
 
   # Order by nearest neighbour, one clock domain after another, and keep a forbidden flop

@@ -7,5 +7,6 @@ if {![info exists ::sram_clocks]} {
   set ::sram_clocks [detach_sram_clocks]
 } else {
   attach_sram_clocks $::sram_clocks
+  buffer_sram_clocks $::sram_clocks
   repair_after_tree $::env(FLOW_DIR_BLOCK)/flow.sdc
 }
