@@ -123,9 +123,15 @@ Release 1.0 is not made. What it needs and where each part stands:
 ## RTL freeze
 
 The RTL was frozen at commit 43142f7. After it, an RTL change needs a reason from a report, a
-review finding or a failing test. One change has followed, with the routed top's timing report as
-its reason: the registered and held outbound grant of commit f8dfa38 (design review R25 to R29),
-which changes the top alone. The outline that 52% utilisation gives on the areas measured
+review finding or a failing test. Four changes have followed. The registered and held outbound
+grant of commit f8dfa38 (design review R25 to R29) has the routed top's timing report as its
+reason and changes the top alone. The AHB slave's handshake for core-domain registers, so that an
+access that ends with ERROR has no effect (commit e9b0bb9), and the re-encryption sequencer's
+count of outstanding commands, so that a `reenc_done` pulse with none outstanding is ignored
+(commit 87a133d), have failing bench runs as their reason (run record bench-8). The slice's
+response valid, now driven straight from its register so that `rsp_valid` and `rsp_port` can
+leave the top 650 ps for its response merge (commit 656b70e), has the top's worst setup path in
+every run from top-s7 to top-s15 as its reason. The outline that 52% utilisation gives on the areas measured
 on the routed slice (run slice-full: 6,671.3 um2 of macros and 4,298.6 um2 of cells and taps) is:
 
 | outline | figure |
