@@ -800,5 +800,29 @@ Function runs (``signoff run --only``) on the RTL:
      - both levels: own checks on slice-s10 and top-s15 (simulations not run)
      - skew through the hierarchy and clock-pin slew pass for the first time (92.0 ps, 95.6 ps);
        flat timing setup -120.8 ps, hold -33.5 ps slow and -21.4 ps fast; the rest pass
+   * - bench-8
+     - top: lock, design, bench, coverage, mutants on the mended AHB handshake, re-encryption
+       sequencer and slice response valid
+     - the new run ``test=bist_release,reenc_done`` fails with 63 errors before the mends and
+       passes after them; bench 17 of 17, lines 99.76%, branches 97.57%, mutants 27 of 30 and
+       19 of 20
+   * - slice-r5
+     - slice: ``make flow-slice`` at 8 threads on the registered response valid (commit 656b70e)
+     - routed and written to GDS and views; 28,886 cells after synthesis
+   * - slice-s12
+     - slice: whole ``signoff run`` on slice-r5
+     - SIGNOFF FAIL, 26 groups pass: setup +9.0 ps, hold -7.9 ps at SS on ``scan_in[6]`` with no
+       port buffer, clock-pin slew 62.5 ps at TT on a leaf that clocked a minor SRAM
+   * - top-p14
+     - top: synthesis to placement of the mended RTL (commit 3cee53e) with slice-r5, 8 threads
+     - 40,585 cells after synthesis; setup -4.0 ps in func at SS on the placement estimate
+   * - top-c16
+     - top: the tree on top-p14
+     - setup -56.1 ps at one scan path into a slice, hold +4.0 ps
+   * - top-g21
+     - top: global route and its setup repair step on top-c16
+     - no overflow, 1.92 m; setup -209.0 ps before the repair step, -46.2 ps after it at one
+       endpoint (the flow's at-speed check of a slice's scan input), every functional path met;
+       hold -49.2 ps; not routed
 
 The runs that decided something have records in the Muggy-CTRC run records document.

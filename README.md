@@ -11,7 +11,8 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 
 ![Top with its slices](doc/images/ctrc_top.png)
 
-*The top after the ECO round's detailed route of top-r8 (run eco-r5, no violation in the
+*The last routed top, of the RTL before the changes listed under RTL freeze: the ECO round's
+detailed route of top-r8 (run eco-r5, no violation in the
 router's own count; its sign-off run top-s15 fails, see below), each slice drawn from its routed
 layout (run slice-r4) and mirrored as placed (R0 south-west, MY south-east, MX north-west, R180
 north-east), drawn by `make picture` from that final database
@@ -20,20 +21,24 @@ green, flops and latches red and macros blue. The 130 um strip between the slice
 top's logic, the two park queues at its ends and the two crossing-bus stages, seen as red columns
 at one third and two thirds of the width.*
 
-**Status: not signed off, and release 1.0 is not made.** The slice is signed off: its whole
-`signoff run` ends SIGNOFF PASS (runs slice-s9 and slice-s10), and so does its `--release` run
-(slice-release-s11). The top was last routed with the balanced tree (top-r8) and then through
-the ECO round (eco-r5); its whole `signoff run` ends SIGNOFF FAIL with 24 groups passing (run
-top-s15, commit 6263296's sign-off configuration): IR (1.85%), LVS, levels, crossings, gatesim
-and the function groups pass; routing and drc fail on the M8 wires of the round's route, whose
-cause is fixed in the flow (commit 8a5474a) but not yet routed, and on the M4.W.3 tool item;
-slack, clocks and electrical are open. Everything that still fails is in `signoff/pending`. Open,
+**Status: not signed off, and release 1.0 is not made.** The RTL and the slice's constraints
+changed after the last routed top (see RTL freeze): an AHB access that ends with ERROR now has no
+effect, a `reenc_done` pulse with no command outstanding is ignored, and the slice's response
+valid leaves from its register with 650 ps of the cycle left to the top's response merge. The slice of that RTL misses
+sign-off on two small items that the flow now fixes (slice-s12), and the slice rebuilt with the
+fixes (slice-r6) has no sign-off run yet.
+The top of the current RTL is placed and globally routed with no overflow and every functional
+path met on the global routes' estimate (top-g21), but it is not routed, so it has no sign-off
+run. The top's figures below come from the last routed top, built from the RTL and slice before
+these changes: top-r8 through the ECO round (eco-r5), whose whole `signoff run` ends SIGNOFF FAIL
+with 24 groups passing (top-s15). Everything that still fails is in `signoff/pending`. Open,
 with their figures:
 
 | open item | figure (run) |
 |---|---|
 | top routing | 72 nets on M8, above the top layer M7, from the ECO round's route step, which left the global router's M8 as the detailed router's top layer (eco-r5, top-s15); fixed in the route step (commit 8a5474a), not rerun |
-| top slack | setup -111.7 ps at SS from a slice's response valid into the response merge (153 endpoints), output setup -75.6 ps at `reenc_page[35]`, hold -35.7 ps at SS and -21.8 ps at FF on the memory fill inputs (top-s15); before the ECO round the same top read -43.2 ps, -44.2 ps and -55.1 ps (top-s14q): the round gained hold and lost setup, which its edit step read at +1.42 ps (eco-t6); the loss is not traced |
+| top of the current RTL | placed and globally routed with no overflow, setup met on every functional path after the setup repair step, hold -49.2 ps left to the ECO round (top-g21); not routed, no sign-off run |
+| top slack | on the previous RTL: setup -111.7 ps at SS from a slice's response valid into the response merge (153 endpoints), output setup -75.6 ps at `reenc_page[35]`, hold -35.7 ps at SS and -21.8 ps at FF on the memory fill inputs (top-s15). The response-valid path is traced to the slice's budget: the slice gave its response valid 300 ps of the top and drove it through an AND with its reset register, while the response merge behind it spends most of the cycle; the slice now drives it from its register against 650 ps (commit 656b70e), and that path is met at global route (top-g21) |
 | top clocks | port skew 59.8 ps against 50 ps at one register, clock-pin slew 86.7 ps at TT against 60 ps on 19 pins (top-s15); the slew is traced to a register file's clock pins on a register leaf, which the tree's slew repair now buffers apart (commit 7e7137c, trial mtest), not yet on a routed top |
 | top electrical | 218 pins over the 320 ps slew limit at SS, worst 561.8 ps (top-s15); about 40 lie on input port wires across the south slices, where no buffer can stand on this floorplan |
 | top drc | M4.W.3, 2,683 markers, a limit of the `signoff` command (below), and one M8.S.5 marker among the M8 wires (top-s15) |
@@ -159,8 +164,8 @@ top-g16 to top-r6, top-s11 and own-top-r6 from the configuration of commit f3865
 limit on every pin and the setup repair step after global route); top-p12 to top-r7, top-s12
 and own-top-r7 from the clock ports' chains of commit 8b309ce; top-p13 to top-g18 from the input
 port buffers in the margins of commit 4b3e54b; top-c14, top-c15 and top-g19 from the tree flow
-of commit d795cc3 on the placements of top-p12 and top-p13; the slice's figures and the rest from
-this commit's configuration.
+of commit d795cc3 on the placements of top-p12 and top-p13; slice-r5, slice-s12 and top-p14 to
+top-g21 from the mended RTL of commit 3cee53e; the rest from this commit's configuration.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
@@ -170,16 +175,16 @@ this commit's configuration.
 | whole March C- run | under 20,000 cycles | 11,539 | met on RTL and netlists | `test=bist` in bench-7, gate-1 |
 | coverage | 90% of lines and branches | top 99.76% and 97.55%, slice 100% and 99.4% | met | top-func-s9, cov-1 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 (one more proved equivalent), 19 of 20; slice 93.3%, 80.0% | met; the three survivors change no output (run records mut-3, top-func-s9) | top-func-s9, slice-full |
-| slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 29,027 after synthesis | met | slice-s10, slice-s9 |
-| top's own cells | planned 80,000, twice the corrected estimate of 40,000 | 41,181 cells after synthesis with the registered outbound grant (42,207 before) | met | top-p9, top-p8 |
-| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +26.7 ps (SS), hold +4.5 ps (FF) | met | slice-s10, slice-s9 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, with the pins in the order of design review R24; the `--release` run passes too (29 checks) | met | slice-s10, slice-release-s11 |
-| slice IR drop | 0.4% | 0.215% VDD, 0.18% VSS (SRAM power an estimate) | met | slice-s10, slice-s9 |
+| slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 28,886 after synthesis | met | slice-s12 |
+| top's own cells | planned 80,000, twice the corrected estimate of 40,000 | 40,585 cells after synthesis | met | top-p14 |
+| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +9.0 ps (SS), hold -7.9 ps (SS) at one scan input with no port buffer, with `rsp_valid` and `rsp_port` at 650 ps; +26.7 ps and +4.5 ps against the earlier 300 ps budget, which the top could not meet (slice-s10) | open | slice-s12 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 groups pass: slack and electrical on that scan input, clocks on one pin at 62.5 ps at TT against 60 ps; the slice built with both fixed (slice-r6) has no sign-off run yet | open | slice-s12 |
+| slice IR drop | 0.4% | 0.215% VDD, 0.175% VSS (SRAM power an estimate) | met | slice-s12 |
 | top IR drop | 2.0% | 1.69% VDD, 1.85% VSS with the bumps alternating along rows and columns (2.37% and 2.52% with the rails in columns, 5.97% and 8.71% on the first grid; SRAM power an estimate) | met | top-s12, top-s11, top-s10, top-s9, top-s7 |
 | top setup after placement, SS | no worse than -50 ps | +0.14 ps in func with the input port buffers in the margins, where the floorplan check fails on one cell in a channel row (+0.08 ps with the clock ports' pins at the channel's ends) | met | top-p13, top-p12 |
 | top setup and hold after the tree | no violation | setup -8.91 ps, hold +4.05 ps on placement parasitics, registers within 30.9 ps at SS (-18.07 ps and +3.59 ps with the input port buffers in the margins; -58.1 ps and -30.2 ps with the tree of top-r7) | open | top-c14, top-c15, top-c10 |
-| top setup at global route | no violation | -7.2 ps (13.3 ps in all) and hold -45.9 ps after the setup repair step with the new tree (-174.3 ps before it); -63.3 ps on the top of top-r7; with the margin buffers and the tree of top-r7, -28.8 ps in the step, whose incremental route stopped on GRT-0232 | open | top-g19s, top-g17s, top-g18 |
-| top global route | no overflow | 0, 1.92 m of wire (1.99 m with the margin buffers) | met | top-g17, top-g18 |
+| top setup at global route | no violation | every functional path met after the setup repair step, one at-speed scan path into a slice at -46.2 ps in the flow's own mode, hold -49.2 ps (current RTL); -7.2 ps and -45.9 ps on the previous RTL (top-g19s) | open | top-g21, top-g19s |
+| top global route | no overflow | 0, 1.92 m of wire | met | top-g21 |
 | top detailed route | no violation | one short on M6 (`req1_data[10]`) at the router's bound of 64 iterations, 4 hours 1 minute at 12 threads, 1.79 m; sign-off's routing check fails on it and LVS passes (0 on top-r6, 1.85 m) | open | top-r7, top-s12, top-r6 |
 | top setup and hold, final layout | no violation, SS and FF, every mode | setup -38.7 ps at SS into the response merge (77 endpoints), output setup -82.0 ps at `mem_req_data[40]`, hold -75.5 ps (SS) and -50.3 ps (FF) on the memory fill inputs, removal -26.4 ps; no repair after the detailed route (-69.7 ps, -80.5 ps and -76.7 ps on top-r6) | open | top-s12, top-s11 |
 | flat timing across both levels | no violation, slow and fast, every mode | setup -89.5 ps (slow, `mem_req_data[40]`) and -72.6 ps into slice 2's minor SRAM, hold -79.0 ps (slow, memory fill inputs); every driver with a load annotated (-86.8 ps and -75.0 ps on top-r6) | open | own-top-r7, own-top-r6 |
