@@ -824,5 +824,12 @@ Function runs (``signoff run --only``) on the RTL:
      - no overflow, 1.92 m; setup -209.0 ps before the repair step, -46.2 ps after it at one
        endpoint (the flow's at-speed check of a slice's scan input), every functional path met;
        hold -49.2 ps; not routed
+   * - slice-r6
+     - slice: ``make flow-slice`` at 8 threads on commit 528f395, from placement on
+     - no violation after 7 iterations, 66 minutes, 325,817 um
+   * - slice-s13
+     - slice: whole ``signoff run`` on slice-r6, 12 jobs
+     - every check of the design passes (setup +33.9 ps, hold +2.4 ps, clock-pin slew 22.5 ps);
+       SIGNOFF FAIL only on the three pending rows of slice-s12, which are removed
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -24,9 +24,11 @@ at one third and two thirds of the width.*
 **Status: not signed off, and release 1.0 is not made.** The RTL and the slice's constraints
 changed after the last routed top (see RTL freeze): an AHB access that ends with ERROR now has no
 effect, a `reenc_done` pulse with no command outstanding is ignored, and the slice's response
-valid leaves from its register with 650 ps of the cycle left to the top's response merge. The slice of that RTL misses
-sign-off on two small items that the flow now fixes (slice-s12), and the slice rebuilt with the
-fixes (slice-r6) has no sign-off run yet.
+valid leaves from its register with 650 ps of the cycle left to the top's response merge. The slice of that RTL, with a
+port buffer on every scan input and each SRAM clock pin on a buffer of its own (slice-r6),
+passes every check of its whole `signoff run` (slice-s13); that run's verdict read SIGNOFF FAIL
+only because three pending rows of the run before it had nothing left under them, and they are
+removed.
 The top of the current RTL is placed and globally routed with no overflow and every functional
 path met on the global routes' estimate (top-g21), but it is not routed, so it has no sign-off
 run. The top's figures below come from the last routed top, built from the RTL and slice before
@@ -37,7 +39,7 @@ with their figures:
 | open item | figure (run) |
 |---|---|
 | top routing | 72 nets on M8, above the top layer M7, from the ECO round's route step, which left the global router's M8 as the detailed router's top layer (eco-r5, top-s15); fixed in the route step (commit 8a5474a), not rerun |
-| top of the current RTL | placed and globally routed with no overflow, setup met on every functional path after the setup repair step, hold -49.2 ps left to the ECO round (top-g21); not routed, no sign-off run |
+| top of the current RTL | placed and globally routed with no overflow, setup met on every functional path after the setup repair step, hold -49.2 ps left to the ECO round (top-g21), built against the views of slice-r5, so to be built again against slice-r6's; not routed, no sign-off run |
 | top slack | on the previous RTL: setup -111.7 ps at SS from a slice's response valid into the response merge (153 endpoints), output setup -75.6 ps at `reenc_page[35]`, hold -35.7 ps at SS and -21.8 ps at FF on the memory fill inputs (top-s15). The response-valid path is traced to the slice's budget: the slice gave its response valid 300 ps of the top and drove it through an AND with its reset register, while the response merge behind it spends most of the cycle; the slice now drives it from its register against 650 ps (commit 656b70e), and that path is met at global route (top-g21) |
 | top clocks | port skew 59.8 ps against 50 ps at one register, clock-pin slew 86.7 ps at TT against 60 ps on 19 pins (top-s15); the slew is traced to a register file's clock pins on a register leaf, which the tree's slew repair now buffers apart (commit 7e7137c, trial mtest), not yet on a routed top |
 | top electrical | 218 pins over the 320 ps slew limit at SS, worst 561.8 ps (top-s15); about 40 lie on input port wires across the south slices, where no buffer can stand on this floorplan |
@@ -165,7 +167,7 @@ limit on every pin and the setup repair step after global route); top-p12 to top
 and own-top-r7 from the clock ports' chains of commit 8b309ce; top-p13 to top-g18 from the input
 port buffers in the margins of commit 4b3e54b; top-c14, top-c15 and top-g19 from the tree flow
 of commit d795cc3 on the placements of top-p12 and top-p13; slice-r5, slice-s12 and top-p14 to
-top-g21 from the mended RTL of commit 3cee53e; the rest from this commit's configuration.
+top-g21 from the mended RTL of commit 3cee53e; slice-r6 and slice-s13 from commit 528f395; the rest from this commit's configuration.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
@@ -177,9 +179,9 @@ top-g21 from the mended RTL of commit 3cee53e; the rest from this commit's confi
 | mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 (one more proved equivalent), 19 of 20; slice 93.3%, 80.0% | met; the three survivors change no output (run records mut-3, top-func-s9) | top-func-s9, slice-full |
 | slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 28,886 after synthesis | met | slice-s12 |
 | top's own cells | planned 80,000, twice the corrected estimate of 40,000 | 40,585 cells after synthesis | met | top-p14 |
-| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +9.0 ps (SS), hold -7.9 ps (SS) at one scan input with no port buffer, with `rsp_valid` and `rsp_port` at 650 ps; +26.7 ps and +4.5 ps against the earlier 300 ps budget, which the top could not meet (slice-s10) | open | slice-s12 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 groups pass: slack and electrical on that scan input, clocks on one pin at 62.5 ps at TT against 60 ps; the slice built with both fixed (slice-r6) has no sign-off run yet | open | slice-s12 |
-| slice IR drop | 0.4% | 0.215% VDD, 0.175% VSS (SRAM power an estimate) | met | slice-s12 |
+| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +33.9 ps (SS), hold +2.4 ps, with `rsp_valid` and `rsp_port` at 650 ps (slice-s12 read -7.9 ps of hold at a scan input with no port buffer) | met | slice-s13 |
+| slice sign-off | SIGNOFF PASS | every check of the design passes; the verdict read SIGNOFF FAIL only on the three pending rows left from slice-s12, which are removed, and no whole run has been made since | open | slice-s13 |
+| slice IR drop | 0.4% | 0.215% VDD, 0.206% VSS (SRAM power an estimate) | met | slice-s13 |
 | top IR drop | 2.0% | 1.69% VDD, 1.85% VSS with the bumps alternating along rows and columns (2.37% and 2.52% with the rails in columns, 5.97% and 8.71% on the first grid; SRAM power an estimate) | met | top-s12, top-s11, top-s10, top-s9, top-s7 |
 | top setup after placement, SS | no worse than -50 ps | +0.14 ps in func with the input port buffers in the margins, where the floorplan check fails on one cell in a channel row (+0.08 ps with the clock ports' pins at the channel's ends) | met | top-p13, top-p12 |
 | top setup and hold after the tree | no violation | setup -8.91 ps, hold +4.05 ps on placement parasitics, registers within 30.9 ps at SS (-18.07 ps and +3.59 ps with the input port buffers in the margins; -58.1 ps and -30.2 ps with the tree of top-r7) | open | top-c14, top-c15, top-c10 |
