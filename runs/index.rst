@@ -831,5 +831,9 @@ Function runs (``signoff run --only``) on the RTL:
      - slice: whole ``signoff run`` on slice-r6, 12 jobs
      - every check of the design passes (setup +33.9 ps, hold +2.4 ps, clock-pin slew 22.5 ps);
        SIGNOFF FAIL only on the three pending rows of slice-s12, which are removed
+   * - slice-s13b
+     - slice: ``signoff run --only slack,electrical,clocks`` on slice-r6, 12 jobs, without the
+       three rows
+     - SIGNOFF PARTIAL: all three groups pass
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -180,7 +180,7 @@ top-g21 from the mended RTL of commit 3cee53e; slice-r6 and slice-s13 from commi
 | slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 28,886 after synthesis | met | slice-s12 |
 | top's own cells | planned 80,000, twice the corrected estimate of 40,000 | 40,585 cells after synthesis | met | top-p14 |
 | slice setup and hold, final layout | no violation, SS and FF, every mode | setup +33.9 ps (SS), hold +2.4 ps, with `rsp_valid` and `rsp_port` at 650 ps (slice-s12 read -7.9 ps of hold at a scan input with no port buffer) | met | slice-s13 |
-| slice sign-off | SIGNOFF PASS | every check of the design passes; the verdict read SIGNOFF FAIL only on the three pending rows left from slice-s12, which are removed, and no whole run has been made since | open | slice-s13 |
+| slice sign-off | SIGNOFF PASS | every check of the design passes; the verdict read SIGNOFF FAIL only on the three pending rows left from slice-s12, which are removed; without them slack, electrical and clocks pass again (slice-s13b), and no whole run has been made since | open | slice-s13, slice-s13b |
 | slice IR drop | 0.4% | 0.215% VDD, 0.206% VSS (SRAM power an estimate) | met | slice-s13 |
 | top IR drop | 2.0% | 1.69% VDD, 1.85% VSS with the bumps alternating along rows and columns (2.37% and 2.52% with the rails in columns, 5.97% and 8.71% on the first grid; SRAM power an estimate) | met | top-s12, top-s11, top-s10, top-s9, top-s7 |
 | top setup after placement, SS | no worse than -50 ps | +0.14 ps in func with the input port buffers in the margins, where the floorplan check fails on one cell in a channel row (+0.08 ps with the clock ports' pins at the channel's ends) | met | top-p13, top-p12 |
