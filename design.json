@@ -94,7 +94,7 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=scan",
       "+test=ahb",
-      "+test=bist_release,reenc_done"
+      "+test=bist_release,reenc_done,tap_release,clear_release,reset_overlap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -89,6 +89,7 @@ module ctrc_tb;
   real tck_period = 20.0;
   real ahb_stretch = 0.0;
   realtime ahb_last_rise = 0.0;
+  real tck_stretch = 0.0;
 
   // request and response ports
   logic req0_valid = 1'b0;
@@ -448,7 +449,8 @@ module ctrc_tb;
 
   // Give TCK a falling edge before the first core edge. Test mode is a falling-edge TAP register,
   // and from a random start it could otherwise hold the core and AHB resets released until the
-  // first falling edge of TCK, 10 ns into the reset.
+  // first falling edge of TCK, 10 ns into the reset. A stretch lengthens one high phase, which
+  // moves the falling edges, where Update-DR acts, against the core edges.
   initial begin
     tap_tck = 1'b1;
     #0.15;
@@ -456,7 +458,8 @@ module ctrc_tb;
       tap_tck = 1'b0;
       #(tck_period / 2.0);
       tap_tck = 1'b1;
-      #(tck_period / 2.0);
+      #(tck_period / 2.0 + tck_stretch);
+      tck_stretch = 0.0;
     end
   end
 
@@ -1243,6 +1246,9 @@ module ctrc_tb;
       "ahb": test_ahb();
       "bist_release": test_bist_release();
       "reenc_done": test_reenc_done();
+      "tap_release": test_tap_release();
+      "clear_release": test_clear_release();
+      "reset_overlap": test_reset_overlap();
       default: abandon($sformatf("unknown test %s", name));
     endcase
     wait_idle($sformatf("end of %s", name));

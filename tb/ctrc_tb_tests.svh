@@ -2250,6 +2250,534 @@
     end
   endtask
 
+  // Request and fill ports after a core release, edge by edge
+
+  // Count edges from the release at which the ports are open, as the release trials do: open_edge
+  // is the first edge with all three readies high, close_edge the first edge after it with one low.
+  task automatic watch_ports(input int edges, output int open_edge, output int close_edge, output bit early);
+    open_edge = -1;
+    close_edge = -1;
+    early = 0;
+    for (int edge_count = 1; edge_count <= edges; edge_count++) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+      if (req0_ready === 1'b1 && req1_ready === 1'b1 && mem_fill_ready === 1'b1) begin
+        if (open_edge < 0) begin
+          open_edge = edge_count + 1;
+        end
+      end else if (open_edge >= 0 && close_edge < 0) begin
+        close_edge = edge_count + 1;
+      end
+      if (edge_count <= 2 && (req0_ready !== 1'b0 || req1_ready !== 1'b0 || mem_fill_ready !== 1'b0)) begin
+        early = 1;
+      end
+    end
+  endtask
+
+  function automatic bit ports_closed();
+    return req0_ready === 1'b0 && req1_ready === 1'b0 && mem_fill_ready === 1'b0;
+  endfunction
+
+  // Serve two writes on fresh pages and read them back in STAT_REQUESTS.
+  task automatic traffic_counted(input int slice, input string phase);
+    page_t page;
+    logic [31:0] counted_before;
+    ahb_read(REG_STAT_REQUESTS, counted_before);
+    page = new_page(slice, 62);
+    issue(page, 0, 1);
+    issue(page, 1, 1);
+    wait_idle(phase, 3000);
+    ahb_expect(REG_STAT_REQUESTS, counted_before + 32'h2, phase);
+  endtask
+
+  // TAP BIST_RUN starts around the release of a core reset
+
+  realtime tck_last_fall = 0.0;
+  always @(negedge tap_tck) tck_last_fall = $realtime;
+
+  int tap_trials_run = 0;
+  int tap_trials_idle = 0;
+  int tap_trials_edge = 0;
+
+  // Move the falling edges of TCK to a phase of the core period after each core edge.
+  task automatic tck_align(real phase);
+    @(negedge tap_tck);
+    tck_stretch = wrap_period(phase - (tck_last_fall - core_last_rise), core_period);
+    repeat (2) @(negedge tap_tck);
+  endtask
+
+  // Scan a 1 into BIST_RUN so that its Update-DR, at a falling edge of TCK, comes offset ns after
+  // the release of a minimum-length core reset (before it when negative). The TAP must hold
+  // BIST_RUN as its instruction.
+  task automatic tap_release_trial(input real offset, input real tck_phase, input bit complete);
+    realtime update_time;
+    realtime release_time;
+    realtime assert_time;
+    longint update_cycle;
+    longint first_cycle;
+    longint second_cycle;
+    longint done_cycle;
+    logic [31:0] status_word;
+    logic [31:0] cycles_first;
+    logic [31:0] cycles_second;
+    logic [40:0] tap_status;
+    string label;
+    string outcome;
+    int open_edge;
+    int close_edge;
+    int reported;
+    bit early;
+    bit tdo;
+    bit ran;
+
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset before a TAP release trial");
+    wait_cycles(20);
+    tck_align(tck_phase);
+
+    // walk to Exit1-DR with a 1 shifted in
+    tap_aborted = 0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_step(1'b1, 1'b1, tdo);
+
+    // Update-DR is entered at the next rising edge but one and acts at the falling edge after it
+    update_time = tck_last_fall + 2.0 * tck_period;
+    release_time = update_time - offset;
+    assert_time = release_time - (CORE_RESET_CYCLES + 1) * core_period;
+    assert_time = assert_time - wrap_period(assert_time - core_last_rise, core_period) + 0.2 * core_period;
+    label = $sformatf("Update-DR at %.2f ns from the release (TCK falls %.2f ns after a core edge)", offset, tck_phase);
+    fork
+      begin
+        #(assert_time - $realtime);
+        core_rst_n = 1'b0;
+        #(release_time - $realtime);
+        core_rst_n = 1'b1;
+      end
+      begin
+        tap_move(1'b1);
+        update_cycle = cycle;
+        tap_move(1'b0);
+      end
+      begin
+        #(release_time - $realtime);
+        watch_ports(80, open_edge, close_edge, early);
+      end
+    join
+
+    // classify the trial by STATUS
+    ahb_read(REG_STATUS, status_word);
+    ran = status_word[1] === 1'b1;
+    outcome = ran ? "one run" : "no run";
+    $display("tap_release: %s: %s, STATUS %02h, ports open at edge %0d%s", label, outcome, status_word[5:0], open_edge,
+             close_edge > 0 ? $sformatf(", closed at edge %0d", close_edge) : "");
+    if (status_word[4] !== 1'b0 || status_word[2] !== 1'b0) begin
+      fail($sformatf("tap_release: %s: STATUS %08h, expected neither done nor a rejected start", label, status_word));
+    end
+    if (offset < -1.05 * core_period && ran) begin
+      fail($sformatf("tap_release: %s: a start more than one core cycle before the release began a BIST run", label));
+    end
+    if (offset > 0.05 && !ran) begin
+      fail($sformatf("tap_release: %s: a start after the release began no BIST run", label));
+    end
+    if (offset >= -1.05 * core_period && offset <= 0.05) begin
+      tap_trials_edge++;
+    end
+
+    // no run: the ports open at the fourth or fifth edge and serve traffic, and the start stays ignored
+    if (!ran) begin
+      tap_trials_idle++;
+      if (early || open_edge < 4 || open_edge > 5 || close_edge > 0 || ports_closed()) begin
+        fail($sformatf("tap_release: %s with no BIST run: ports open at edge %0d%s, expected open from edge 4 or 5",
+                       label, open_edge, close_edge > 0 ? $sformatf(" and closed at edge %0d", close_edge) : ""));
+        return;
+      end
+      traffic_counted(0, "traffic after a TAP release trial without a run");
+      ahb_read(REG_STATUS, status_word);
+      if (status_word[4:1] !== 4'b0000) begin
+        fail($sformatf("tap_release: %s: STATUS %08h after traffic, expected no run and no rejected start", label,
+                       status_word));
+      end
+      return;
+    end
+
+    // one run: the ports are closed and BIST_CYCLES counts from one start
+    tap_trials_run++;
+    if (!ports_closed()) begin
+      fail($sformatf("tap_release: %s: BIST runs but the request and fill ports are open", label));
+    end
+    ports_blocked_expected = 1;
+    first_cycle = cycle;
+    ahb_read(REG_BIST_CYCLES, cycles_first);
+    wait_cycles(100);
+    second_cycle = cycle;
+    ahb_read(REG_BIST_CYCLES, cycles_second);
+    if (cycles_first == 0 || longint'(cycles_first) > cycle - update_cycle) begin
+      fail($sformatf("tap_release: %s: BIST_CYCLES %0d, %0d cycles after the update", label, cycles_first,
+                     cycle - update_cycle));
+    end
+    if (longint'(cycles_second - cycles_first) < second_cycle - first_cycle - 10 ||
+        longint'(cycles_second - cycles_first) > second_cycle - first_cycle + 10) begin
+      fail($sformatf("tap_release: %s: BIST_CYCLES went from %0d to %0d in %0d cycles, expected one run counting", label,
+                     cycles_first, cycles_second, second_cycle - first_cycle));
+    end
+    if (!complete) begin
+      return;
+    end
+
+    // let the last run finish, then read its results over AHB and the TAP
+    bist_wait_ahb(status_word, done_cycle);
+    bist_check_cycles(done_cycle - update_cycle, reported, "TAP release-trial");
+    tap_instruction(IR_BIST_STATUS);
+    tap_bist_status(tap_status);
+    bist_check_results(tap_status, "TAP release-trial");
+    if (tap_status[40] !== 1'b0) begin
+      fail($sformatf("tap_release: %s: BIST_STATUS shows a rejected start after one run", label));
+    end
+    tap_instruction(IR_BIST_RUN);
+  endtask
+
+  task automatic test_tap_release();
+    real offsets[$];
+    real phases[2];
+
+    // Update-DR from four core cycles before the release to twelve after it
+    offsets = '{-4.3, -2.6, -1.45, -0.85, -0.6, -0.35, -0.12, 0.2, 0.45, 0.8, 1.3, 2.1, 3.3, 5.2, 8.1, 12.0};
+    phases = '{0.62, 0.13};
+    tap_leave_reset();
+    tap_instruction(IR_BIST_RUN);
+    $display("tap_release: BIST_RUN updates around the release of a %0d-cycle core reset, %0d offsets, 2 TCK phases",
+             CORE_RESET_CYCLES, offsets.size());
+    foreach (phases[p]) begin
+      foreach (offsets[k]) begin
+        tap_release_trial(offsets[k] * core_period, phases[p], p == 1 && k == offsets.size() - 1);
+      end
+    end
+    tap_instruction(IR_IDCODE);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset after the TAP release trials");
+    $display("tap_release: %0d trials started one run, %0d started none, %0d had the update within a core cycle before the release",
+             tap_trials_run, tap_trials_idle, tap_trials_edge);
+    if (tap_trials_run == 0 || tap_trials_idle == 0) begin
+      fail("tap_release: the sweep did not reach both a started and an ignored BIST_RUN update");
+    end
+  endtask
+
+  // STAT_CLEAR writes around the release of a core reset
+
+  int clear_trials_counted = 0;
+  int clear_trials_in_reset = 0;
+
+  // Put a CONTROL write of STAT_CLEAR at the slot-th AHB edge from 6 ns before the release of a
+  // minimum-length core reset. Requests accepted before its address phase must be cleared, and
+  // requests sent after the clear has settled must all be counted, so it clears exactly once.
+  task automatic clear_release_trial(input real release_phase, input real ahb_phase, input int slot);
+    realtime assert_time;
+    realtime release_time;
+    realtime address_time;
+    real offset;
+    logic [31:0] data;
+    logic [31:0] counted;
+    logic [31:0] status_word;
+    int status;
+    string trace;
+    string label;
+    int open_edge;
+    int close_edge;
+    bit early;
+    longint at_release;
+    longint at_address;
+    longint at_settled;
+    longint before_write;
+    longint in_window;
+    longint after_clear;
+    page_t page;
+    int next_slice;
+
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset before a clear trial");
+    wait_cycles(20);
+    ahb_align(ahb_phase);
+
+    // plan the reset and the address phase
+    @(posedge core_clk);
+    assert_time = $realtime + release_phase;
+    release_time = assert_time + CORE_RESET_CYCLES * core_period;
+    address_time = ahb_last_rise + ahb_period * $ceil((release_time - 6.0 - ahb_last_rise) / ahb_period);
+    address_time = address_time + slot * ahb_period;
+    offset = address_time - release_time;
+    label = $sformatf("STAT_CLEAR write at %.2f ns (release %.2f ns and AHB %.2f ns after a core edge)", offset,
+                      release_phase, ahb_phase);
+    at_release = accepted_total;
+    at_address = accepted_total;
+    next_slice = slot % 4;
+    fork
+      begin
+        #(assert_time - $realtime);
+        core_rst_n = 1'b0;
+        #(release_time - $realtime);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(address_time - 0.75 * ahb_period - $realtime);
+        ahb_traced(1, REG_CONTROL, 32'h0000_0001, data, status, trace);
+      end
+      begin
+        #(address_time - $realtime);
+        at_address = accepted_total;
+      end
+
+      // one read a port and cycle on fresh pages, taken at least a nanosecond before the address phase
+      begin
+        #(release_time - $realtime);
+        at_release = accepted_total;
+        while ($realtime + 1.5 * core_period < address_time - 1.0) begin
+          for (int port = 0; port < 2; port++) begin
+            if (pending[port].size() == 0 && !offering[port] && (port == 0 ? req0_ready : req1_ready) === 1'b1) begin
+              page = new_page(next_slice, 50);
+              next_slice = (next_slice + 1) % 4;
+              issue(page, port, 0);
+            end
+          end
+          @(negedge core_clk);
+        end
+      end
+      begin
+        #(release_time - $realtime);
+        watch_ports(40, open_edge, close_edge, early);
+      end
+    join
+
+    // requests sent once the clear has settled must all be counted
+    repeat (2) @(posedge ahb_hclk);
+    wait_cycles(10);
+    at_settled = accepted_total;
+    for (int k = 0; k < 4; k++) begin
+      page = new_page(k, 51);
+      issue(page, k % 2, 1);
+    end
+    wait_idle("requests after a clear trial", 3000);
+    ahb_read(REG_STAT_REQUESTS, counted);
+    before_write = at_address - at_release;
+    in_window = at_settled - at_address;
+    after_clear = accepted_total - at_settled;
+    $display("clear_release: %s: %s after %0d wait states (%s), ports open at edge %0d, %0d requests before, %0d during and %0d after the write, STAT_REQUESTS %0d",
+             label, ahb_status_name(status), count_waits(trace), trace, open_edge, before_write, in_window, after_clear,
+             counted);
+    if (offset < 0.0) begin
+      clear_trials_in_reset++;
+    end
+    if (before_write > 0) begin
+      clear_trials_counted++;
+    end
+
+    // CONTROL is an AHB-domain register, so the write is answered at once, in or out of the core reset
+    if (status != AHB_OKAY || trace != "O") begin
+      fail($sformatf("clear_release: %s: ended with %s after data-phase cycles %s, expected OKAY without wait states",
+                     label, ahb_status_name(status), trace));
+    end
+
+    // compare the count with an OKAY, which clears once, and with an ERROR, which clears nothing
+    if (status == AHB_OKAY && (counted < after_clear || counted > after_clear + in_window)) begin
+      fail($sformatf("clear_release: %s: STAT_REQUESTS %0d, expected %0d to %0d (the requests after the write)", label,
+                     counted, after_clear, after_clear + in_window));
+    end
+    if (status == AHB_ERROR && counted != before_write + in_window + after_clear) begin
+      fail($sformatf("clear_release: %s: ended with ERROR, STAT_REQUESTS %0d, expected %0d (nothing cleared)", label,
+                     counted, before_write + in_window + after_clear));
+    end
+
+    // the ports open as documented and the clear starts nothing
+    if (early || open_edge < 4 || open_edge > 5) begin
+      fail($sformatf("clear_release: %s: request and fill ports open at edge %0d after the release, expected edge 4 or 5",
+                     label, open_edge));
+    end
+    ahb_read(REG_STATUS, status_word);
+    if (status_word[4:1] !== 4'b0000) begin
+      fail($sformatf("clear_release: %s: STATUS %08h, expected no BIST run and no rejected start", label, status_word));
+    end
+  endtask
+
+  task automatic test_clear_release();
+    real alignments[3][2];
+
+    // AHB phase and release phase, in ns after a core edge
+    alignments = '{'{0.05, 0.25}, '{0.45, 0.05}, '{0.85, 0.65}};
+    $display("clear_release: STAT_CLEAR writes around the release of a %0d-cycle core reset, 3 alignments",
+             CORE_RESET_CYCLES);
+    for (int a = 0; a < 3; a++) begin
+      for (int slot = 0; slot < 11; slot++) begin
+        clear_release_trial(alignments[a][1], alignments[a][0], slot);
+      end
+    end
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset after the clear trials");
+    $display("clear_release: %0d writes with the address phase in the reset, %0d with requests to clear before them",
+             clear_trials_in_reset, clear_trials_counted);
+    if (clear_trials_in_reset == 0 || clear_trials_counted == 0) begin
+      fail("clear_release: the sweep did not reach both a write in the reset and a write after counted requests");
+    end
+  endtask
+
+  // AHB and core resets together, with a core-domain access in flight
+
+  localparam int OVERLAP_START = 0;
+  localparam int OVERLAP_READ = 1;
+  localparam int OVERLAP_CLEAR = 2;
+
+  int overlap_aborted = 0;
+  int overlap_completed = 0;
+
+  // Move a reset edge off the core clock edges, so that the bench knows which edges see it.
+  function automatic realtime off_core_edge(realtime value);
+    real phase;
+    phase = wrap_period(value - core_last_rise, core_period / 2.0);
+    if (phase < 0.05 || phase > core_period / 2.0 - 0.05) begin
+      return value + 0.1;
+    end
+    return value;
+  endfunction
+
+  // Start an access at an AHB edge, assert the AHB reset ahb_delay cycles later and the core reset
+  // core_offset ns from it. Afterwards the slave must answer at once, the ports must open at the
+  // fourth or fifth core edge after the core release, no BIST run may be going, and the next
+  // START must be accepted.
+  task automatic overlap_trial(input int kind, input int ahb_delay, input real core_offset, input int core_cycles,
+                               input int ahb_cycles);
+    realtime address_time;
+    realtime ahb_assert_time;
+    realtime ahb_release_time;
+    realtime core_assert_time;
+    realtime core_release_time;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] status_word;
+    int status;
+    string access;
+    string label;
+    int open_edge;
+    int close_edge;
+    bit early;
+    bit ahb_released;
+
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset before an overlap trial");
+    wait_cycles(20);
+
+    // plan the address phase and both resets
+    @(posedge ahb_hclk);
+    address_time = ahb_last_rise + 2.0 * ahb_period;
+    ahb_assert_time = address_time + (ahb_delay + 0.2) * ahb_period;
+    ahb_release_time = ahb_assert_time + ahb_cycles * ahb_period;
+    core_assert_time = off_core_edge(ahb_assert_time + core_offset);
+    core_release_time = off_core_edge(core_assert_time + (core_cycles + 0.3) * core_period);
+    case (kind)
+      OVERLAP_START: begin
+        address = REG_BIST_CONTROL;
+        access = "START write";
+      end
+      OVERLAP_READ: begin
+        address = REG_STAT_REQUESTS;
+        access = "STAT_REQUESTS read";
+      end
+      default: begin
+        address = REG_CONTROL;
+        access = "STAT_CLEAR write";
+      end
+    endcase
+    label = $sformatf("%s, AHB reset %0d cycles after the address phase for %0d cycles, core reset %.2f ns from it for %0d cycles",
+                      access, ahb_delay, ahb_cycles, core_offset, core_cycles);
+    ahb_released = 0;
+    fork
+      begin
+        #(ahb_assert_time - $realtime);
+        ahb_hresetn = 1'b0;
+        #(ahb_release_time - $realtime);
+        ahb_hresetn = 1'b1;
+        ahb_released = 1;
+      end
+      begin
+        #(core_assert_time - $realtime);
+        core_rst_n = 1'b0;
+        #(core_release_time - $realtime);
+        core_rst_n = 1'b1;
+      end
+
+      // the access, then a read of ID in the first cycle after the AHB reset
+      begin
+        #(address_time - 0.75 * ahb_period - $realtime);
+        ahb_transfer(kind != OVERLAP_READ, address, 32'h0000_0001, 3'b010, data, status);
+        wait (ahb_released);
+        ahb_first_access("after an AHB reset overlapping a core reset");
+      end
+      begin
+        #(core_release_time - $realtime);
+        watch_ports(60, open_edge, close_edge, early);
+      end
+    join
+    $display("reset_overlap: %s: access %s, ports open at edge %0d%s", label, ahb_status_name(status), open_edge,
+             close_edge > 0 ? $sformatf(", closed at edge %0d", close_edge) : "");
+    if (status == AHB_ABORTED) begin
+      overlap_aborted++;
+    end else begin
+      overlap_completed++;
+    end
+    if (status == AHB_HUNG) begin
+      fail($sformatf("reset_overlap: %s: the access got no response", label));
+    end
+
+    // the ports open once, as documented, and no BIST run holds them
+    if (early || open_edge < 4 || open_edge > 5 || close_edge > 0) begin
+      fail($sformatf("reset_overlap: %s: request and fill ports open at edge %0d%s after the core release, expected from edge 4 or 5",
+                     label, open_edge, close_edge > 0 ? $sformatf(" and closed at edge %0d", close_edge) : ""));
+    end
+    ahb_read(REG_STATUS, status_word);
+    if (status_word[4:0] !== 5'b00000) begin
+      fail($sformatf("reset_overlap: %s: STATUS %08h, expected core out of reset, no BIST run and no rejected start",
+                     label, status_word));
+    end
+    ahb_expect(REG_STAT_REQUESTS, 32'h0, "STAT_REQUESTS after overlapping resets");
+
+    // the core side of the handshake takes the next START once
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    wait_cycles(40);
+    ahb_read(REG_STATUS, status_word);
+    if (status_word[1] !== 1'b1 || status_word[4] !== 1'b0 || !ports_closed()) begin
+      fail($sformatf("reset_overlap: %s: the next START gave STATUS %08h and ports %s, expected one run with the ports closed",
+                     label, status_word, ports_closed() ? "closed" : "open"));
+    end
+    ports_blocked_expected = 1;
+
+    // traffic after the run is cut by a core reset
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready("core reset after an overlap trial");
+    traffic_counted(ahb_delay % 4, "traffic after an overlap trial");
+  endtask
+
+  task automatic test_reset_overlap();
+    int ahb_delays[6];
+    real core_offsets[6];
+    int core_lengths[6];
+    int ahb_lengths[6];
+
+    // AHB reset from the address phase to the last wait state, each with a core reset around it
+    ahb_delays = '{0, 0, 1, 2, 3, 5};
+    core_offsets = '{0.0, -4.3, 0.7, -1.2, 2.9, 5.4};
+    core_lengths = '{8, 12, 8, 10, 8, 12};
+    ahb_lengths = '{2, 6, 3, 2, 4, 2};
+    $display("reset_overlap: AHB and core resets together with a START write, a STAT_REQUESTS read and a STAT_CLEAR write");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 6; k++) begin
+        overlap_trial(kind, ahb_delays[k], core_offsets[k], core_lengths[k], ahb_lengths[k]);
+      end
+    end
+    $display("reset_overlap: %0d accesses cut short by the AHB reset, %0d completed", overlap_aborted, overlap_completed);
+    if (overlap_aborted == 0) begin
+      fail("reset_overlap: no access was in flight when the AHB reset came");
+    end
+  endtask
+
   // reenc_done pulses with no command outstanding, which the block must ignore
 
   // Overflow a cached line, then send requests to its page that must wait for the engine's own pulse.
