@@ -835,5 +835,8 @@ Function runs (``signoff run --only``) on the RTL:
      - slice: ``signoff run --only slack,electrical,clocks`` on slice-r6, 12 jobs, without the
        three rows
      - SIGNOFF PARTIAL: all three groups pass
+   * - slice-s14
+     - slice: whole ``signoff run`` on slice-r6, 6 jobs, without the three rows
+     - SIGNOFF PASS, 29 groups pass (setup +33.9 ps, hold +2.4 ps)
 
 The runs that decided something have records in the Muggy-CTRC run records document.

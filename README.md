@@ -26,9 +26,7 @@ changed after the last routed top (see RTL freeze): an AHB access that ends with
 effect, a `reenc_done` pulse with no command outstanding is ignored, and the slice's response
 valid leaves from its register with 650 ps of the cycle left to the top's response merge. The slice of that RTL, with a
 port buffer on every scan input and each SRAM clock pin on a buffer of its own (slice-r6),
-passes every check of its whole `signoff run` (slice-s13); that run's verdict read SIGNOFF FAIL
-only because three pending rows of the run before it had nothing left under them, and they are
-removed.
+signs off: its whole `signoff run` ends SIGNOFF PASS with 29 groups passing (slice-s14).
 The top of the current RTL is placed and globally routed with no overflow and every functional
 path met on the global routes' estimate (top-g21), but it is not routed, so it has no sign-off
 run. The top's figures below come from the last routed top, built from the RTL and slice before
@@ -167,7 +165,7 @@ limit on every pin and the setup repair step after global route); top-p12 to top
 and own-top-r7 from the clock ports' chains of commit 8b309ce; top-p13 to top-g18 from the input
 port buffers in the margins of commit 4b3e54b; top-c14, top-c15 and top-g19 from the tree flow
 of commit d795cc3 on the placements of top-p12 and top-p13; slice-r5, slice-s12 and top-p14 to
-top-g21 from the mended RTL of commit 3cee53e; slice-r6 and slice-s13 from commit 528f395; the rest from this commit's configuration.
+top-g21 from the mended RTL of commit 3cee53e; slice-r6, slice-s13 and slice-s14 from commit 528f395; the rest from this commit's configuration.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
@@ -180,7 +178,7 @@ top-g21 from the mended RTL of commit 3cee53e; slice-r6 and slice-s13 from commi
 | slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 28,886 after synthesis | met | slice-s12 |
 | top's own cells | planned 80,000, twice the corrected estimate of 40,000 | 40,585 cells after synthesis | met | top-p14 |
 | slice setup and hold, final layout | no violation, SS and FF, every mode | setup +33.9 ps (SS), hold +2.4 ps, with `rsp_valid` and `rsp_port` at 650 ps (slice-s12 read -7.9 ps of hold at a scan input with no port buffer) | met | slice-s13 |
-| slice sign-off | SIGNOFF PASS | every check of the design passes; the verdict read SIGNOFF FAIL only on the three pending rows left from slice-s12, which are removed; without them slack, electrical and clocks pass again (slice-s13b), and no whole run has been made since | open | slice-s13, slice-s13b |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups pass, on slice-r6 | met | slice-s14 |
 | slice IR drop | 0.4% | 0.215% VDD, 0.206% VSS (SRAM power an estimate) | met | slice-s13 |
 | top IR drop | 2.0% | 1.69% VDD, 1.85% VSS with the bumps alternating along rows and columns (2.37% and 2.52% with the rails in columns, 5.97% and 8.71% on the first grid; SRAM power an estimate) | met | top-s12, top-s11, top-s10, top-s9, top-s7 |
 | top setup after placement, SS | no worse than -50 ps | +0.14 ps in func with the input port buffers in the margins, where the floorplan check fails on one cell in a channel row (+0.08 ps with the clock ports' pins at the channel's ends) | met | top-p13, top-p12 |
