@@ -838,5 +838,10 @@ Function runs (``signoff run --only``) on the RTL:
    * - slice-s14
      - slice: whole ``signoff run`` on slice-r6, 6 jobs, without the three rows
      - SIGNOFF PASS, 29 groups pass (setup +33.9 ps, hold +2.4 ps)
+   * - bench-9
+     - top: lock, design, bench, coverage, mutants with the TAP start, statistics clear and AHB
+       reset tests at a core reset's release (commit edf0496)
+     - bench 17 of 17, all three new tests pass, each seen to fail on one mutation of a scratch
+       copy of the RTL; lines 99.76%, branches 97.57%, mutants 27 of 30 and 19 of 20
 
 The runs that decided something have records in the Muggy-CTRC run records document.

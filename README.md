@@ -173,8 +173,8 @@ top-g21 from the mended RTL of commit 3cee53e; slice-r6, slice-s13 and slice-s14
 | throughput, randomly hashed hits | 2.0 (review table) | 1.998 (2.000 before the port registers) | open, 0.1% short | `test=random,seed=1` in bench-7 |
 | hit latency without contention | at most 8 cycles | 8 | met | `test=latency` in bench-7 |
 | whole March C- run | under 20,000 cycles | 11,539 | met on RTL and netlists | `test=bist` in bench-7, gate-1 |
-| coverage | 90% of lines and branches | top 99.76% and 97.55%, slice 100% and 99.4% | met | top-func-s9, cov-1 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 (one more proved equivalent), 19 of 20; slice 93.3%, 80.0% | met; the three survivors change no output (run records mut-3, top-func-s9) | top-func-s9, slice-full |
+| coverage | 90% of lines and branches | top 99.76% and 97.57%, slice 100% and 99.36% | met | bench-9, slice-s14 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; slice 90.0%, 85.0% | met; the top's three survivors change no output (run records mut-3, bench-8) | bench-9, slice-s14 |
 | slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 28,886 after synthesis | met | slice-s12 |
 | top's own cells | planned 80,000, twice the corrected estimate of 40,000 | 40,585 cells after synthesis | met | top-p14 |
 | slice setup and hold, final layout | no violation, SS and FF, every mode | setup +33.9 ps (SS), hold +2.4 ps, with `rsp_valid` and `rsp_port` at 650 ps (slice-s12 read -7.9 ps of hold at a scan input with no port buffer) | met | slice-s13 |
