@@ -843,5 +843,15 @@ Function runs (``signoff run --only``) on the RTL:
        reset tests at a core reset's release (commit edf0496)
      - bench 17 of 17, all three new tests pass, each seen to fail on one mutation of a scratch
        copy of the RTL; lines 99.76%, branches 97.57%, mutants 27 of 30 and 19 of 20
+   * - top-p15
+     - top: synthesis to placement of commit e54bca2 with slice-r6, 8 threads
+     - 40,585 cells after synthesis; setup +0.22 ps on the placement estimate
+   * - top-c17
+     - top: the tree on top-p15
+     - setup -34.8 ps (17 endpoints, at the AHB read data), hold +4.8 ps
+   * - top-g22
+     - top: global route and its setup repair step on top-c17
+     - no overflow, 1.96 m; setup -148.9 ps before the repair step, -27.9 ps after it (14
+       endpoints, at the AHB read data); hold -61.7 ps
 
 The runs that decided something have records in the Muggy-CTRC run records document.
