@@ -853,5 +853,13 @@ Function runs (``signoff run --only``) on the RTL:
      - top: global route and its setup repair step on top-c17
      - no overflow, 1.96 m; setup -148.9 ps before the repair step, -27.9 ps after it (14
        endpoints, at the AHB read data); hold -61.7 ps
+   * - slice-r6b
+     - slice: ``make flow-slice`` at 8 threads on commit 4487c25, from synthesis on a new machine
+       with an empty build folder
+     - no violation, 325,815 um (the layer sum of slice-r6's 325,817 um), 46 minutes for the
+       whole flow with its views
+   * - slice-s15
+     - slice: whole ``signoff run`` on slice-r6b, 6 jobs
+     - SIGNOFF PASS, 29 groups pass; every figure as slice-s14 (setup +33.9 ps, hold +2.4 ps)
 
 The runs that decided something have records in the Muggy-CTRC run records document.
