@@ -861,5 +861,9 @@ Function runs (``signoff run --only``) on the RTL:
    * - slice-s15
      - slice: whole ``signoff run`` on slice-r6b, 6 jobs
      - SIGNOFF PASS, 29 groups pass; every figure as slice-s14 (setup +33.9 ps, hold +2.4 ps)
+   * - top-r9
+     - top: ``make flow-top-finish`` at 8 threads (14 for route and finish) on commit 950787a
+       against slice-r6b, from synthesis; placement to global route repeat top-p15 to top-g22
+     - detailed route with no violation, 1.82 m, 2 h 18 min; no ECO round, no sign-off run
 
 The runs that decided something have records in the Muggy-CTRC run records document.

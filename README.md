@@ -27,9 +27,7 @@ effect, a `reenc_done` pulse with no command outstanding is ignored, and the sli
 valid leaves from its register with 650 ps of the cycle left to the top's response merge. The slice of that RTL, with a
 port buffer on every scan input and each SRAM clock pin on a buffer of its own (slice-r6),
 signs off: its whole `signoff run` ends SIGNOFF PASS with 29 groups passing (slice-s14).
-The top of the current RTL is placed and globally routed with no overflow and every functional
-path met on the global routes' estimate (top-g21), but it is not routed, so it has no sign-off
-run. The top's figures below come from the last routed top, built from the RTL and slice before
+The top of the current RTL, built against that slice's views, is routed with no violation in the router's count (top-r9), but the ECO round has not run on it and it has no sign-off run. The top's figures below come from the last routed top, built from the RTL and slice before
 these changes: top-r8 through the ECO round (eco-r5), whose whole `signoff run` ends SIGNOFF FAIL
 with 24 groups passing (top-s15). Everything that still fails is in `signoff/pending`. Open,
 with their figures:
@@ -37,7 +35,7 @@ with their figures:
 | open item | figure (run) |
 |---|---|
 | top routing | 72 nets on M8, above the top layer M7, from the ECO round's route step, which left the global router's M8 as the detailed router's top layer (eco-r5, top-s15); fixed in the route step (commit 8a5474a), not rerun |
-| top of the current RTL | placed and globally routed with no overflow, setup met on every functional path after the setup repair step, hold -49.2 ps left to the ECO round (top-g21), built against the views of slice-r5, so to be built again against slice-r6's; not routed, no sign-off run |
+| top of the current RTL | built against slice-r6's views and routed with no violation in the router's count (top-r9, 1.82 m); at global route setup -27.9 ps at 14 endpoints after the setup repair step and hold -61.7 ps, left to the ECO round, which has not run on it; no sign-off run |
 | top slack | on the previous RTL: setup -111.7 ps at SS from a slice's response valid into the response merge (153 endpoints), output setup -75.6 ps at `reenc_page[35]`, hold -35.7 ps at SS and -21.8 ps at FF on the memory fill inputs (top-s15). The response-valid path is traced to the slice's budget: the slice gave its response valid 300 ps of the top and drove it through an AND with its reset register, while the response merge behind it spends most of the cycle; the slice now drives it from its register against 650 ps (commit 656b70e), and that path is met at global route (top-g21) |
 | top clocks | port skew 59.8 ps against 50 ps at one register, clock-pin slew 86.7 ps at TT against 60 ps on 19 pins (top-s15); the slew is traced to a register file's clock pins on a register leaf, which the tree's slew repair now buffers apart (commit 7e7137c, trial mtest), not yet on a routed top |
 | top electrical | 218 pins over the 320 ps slew limit at SS, worst 561.8 ps (top-s15); about 40 lie on input port wires across the south slices, where no buffer can stand on this floorplan |
