@@ -864,6 +864,24 @@ Function runs (``signoff run --only``) on the RTL:
    * - top-r9
      - top: ``make flow-top-finish`` at 8 threads (14 for route and finish) on commit 950787a
        against slice-r6b, from synthesis; placement to global route repeat top-p15 to top-g22
-     - detailed route with no violation, 1.82 m, 2 h 18 min; no ECO round, no sign-off run
+     - detailed route with no violation, 1.82 m, 2 h 18 min; its ECO round and sign-off run are
+       eco-r6 and top-s16
+   * - eco-r6
+     - top: ``make flow-top-eco`` on top-r9 at 14 threads, commit f9584f0
+     - edit step on the top's extraction: setup -63.1 ps and hold -91.1 ps before, -26.9 ps and
+       -22.3 ps after (changed nets on the placement estimate), 850 new cells; global route with
+       no overflow (1.94 m); detailed route with no violation after 8 iterations, 1.80 m,
+       2 h 4 min, peak 33.2 GB; 2 h 29 min for the whole command
+   * - top-s16
+     - top: whole ``signoff run`` on eco-r6 with slice-s15, 11 jobs, ``--record``
+     - SIGNOFF OPEN, 24 groups pass: routing (99 port nets reach M8), drc (M4.W.3 2,913, M8.S.5
+       1); setup -169.3 ps, output setup -99.7 ps, hold -41.8 ps, port skew 50.9 ps, clock-pin
+       slew 73.2 ps, 260 slew pins; IR 1.68% and 1.85%
+   * - own-top-s16
+     - both levels: every own check and both gate-level simulations on slice-s15 and top-s16
+     - skew 99.3 ps, clock-pin slew 88.3 ps, scan shift (32 and 8 chains), chain order, SLVT,
+       hold cells, channels, utilisation and the reset check pass; flat timing fails (setup
+       -179.1 ps, hold -23.1 ps); March C- on 38 macros over the TAP and over AHB and on the
+       slice's 9 pass
 
 The runs that decided something have records in the Muggy-CTRC run records document.

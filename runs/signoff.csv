@@ -21,16 +21,16 @@ ctrc_top,bench_hit_latency_cycles,8
 ctrc_top,bench_requests_per_cycle,2
 ctrc_top,bench_workload_window_end_ns,5235
 ctrc_top,bench_workload_window_start_ns,1235
-ctrc_top,cell_area_um2,10452.1
+ctrc_top,cell_area_um2,10569.5
 ctrc_top,core_area_um2,135337
 ctrc_top,die_area_um2,136954
-ctrc_top,excepted_endpoints,760
+ctrc_top,excepted_endpoints,772
 ctrc_top,exceptions,15
-ctrc_top,hold_slack_ns,-0.035671
+ctrc_top,hold_slack_ns,-0.041809
 ctrc_top,max_delays_ns,5
 ctrc_top,period_ns,1
-ctrc_top,power_mw,294.312
-ctrc_top,setup_slack_ns,-0.111668
-ctrc_top,synth_cells,41175
-ctrc_top,timed_endpoints,106592
-ctrc_top,wire_length_um,1.7752e+06
+ctrc_top,power_mw,294.659
+ctrc_top,setup_slack_ns,-0.169247
+ctrc_top,synth_cells,40579
+ctrc_top,timed_endpoints,106648
+ctrc_top,wire_length_um,1.79761e+06

@@ -11,105 +11,46 @@ AHB-Lite slave, memory BIST control and an IEEE 1149.1 TAP. It is built in ASAP7
 
 ![Top with its slices](doc/images/ctrc_top.png)
 
-*The last routed top, of the RTL before the changes listed under RTL freeze: the ECO round's
-detailed route of top-r8 (run eco-r5, no violation in the
-router's own count; its sign-off run top-s15 fails, see below), each slice drawn from its routed
-layout (run slice-r4) and mirrored as placed (R0 south-west, MY south-east, MX north-west, R180
-north-east), drawn by `make picture` from that final database
+*The routed top after its ECO round (run eco-r6 on top-r9), each slice drawn from its routed
+layout (slice-r6b) and mirrored as placed (R0 south-west, MY south-east, MX north-west, R180
+north-east), drawn by `make picture` from the final database
 (`build/flow/ctrc_top/results/asap7/ctrc_top/eco/6_final.odb`); wires are not drawn. Cells are
 green, flops and latches red and macros blue. The 130 um strip between the slice rows holds the
 top's logic, the two park queues at its ends and the two crossing-bus stages, seen as red columns
 at one third and two thirds of the width.*
 
-**Status: not signed off, and release 1.0 is not made.** The RTL and the slice's constraints
-changed after the last routed top (see RTL freeze): an AHB access that ends with ERROR now has no
-effect, a `reenc_done` pulse with no command outstanding is ignored, and the slice's response
-valid leaves from its register with 650 ps of the cycle left to the top's response merge. The slice of that RTL, with a
-port buffer on every scan input and each SRAM clock pin on a buffer of its own (slice-r6),
-signs off: its whole `signoff run` ends SIGNOFF PASS with 29 groups passing (slice-s14).
-The top of the current RTL, built against that slice's views, is routed with no violation in the router's count (top-r9), but the ECO round has not run on it and it has no sign-off run. The top's figures below come from the last routed top, built from the RTL and slice before
-these changes: top-r8 through the ECO round (eco-r5), whose whole `signoff run` ends SIGNOFF FAIL
-with 24 groups passing (top-s15). Everything that still fails is in `signoff/pending`. Open,
-with their figures:
+**Status: not signed off, and release 1.0 is not made.** The slice signs off: its whole
+`signoff run` ends SIGNOFF PASS with 29 groups passing (slice-s15, on slice-r6b). The top, built
+against that slice's views (top-r9) and taken through the ECO round (eco-r6), ends its whole
+`signoff run` with SIGNOFF OPEN, not signed off: 24 groups pass, among them LVS, IR, levels, crossings, gate-level simulation and every function group, and routing, drc, slack, clocks and electrical are open (top-s16). Everything that fails is in `signoff/pending`.
+Open, with their figures:
 
 | open item | figure (run) |
 |---|---|
-| top routing | 72 nets on M8, above the top layer M7, from the ECO round's route step, which left the global router's M8 as the detailed router's top layer (eco-r5, top-s15); fixed in the route step (commit 8a5474a), not rerun |
-| top of the current RTL | built against slice-r6's views and routed with no violation in the router's count (top-r9, 1.82 m); at global route setup -27.9 ps at 14 endpoints after the setup repair step and hold -61.7 ps, left to the ECO round, which has not run on it; no sign-off run |
-| top slack | on the previous RTL: setup -111.7 ps at SS from a slice's response valid into the response merge (153 endpoints), output setup -75.6 ps at `reenc_page[35]`, hold -35.7 ps at SS and -21.8 ps at FF on the memory fill inputs (top-s15). The response-valid path is traced to the slice's budget: the slice gave its response valid 300 ps of the top and drove it through an AND with its reset register, while the response merge behind it spends most of the cycle; the slice now drives it from its register against 650 ps (commit 656b70e), and that path is met at global route (top-g21) |
-| top clocks | port skew 59.8 ps against 50 ps at one register, clock-pin slew 86.7 ps at TT against 60 ps on 19 pins (top-s15); the slew is traced to a register file's clock pins on a register leaf, which the tree's slew repair now buffers apart (commit 7e7137c, trial mtest), not yet on a routed top |
-| top electrical | 218 pins over the 320 ps slew limit at SS, worst 561.8 ps (top-s15); about 40 lie on input port wires across the south slices, where no buffer can stand on this floorplan |
-| top drc | M4.W.3, 2,683 markers, a limit of the `signoff` command (below), and one M8.S.5 marker among the M8 wires (top-s15) |
-| flat timing (own check) | setup -120.8 ps at slow into the response merge, hold -33.5 ps at slow on the memory fill inputs and -21.4 ps at fast inside the response merge (own-top-s15); skew through the hierarchy (92.0 ps) and clock-pin slew (95.6 ps) now pass against 100 ps |
-| release 1.0 | `make signoff` from a clean checkout started (commit 6263296) and not ended; `signoff run --release` on the top not run |
+| top slack | setup -169.3 ps at SS in func, capture and bist, from slice 2's `rsp_valid` into the response merge's `port_payload[126]` (339 endpoints, 8.34 ns in all): the slice's output reads 359 ps after its clock pin into 24 fF, and an OA211x2 into 27 fF (157 ps) and an OR4x1 (198 ps) follow in the merge's payload select; output setup -99.7 ps at `reenc_block[381]` (7 endpoints); hold -41.8 ps at SS and -31.2 ps at TT on the memory fill inputs into the memory path's fill register (101 endpoints), -28.9 ps at FF on the crossing-bus inputs (top-s16) |
+| top electrical | 260 pins over the 320 ps slew limit at SS (123 at TT, 111 at FF), worst 581.5 ps at `_49536_/A` (top-s16) |
+| top clocks | port skew 50.9 ps at SS against 50 ps at 3 of about 3,000 port registers; clock-pin slew 73.2 ps at TT against 60 ps on 15 of 11,093 pins (top-s16) |
+| top routing | 99 port nets at the die's north and south edges reach M8, above the top layer M7, though a scan of their wire shapes other than vias finds none on M8; the cause is not traced (top-s16) |
+| top drc | M4.W.3, 2,913 markers, a limit of the `signoff` command (below), and one M8.S.5 marker at the die's east edge, whose cause is not traced (top-s16) |
+| flat timing (own check) | setup -179.1 ps at slow from slice 2's `rsp_valid` register into the response merge (391 endpoints), hold -23.1 ps at slow on the memory fill inputs and -17.8 ps at fast inside the top (own-top-s16); skew through the hierarchy 99.3 ps against 100 ps and clock-pin slew 88.3 ps against 100 ps pass |
+| release 1.0 | `make signoff` from a clean checkout not run to its end; `signoff run --release` on the top not run |
 
-The clock misses of top-r6 had a traced cause (run record clk-s11): OpenROAD routes the clock
-nets that clock registers directly as signals, on M2 and M3, and estimates them so, and the tree's
-slow-net repair put one buffer halfway along a net whose loads surround its driver; the clock
-ports drove about 150 um of wire from the pins to the strip. The flow now chains every clock port through
-repeaters on rows in the centre channel (with `ahb_hclk` and `tap_tck` moved to the channel's
-north end), splits slow clock nets by groups of loads, and estimates the leaves as routed (commit
-8b309ce, design review R31 to R35). Routed with it (top-r7), the top reads port skew 75.9 ps
-and clock-pin slew 97.1 ps at TT in sign-off (top-s12) and 122.5 ps of skew through the
-hierarchy (own-top-r7), against 100.6 ps, 271.1 ps and 168.8 ps on top-r6. All three still miss
-their limits. The skew misses are traced (run record clk-r7): the clock slew repair's buffers,
-added after the balancing and placed at their loads rather than along the wire, make the late
-tail, and the balancing aims about 55 ps high at a lockup latch's falling edge; the clock-pin slew
-on top-r7 is not traced yet.
+The flow's ECO round (`make flow-top-eco`: `flow/ctrc_top/eco.tcl`, `eco_edits.tcl` and
+`eco_route.tcl`, with `flow/common/eco_round.tcl`) is a stage of the top's build, not a patch for
+one layout: it extracts the routed top, repairs clock balance, slew, setup and hold on those
+parasitics, and routes the edited top again in full, since the kit's detailed router routes every
+net in any call. It runs at the current commit, as part of `make signoff`. The slice's repair
+round on sign-off's parasitics (`make flow-slice-eco`, `flow/ctrc_slice/eco.tcl`) is no longer
+needed, since the slice signs off without it; it stays in the tree, outside `make signoff` and
+`make ci`, and runs at commit d3ada36, where it was written for the slice built there; it has
+not been run to its end (run record slice-record).
 
-The input ports' buffers could stand in the south and north margins' rows beside their pins
-(commit 4b3e54b, design review R36 to R42). After the tree that top reads setup -14.6 ps and hold
-+0.8 ps with the hold repair ending below its cap (top-c11), against -58.1 ps and -30.2 ps
-(top-c10). Its global route has no overflow, but the setup repair step after it stopped on
-GRT-0232 congestion (top-g18), so it is not routed. The flow now leaves them out
-(`CTRC_MARGIN_BUFFERS = 0`), since with the later tree that placement's global-route repair
-ended at -336.1 ps (top-g20s) against -7.2 ps without them (top-g19s).
-
-Hold and the remaining slew are left to the ECO round on extracted parasitics (`flow-top-eco`,
-part of `make signoff`). Its edit step extracts the routed top itself. The kit's detailed router
-routes every net again in any call (eco-r1, eco-r2, drt-t1), so the round's route step is a whole
-route of the edited top. Its first run to the end (eco-r4, on top-r7: 2 h 59 min at 14 threads,
-no violation in the router's own count) read worse than top-r7 in sign-off's slack and electrical
-groups: setup -656.2 ps on the memory fill inputs and 444 slew pins, led by the round's own hold
-buffers, whose new nets the edit step had timed without wire (top-s13q). The edit step now
-removes every signal wire first and times the nets it changes on the placement estimate, the
-rest on the extraction, and the route step routes the edited top globally again before the
-detailed route: on top-r7 the edit ends at setup -32.4 ps and hold -11.9 ps with its new nets
-timed with wire (eco-t4; eco-t2 read +0.07 ps and -21.4 ps with none), and the global route of
-that edit has no overflow (eco-g1). Through this round top-r8 routed with no violation in the
-router's count (eco-r5) and reads hold -35.7 ps against -55.1 ps before it, but setup -111.7 ps
-against -43.2 ps, with 72 nets on M8 whose cause is fixed since (top-s15).
-
-The traced tree causes are fixed in the tree flow, judged after the tree on top-r7's placement:
-setup -8.91 ps and hold +4.05 ps after the stage, against -58.10 ps and -30.23 ps, with the
-registers at 687.3 to 718.2 ps at SS on the estimate against 699.6 to 801.8 ps and no leaf left
-out of the balancing (top-c14; top-c12 left one register on a mixed leaf). Its global route has
-no overflow, and the setup repair step after it ends at -7.2 ps (13.3 ps in all), against
--63.3 ps on the top of top-r7 (top-g19s, top-g17s). Routed at 14 threads it has no violation in the router's count
-(top-r8), and sign-off's slack, electrical and clocks groups on it (top-s14q) pass port skew for
-the first time, with clock-pin slew 105.3 ps at TT on 31 pins, setup -43.2 ps, output setup
--44.2 ps, hold -55.1 ps at SS and 190 slew pins still open; the ECO round's edit step on it
-reads setup +1.42 ps and hold -8.25 ps (eco-t6), and its route and sign-off are eco-r5 and
-top-s15 above. On the placement with the input port buffers
-in the margins, the same tree flow balances the registers within 38 ps but about 125 ps later,
-at 810.2 to 848.1 ps, with setup -18.07 ps and hold +3.59 ps after the stage (top-c15); 86 ps
-of that lies between the clock port's chain and the tree's root buffer, where the slew repair
-put two group buffers and two wire buffers, and why the root net is longer there is not traced. Its
-global route has no overflow but reads setup -238.2 ps on the estimate, and the setup repair
-step's -24.6 ps became -336.1 ps when 107 of its cells, placed along wires that cross the slices
-where no row stands, were moved back into the strip (top-g20, top-g20s); it is not routed.
-
-On the top through the ECO round the own checks pass skew through the hierarchy, clock-pin slew,
-the scan shift through all 32 chains, chain order, SLVT share, hold cells, channels and
-utilisation, and flat timing fails (own-top-s15); the reset check and March C- on all 38 macros
-over the TAP and over AHB last ran on top-r7, where they pass (own-top-r7).
-
-One DRC item is a limit of the `signoff` command, not of the layout: the top reads 2,891 markers
-of M4.W.3 (run top-s12, version 1.6d of the command) on the M4 pads of the slice grid's vias over
-the SRAMs' M4 supply stripes, because the SRAMs inside the slice GDS have no layout and the
-command draws black-box pins only at the level it checks. The slice's own sign-off on the same
-GDS, which draws them, has no such marker (runs slice-s9, slice-s10 and slice-release-s11) and
-stands in; the item stays open in `signoff/pending` with a reason that starts with `tool:`.
+One DRC item is a limit of the `signoff` command, not of the layout: 2,913 markers of M4.W.3
+(top-s16, version 1.6d of the command) sit on the M4 pads of the slice grid's vias over the
+SRAMs' M4 supply stripes, because the SRAMs inside the slice GDS have no layout and the command
+draws black-box pins only at the level it checks. The slice's own sign-off on the same GDS, which
+draws them, has no such marker (slice-s15) and stands in; the item stays open in
+`signoff/pending` with a reason that starts with `tool:`.
 
 ## Release 1.0
 
@@ -117,11 +58,11 @@ Release 1.0 is not made. What it needs and where each part stands:
 
 | step | state |
 |---|---|
-| `make signoff` from a clean checkout (both levels to GDS, both sign-off runs, every own check) | started at commit 6263296 in a clean clone with an empty build folder: the slice to GDS and the top through its tree within about 80 minutes, then the top's global route; it had not ended when the session ended, and its stages' content stamps let it resume from the first stage whose inputs changed; the top's detailed route and the ECO round's route take about 2.5 hours each at 14 threads (top-r8, eco-r5) |
-| `signoff run --release` on the slice | SIGNOFF PASS on slice-r4 (slice-release-s11), not after a clean-checkout build |
-| `signoff run --release` on the top | not run: the top's whole run does not pass (top-s12) |
-| hand-off views (`make handoff`) | built from top-r6 and slice-r4, status 0 (handoff-s11); views of a top that is not signed off |
-| shift simulation and March C- on the final netlists | pass on top-r7 with its slices (own-top-r7), and on top-r6 (own-top-r6) |
+| `make signoff` from a clean checkout (both levels to GDS, both sign-off runs, every own check) | not run to its end: a run started at commit 6263296 in a clean clone ended with its session; each stage's content stamp lets such a run resume from the first stage whose inputs changed; on this machine the slice takes 46 minutes, the top to its routed and filled layout 4 h 21 min and the ECO round 2 h 29 min (slice-r6b, top-r9, eco-r6) |
+| `signoff run --release` on the slice | SIGNOFF PASS on slice-r4 (slice-release-s11), of the RTL before the changes listed under RTL freeze; not run on slice-r6b |
+| `signoff run --release` on the top | not run: the top's whole run does not pass (top-s16) |
+| hand-off views (`make handoff`) | last built from top-r6 and slice-r4 (handoff-s11), not from the current layouts |
+| shift simulation and March C- on the final netlists | pass on eco-r6 with slice-r6b's netlist (own-top-s16) |
 
 ## RTL freeze
 
@@ -151,19 +92,10 @@ The derivation is in the specification's floorplan section.
 ## Targets and results
 
 Figures come from the runs named in the last column, which are listed in the Muggy-CTRC runs table
-with their records in the Muggy-CTRC run records (both in `runs/`). The routed figures of top-r3,
-top-s7, top-s7b, own-top-s7 and own-top-s8 are of the first floorplan, built from the
-configuration of commit fb98ad2 with the slice of slice-r3. Those of top-r4, top-s9 and
-own-top-r4 are of the current floorplan with the rails in bump columns and the outbound grant in
-the same cycle (configuration of commit d456b5d). Those of top-p9 to top-r5, top-s10 and
-own-top-r5 are of the held outbound grant and the alternating bumps, built from the
-configuration of commit 92a23c7. top-p11 and top-c9 come from the stitch of commit ffcffe2;
-top-g16 to top-r6, top-s11 and own-top-r6 from the configuration of commit f38659f (the slew
-limit on every pin and the setup repair step after global route); top-p12 to top-r7, top-s12
-and own-top-r7 from the clock ports' chains of commit 8b309ce; top-p13 to top-g18 from the input
-port buffers in the margins of commit 4b3e54b; top-c14, top-c15 and top-g19 from the tree flow
-of commit d795cc3 on the placements of top-p12 and top-p13; slice-r5, slice-s12 and top-p14 to
-top-g21 from the mended RTL of commit 3cee53e; slice-r6, slice-s13 and slice-s14 from commit 528f395; the rest from this commit's configuration.
+with their records in the Muggy-CTRC run records (both in `runs/`). The slice's layout figures are
+of slice-r6b (commit 4487c25) and its sign-off run slice-s15; the top's are of top-r9 (commit
+950787a, against slice-r6b's views), its ECO round eco-r6 (commit f9584f0), that layout's sign-off
+run top-s16 and the own checks on both (own-top-s16), unless the row names another run.
 
 | target | limit | measured | state | run |
 |---|---|---|---|---|
@@ -175,26 +107,26 @@ top-g21 from the mended RTL of commit 3cee53e; slice-r6, slice-s13 and slice-s14
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; slice 90.0%, 85.0% | met; the top's three survivors change no output (run records mut-3, bench-8) | bench-9, slice-s14 |
 | slice cells | planned 44,000, twice the estimate of 22,000 (size check: 66,000) | 28,886 after synthesis | met | slice-s12 |
 | top's own cells | planned 80,000, twice the corrected estimate of 40,000 | 40,585 cells after synthesis | met | top-p14 |
-| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +33.9 ps (SS), hold +2.4 ps, with `rsp_valid` and `rsp_port` at 650 ps (slice-s12 read -7.9 ps of hold at a scan input with no port buffer) | met | slice-s13 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups pass, on slice-r6 | met | slice-s14 |
+| slice setup and hold, final layout | no violation, SS and FF, every mode | setup +33.9 ps (SS), hold +2.4 ps, with `rsp_valid` and `rsp_port` at 650 ps | met | slice-s15 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups pass | met | slice-s15 |
 | slice IR drop | 0.4% | 0.215% VDD, 0.206% VSS (SRAM power an estimate) | met | slice-s13 |
-| top IR drop | 2.0% | 1.69% VDD, 1.85% VSS with the bumps alternating along rows and columns (2.37% and 2.52% with the rails in columns, 5.97% and 8.71% on the first grid; SRAM power an estimate) | met | top-s12, top-s11, top-s10, top-s9, top-s7 |
-| top setup after placement, SS | no worse than -50 ps | +0.14 ps in func with the input port buffers in the margins, where the floorplan check fails on one cell in a channel row (+0.08 ps with the clock ports' pins at the channel's ends) | met | top-p13, top-p12 |
-| top setup and hold after the tree | no violation | setup -8.91 ps, hold +4.05 ps on placement parasitics, registers within 30.9 ps at SS (-18.07 ps and +3.59 ps with the input port buffers in the margins; -58.1 ps and -30.2 ps with the tree of top-r7) | open | top-c14, top-c15, top-c10 |
-| top setup at global route | no violation | every functional path met after the setup repair step, one at-speed scan path into a slice at -46.2 ps in the flow's own mode, hold -49.2 ps (current RTL); -7.2 ps and -45.9 ps on the previous RTL (top-g19s) | open | top-g21, top-g19s |
-| top global route | no overflow | 0, 1.92 m of wire | met | top-g21 |
-| top detailed route | no violation | one short on M6 (`req1_data[10]`) at the router's bound of 64 iterations, 4 hours 1 minute at 12 threads, 1.79 m; sign-off's routing check fails on it and LVS passes (0 on top-r6, 1.85 m) | open | top-r7, top-s12, top-r6 |
-| top setup and hold, final layout | no violation, SS and FF, every mode | setup -38.7 ps at SS into the response merge (77 endpoints), output setup -82.0 ps at `mem_req_data[40]`, hold -75.5 ps (SS) and -50.3 ps (FF) on the memory fill inputs, removal -26.4 ps; no repair after the detailed route (-69.7 ps, -80.5 ps and -76.7 ps on top-r6) | open | top-s12, top-s11 |
-| flat timing across both levels | no violation, slow and fast, every mode | setup -89.5 ps (slow, `mem_req_data[40]`) and -72.6 ps into slice 2's minor SRAM, hold -79.0 ps (slow, memory fill inputs); every driver with a load annotated (-86.8 ps and -75.0 ps on top-r6) | open | own-top-r7, own-top-r6 |
-| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 47.9 ps at SS; hierarchy 122.5 ps at SS, 103.0 ps at FF in shift and capture on top-r7 (168.8 ps on top-r6) | open | own-top-r7, own-top-r6 |
-| clock-pin slew | 100 ps, the constraints' clock-path limit, every mode and corner | slice 70.3 ps; top 115.1 ps at SS on 12 core clock pins, the `ahb_hclk` and `tap_tck` trees 74.8 ps and 55.6 ps (277.2 ps on top-r6) | open | own-top-r7, own-top-r6 |
-| March C- on the final netlists | every macro passes | 38 of 38 in 11,539 cycles on the routed top with its slices, started over the TAP and over AHB | met | own-top-r7, own-top-r6 |
-| SLVT share | at most 28% of cells | slice 16.11%, top 8.88%, whole block 13.67% | met | own-top-r7 |
-| hold-buffer area | under 10% of cell area | slice 2.68%, top 8.45% (clock delay cells included), whole block 4.84% | met | own-top-r7 |
-| channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | own-top-r7 |
-| slice utilisation | 52% | 52.28% | met | own-top-r7 |
-| scan | 32 chains, each within 5% of the longest | 32 chains of 896 to 897 flops; shift simulation passes through all 32 chains of the routed top with its slices; chain order in `doc/scan_chains.txt` from the ECO round's routed top on top-r7's placement (eco-r4) | met | own-top-r7, own-top-r6 |
-| top sign-off in all four modes | SIGNOFF PASS | SIGNOFF FAIL: 24 groups pass; IR, LVS, levels and crossings pass; routing fails on one M6 short, now in `signoff/pending`; open: drc (tool item M4.W.3 only), slack, clocks, electrical, each in `signoff/pending` | open | top-s12 |
+| top IR drop | 2.0% | 1.68% VDD, 1.85% VSS with the bumps alternating along rows and columns (SRAM power an estimate) | met | top-s16 |
+| top setup after placement, SS | no worse than -50 ps | +0.22 ps after the repair in detailed placement | met | top-r9 (as top-p15) |
+| top setup and hold after the tree | no violation | setup -34.8 ps at 17 endpoints, hold +4.8 ps, on placement parasitics | open | top-r9 (as top-c17) |
+| top setup at global route | no violation | -27.9 ps at 14 endpoints after the setup repair step (the AHB read data, `reenc_block[89]`, three input queue slots), hold -61.7 ps | open | top-r9 (as top-g22) |
+| top global route | no overflow | 0, 1.96 m of wire; 0 again in the ECO round's route, 1.94 m | met | top-r9, eco-r6 |
+| top detailed route | no violation | 0 in the router's count, 1.82 m, 2 h 18 min at 14 threads; after the ECO round 0 in 1.80 m, 2 h 4 min | met in the router's count; sign-off's routing group: see status | top-r9, eco-r6 |
+| top setup and hold, final layout | no violation, SS and FF, every mode | setup -169.3 ps at SS into the response merge (339 endpoints), output setup -99.7 ps at `reenc_block[381]`, hold -41.8 ps (SS) on the memory fill inputs and -28.9 ps (FF) on the crossing-bus inputs | open | top-s16 |
+| flat timing across both levels | no violation, slow and fast, every mode | setup -179.1 ps (slow) into the response merge, hold -23.1 ps (slow) on the memory fill inputs and -17.8 ps (fast) inside the top; every driver with a load annotated | open | own-top-s16 |
+| skew | 80 ps in a slice, 100 ps through the hierarchy | slice 36.0 ps at SS; hierarchy 99.3 ps at SS, 97.2 ps at FF | met | own-top-s16 |
+| clock-pin slew | 100 ps, the constraints' clock-path limit, every mode and corner | slice 76.5 ps; top 88.3 ps at SS (`core_clk`) | met | own-top-s16 |
+| March C- on the final netlists | every macro passes | 38 of 38 in 11,539 cycles on the routed top with its slices, started over the TAP and over AHB; 9 of 9 in 2,561 cycles on the slice | met | own-top-s16 |
+| SLVT share | at most 28% of cells | slice 13.85%, top 9.45%, whole block 12.36% | met | own-top-s16 |
+| hold-buffer area | under 10% of cell area | slice 2.29%, top 8.47% (clock delay cells included), whole block 4.67% | met | own-top-s16 |
+| channel between slice columns, margins | at most 12 um | 11.064 um, 4.32 um | met | own-top-s16 |
+| slice utilisation | 52% | 52.11% | met | own-top-s16 |
+| scan | 32 chains, each within 5% of the longest | 32 chains of 896 to 898 flops; shift simulation passes through all 32 chains of the routed top with its slices and all 8 of the slice; chain order in `doc/scan_chains.txt` from eco-r6 and slice-r6b | met | own-top-s16 |
+| top sign-off in all four modes | SIGNOFF PASS | SIGNOFF OPEN: 24 groups pass (IR, LVS, levels, crossings and gate-level simulation among them); open: routing, drc (tool item M4.W.3 and one M8.S.5), slack, clocks, electrical, each in `signoff/pending` | open | top-s16 |
 
 ## Using the repository
 
