@@ -29,6 +29,8 @@ ci: docs
 	$(SIGNOFF) run signoff/ctrc_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/slice-function
 	@echo "ci: the flow's content stamps, on a copy of the checkout"
 	python3 scripts/test_flow_stamp.py
+	@echo "ci: the short-edge gap check on drawn layouts, good and bad"
+	$${PYTHON_EXE:-python3} scripts/test_short_edge_gaps.py
 	@echo "ci: the scan session against the tester protocol of the scan exceptions"
 	$(MAKE) --no-print-directory check-scan-protocol
 	@echo "ci: slice through global placement, with its constraints and floorplan checked"

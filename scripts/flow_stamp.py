@@ -55,7 +55,8 @@ STAGE_FILES = {
         # script runs the global route again too, and the repair never runs twice on one route
         "grt": ["flow/ctrc_top/route.tcl", "flow/ctrc_top/fastroute.tcl",
                 "flow/ctrc_top/route_end.tcl", "flow/ctrc_top/tracks.tcl",
-                "flow/ctrc_top/grt_repair.tcl"],
+                "flow/ctrc_top/grt_repair.tcl", "flow/ctrc_top/power_layers.tcl"],
+        "route": ["flow/ctrc_top/route_done.tcl"],
         "finish": ["flow/ctrc_top/final.tcl"],
         "eco_edit": ["flow/ctrc_top/eco.tcl", "flow/ctrc_top/eco_edits.tcl",
                      "flow/common/eco_round.tcl"],

@@ -8,11 +8,12 @@ OWN_BUILD = $(BUILD)/own-scripts
 SLICE_RUN ?= $(BUILD)/signoff-runs/slice-signoff
 TOP_RUN ?= $(BUILD)/signoff-runs/top-signoff
 SLICE_VIEWS ?= $(BUILD)/flow/ctrc_slice/abstract
+TOP_GDS ?= $(BUILD)/flow/ctrc_top/results/asap7/ctrc_top/eco/6_final.gds
 SLICE_CHAINS ?= $(BUILD)/flow/ctrc_slice/results/asap7/ctrc_slice/base/scan_chains.txt
 TOP_CHAINS ?= $(BUILD)/flow/ctrc_top/results/asap7/ctrc_top/base/scan_chains.txt
 
 OWN_CHECKS = check-skew check-slvt check-hold-buffers check-channels check-utilisation \
-  check-clock-slew check-flat-timing check-scan-shift check-scan-order
+  check-clock-slew check-flat-timing check-scan-shift check-scan-order check-short-edge-gaps
 
 # The gate-level simulations of the final netlists run with them
 SIGNOFF_CHECKS = $(OWN_CHECKS) check-x-reset check-march
@@ -69,6 +70,12 @@ check-hold-buffers:
 # Channels between the slices and to the die edge, outside the strip (at most 12 um)
 check-channels:
 	$(LAYOUTS) $(OPENROAD_CHECK) scripts/check_channels.tcl
+
+# Gaps at short M8 and M9 edges (rules S.1 to S.8 of each layer) over the whole top GDS that
+# sign-off reads, with the Euclidean metric
+check-short-edge-gaps:
+	mkdir -p $(OWN_BUILD)
+	$${PYTHON_EXE:-python3} scripts/check_short_edge_gaps.py $(TOP_GDS) $(OWN_BUILD)/short-edge-gaps.txt
 
 # Slice utilisation (52%)
 check-utilisation:

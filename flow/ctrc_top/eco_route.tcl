@@ -15,14 +15,18 @@ read_sdc $::env(CTRC_ECO_SDC)
 # The edit step times its changes on the placement estimate and leaves the global route to this
 # step: the whole level is routed globally again with the global route stage's arguments
 # (the layers as the floorplan stage sets them, pin access first as in the global route stage)
+# Signal routing is kept off M8 and M9 from pin access to the end of the detailed route, as in the
+# global and detailed route stages (power_layers.tcl)
 source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR_BLOCK)/power_layers.tcl
+block_power_layers
 pin_access
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 # Give the detailed router M7 as its top layer again, as the global route stage does
-# (route_end.tcl): with the global router's M8 left in place, the round's route put 72 nets on M8
-# and left one M8 spacing error (run eco-r5, sign-off top-s15)
+# (route_end.tcl)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 eco_detail [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+unblock_power_layers
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

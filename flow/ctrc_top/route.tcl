@@ -25,3 +25,8 @@ foreach {layer resistance capacitance} {M2 4.85e-2 1.98e-1 M3 3.95e-2 1.56e-1 M4
 # and flat timing read -404.8 ps from those wires into slice 0's SRAMs on top-r5 (own-top-r5).
 # The limit goes into the stage's SDC and so holds in the stages after it.
 set_max_transition 320 [current_design]
+
+# Keep signal routing off M8 and M9 from pin access on, which the flow runs next
+# (power_layers.tcl); the route stage takes the obstructions off (route_done.tcl)
+source $::env(FLOW_DIR_BLOCK)/power_layers.tcl
+block_power_layers

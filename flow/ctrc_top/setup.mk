@@ -135,6 +135,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR_BLOCK)/route.tcl
 export FASTROUTE_TCL = $(FLOW_DIR_BLOCK)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR_BLOCK)/route_end.tcl
+# Signal routing is kept off M8 and M9 from pin access to the end of the detailed route by
+# obstructions that route.tcl makes and route_done.tcl takes off (power_layers.tcl)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR_BLOCK)/route_done.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # After global routing, repair the nets with a fifth of each limit spare (flow/ctrc_top/route_end.tcl)
