@@ -23,6 +23,9 @@ at one third and two thirds of the width.*
 `signoff run` ends SIGNOFF PASS with 29 groups passing (slice-s15, on slice-r6b). The top, built
 against that slice's views (top-r9) and taken through the ECO round (eco-r6), ends its whole
 `signoff run` with SIGNOFF OPEN, not signed off: 24 groups pass, among them LVS, IR, levels, crossings, gate-level simulation and every function group, and routing, drc, slack, clocks and electrical are open (top-s16). Everything that fails is in `signoff/pending`.
+The top's flow has changed since eco-r6: signal routing is kept off M8 and M9 (commit ee7ad8d).
+The layout picture and the top's layout figures below are of eco-r6, built before that change;
+the top has not been routed again since (its global route with the change: run top-g23 in the run records).
 Open, with their figures:
 
 | open item | figure (run) |
@@ -30,8 +33,9 @@ Open, with their figures:
 | top slack | setup -169.3 ps at SS in func, capture and bist, from slice 2's `rsp_valid` into the response merge's `port_payload[126]` (339 endpoints, 8.34 ns in all): the slice's output reads 359 ps after its clock pin into 24 fF, and an OA211x2 into 27 fF (157 ps) and an OR4x1 (198 ps) follow in the merge's payload select; output setup -99.7 ps at `reenc_block[381]` (7 endpoints); hold -41.8 ps at SS and -31.2 ps at TT on the memory fill inputs into the memory path's fill register (101 endpoints), -28.9 ps at FF on the crossing-bus inputs (top-s16) |
 | top electrical | 260 pins over the 320 ps slew limit at SS (123 at TT, 111 at FF), worst 581.5 ps at `_49536_/A` (top-s16) |
 | top clocks | port skew 50.9 ps at SS against 50 ps at 3 of about 3,000 port registers; clock-pin slew 73.2 ps at TT against 60 ps on 15 of 11,093 pins (top-s16) |
-| top routing | 99 port nets at the die's north and south edges reach M8, above the top layer M7, though a scan of their wire shapes other than vias finds none on M8; the cause is not traced (top-s16) |
-| top drc | M4.W.3, 2,913 markers, a limit of the `signoff` command (below), and one M8.S.5 marker at the die's east edge, whose cause is not traced (top-s16) |
+| top routing | 99 port nets at the die's north and south edges reach M8, above the top layer M7 (top-s16). The flow has since kept signal routing off M8 and M9 by whole-die obstructions from pin access to the end of each detailed route, and stops if a signal net has a shape on either layer (commit ee7ad8d, `flow/ctrc_top/power_layers.tcl`); no top has been routed with it yet |
+| top drc | M4.W.3, 2,913 markers, a limit of the `signoff` command (below), and one M8.S.5 marker at the die's east edge (top-s16); both M8 markers below lie where the power grid draws no shape (grid-probe), so on shapes that the route added |
+| top short-edge gaps | an M8.S.4 gap (60 nm at an edge of 60 to 80 nm) at (150.298, 111.356) um in eco-r6's GDS, outside the windows that `signoff` read in top-s16, 144 nm below an M8 strap, in the gap between two straps; `check-short-edge-gaps` measures every such gap over the whole die but has not run on a top layout, since none has been routed since it was added |
 | flat timing (own check) | setup -179.1 ps at slow from slice 2's `rsp_valid` register into the response merge (391 endpoints), hold -23.1 ps at slow on the memory fill inputs and -17.8 ps at fast inside the top (own-top-s16); skew through the hierarchy 99.3 ps against 100 ps and clock-pin slew 88.3 ps against 100 ps pass |
 | release 1.0 | `make signoff` from a clean checkout not run to its end; `signoff run --release` on the top not run |
 
@@ -149,7 +153,7 @@ levels. Other targets:
 | `make flow-slice` | the slice from RTL to GDS and its timing views (LEF, slow, typical, fast) |
 | `make flow-top` | the top from RTL to GDS, after the slice |
 | `make signoff` | both levels from a clean checkout (8 threads to global route and the setup repair after it, 14 for the top's detailed route, finish and ECO round, as the run records), `signoff run` on each (slice first, the top on the ECO round's final layout), then every own check below; it fails unless both levels give SIGNOFF PASS and every check passes. Each stage keeps a content stamp of the files it reads and of its thread count (`scripts/flow_stamp.py`), so a stopped run resumes from the first stage whose inputs changed, whatever the checkout's file dates; a build without stamps runs from synthesis |
-| `make check-skew`, `check-clock-slew`, `check-flat-timing`, `check-slvt`, `check-hold-buffers`, `check-channels`, `check-utilisation`, `check-scan-shift`, `check-scan-order`, `check-x-reset`, `check-march` | the project's own checks of what `signoff` does not measure, on the final layouts that the sign-off runs export |
+| `make check-skew`, `check-clock-slew`, `check-flat-timing`, `check-slvt`, `check-hold-buffers`, `check-channels`, `check-utilisation`, `check-scan-shift`, `check-scan-order`, `check-short-edge-gaps`, `check-x-reset`, `check-march` | the project's own checks of what `signoff` does not measure, on the final layouts that the sign-off runs export |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, scan chain order) into `build/handoff`, as the integration document lists them |
 | `make scan-order` | writes `doc/scan_chains.txt` again from the final databases |
 | `make picture` | the layout picture above |
@@ -159,8 +163,13 @@ The own checks cover skew in a slice and through the hierarchy, clock-pin slew a
 constraints' 100 ps clock-path limit, flat timing across both levels' final netlists and
 parasitics in every mode at the slow and fast corners, the SLVT share, the hold-buffer area,
 the channels outside the strip, the slice's utilisation, a scan shift through every chain, a
-four-state reset simulation in which no control output may be unknown, and March C- on every
-macro of the final netlists. Each was seen to fail once on a bad input (run records).
+four-state reset simulation in which no control output may be unknown, March C- on every
+macro of the final netlists, and the gaps at short M8 and M9 edges over the whole top GDS
+(`scripts/check_short_edge_gaps.py`: rules S.1 to S.8 of each layer as the kit's rule wording
+gives them, on whole edges with the Euclidean metric, where `signoff` reads windows of the die).
+Each was seen to fail once on a bad input (run records); the short-edge check's test on drawn
+layouts, good and bad, runs in `make ci`. The short-edge check has not yet run on a top layout:
+none has been routed at the commit that added it.
 
 Tools the project needs, all on the `chip` machine image: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
