@@ -884,13 +884,8 @@ Function runs (``signoff run --only``) on the RTL:
        -179.1 ps, hold -23.1 ps); March C- on 38 macros over the TAP and over AHB and on the
        slice's 9 pass
    * - top-g23
-     - top, global route at commit ee7ad8d, M8 and M9 blocked for signals
-     - \-
-     - \-
-     - \-
-     - 0
-     - \-
-     - \-
-     - 1,959,841 um of wire, as top-g22; repair and detailed route not run
+     - top: synthesis to global route at commit ee7ad8d, M8 and M9 blocked for signals
+     - no overflow, 1,959,841 um of wire, as top-g22; the repair after it, the detailed route
+       and the ECO round not run
 
 The runs that decided something have records in the Muggy-CTRC run records document.
