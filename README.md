@@ -164,12 +164,14 @@ constraints' 100 ps clock-path limit, flat timing across both levels' final netl
 parasitics in every mode at the slow and fast corners, the SLVT share, the hold-buffer area,
 the channels outside the strip, the slice's utilisation, a scan shift through every chain, a
 four-state reset simulation in which no control output may be unknown, March C- on every
-macro of the final netlists, and the gaps at short M8 and M9 edges over the whole top GDS
-(`scripts/check_short_edge_gaps.py`: rules S.1 to S.8 of each layer as the kit's rule wording
-gives them, on whole edges with the Euclidean metric, where `signoff` reads windows of the die).
-Each was seen to fail once on a bad input (run records); the short-edge check's test on drawn
-layouts, good and bad, runs in `make ci`. The short-edge check has not yet run on a top layout:
-none has been routed at the commit that added it.
+macro of the final netlists, and the gaps at short metal edges over the whole top GDS
+(`scripts/check_short_edge_gaps.py`, where `signoff` reads windows of the die): rules S.1 to
+S.5 of M1 to M3 between facing edges and their corner rule S.6, and rules S.1 to S.8 of M8 and
+M9 with the Euclidean metric, each as the kit's rule wording gives it, on whole edges. The kit's
+tables set the gaps of M4 to M7 regardless of edge length; the layers below M1 that also have
+such rules (LISD, LIG) are drawn only inside the kit's cells and are not measured. Each check
+was seen to fail once on a bad input (run records); the short-edge check's test on drawn
+layouts, good and bad, runs in `make ci`.
 
 Tools the project needs, all on the `chip` machine image: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
