@@ -887,5 +887,16 @@ Function runs (``signoff run --only``) on the RTL:
      - top: synthesis to global route at commit ee7ad8d, M8 and M9 blocked for signals
      - no overflow, 1,959,841 um of wire, as top-g22; the repair after it, the detailed route
        and the ECO round not run
+   * - slice-s16
+     - slice: whole ``signoff run`` on the slice rebuilt for top-g23, 6 jobs
+     - SIGNOFF PASS, 29 groups pass; every figure as slice-s15 (setup +33.9 ps, hold +2.4 ps)
+   * - short-edge-test2
+     - the short-edge gap check's test with M1 to M3 cases (commit b1d1eb3), in ``make ci``
+     - PASS: tip to tip, tip to side and corner gaps on M1 to M3 fail on their rules, a 27 nm
+       diagonal passes, markers in a kit cell's own drawing are counted as such
+   * - short-edge-slice
+     - ``check_short_edge_gaps.py`` on slice-s16's GDS (commit b1d1eb3)
+     - M2 and M3 none; M1 15,530 (S.2 4,899, S.4 3,160, S.5 1,393, S.6 6,078), each at the M1
+       pad of a router via on a cell pin; status 2, since the slice has no M8 or M9
 
 The runs that decided something have records in the Muggy-CTRC run records document.

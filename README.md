@@ -35,7 +35,7 @@ Open, with their figures:
 | top clocks | port skew 50.9 ps at SS against 50 ps at 3 of about 3,000 port registers; clock-pin slew 73.2 ps at TT against 60 ps on 15 of 11,093 pins (top-s16) |
 | top routing | 99 port nets at the die's north and south edges reach M8, above the top layer M7 (top-s16). The flow has since kept signal routing off M8 and M9 by whole-die obstructions from pin access to the end of each detailed route, and stops if a signal net has a shape on either layer (commit ee7ad8d, `flow/ctrc_top/power_layers.tcl`); no top has been routed with it yet |
 | top drc | M4.W.3, 2,913 markers, a limit of the `signoff` command (below), and one M8.S.5 marker at the die's east edge (top-s16); both M8 markers below lie where the power grid draws no shape (grid-probe), so on shapes that the route added |
-| top short-edge gaps | an M8.S.4 gap (60 nm at an edge of 60 to 80 nm) at (150.298, 111.356) um in eco-r6's GDS, outside the windows that `signoff` read in top-s16, 144 nm below an M8 strap, in the gap between two straps; `check-short-edge-gaps` measures every such gap over the whole die but has not run on a top layout, since none has been routed since it was added |
+| short-edge gaps (own check) | the slice's layout, held four times in the top's GDS: 15,530 M1 gaps (4,899 tip to side under 25 nm, 4,553 tip to tip under 31 nm, 6,078 corner to corner under 20 nm), each at the M1 pad of a router via on a cell pin, none inside a kit cell; M2 and M3 none (short-edge-slice). The top: an M8.S.4 gap (60 nm at an edge of 60 to 80 nm) at (150.298, 111.356) um in eco-r6's GDS, outside the windows that `signoff` read in top-s16, in the gap between two M8 straps; `check-short-edge-gaps` has not run on a top GDS |
 | flat timing (own check) | setup -179.1 ps at slow from slice 2's `rsp_valid` register into the response merge (391 endpoints), hold -23.1 ps at slow on the memory fill inputs and -17.8 ps at fast inside the top (own-top-s16); skew through the hierarchy 99.3 ps against 100 ps and clock-pin slew 88.3 ps against 100 ps pass |
 | release 1.0 | `make signoff` from a clean checkout not run to its end; `signoff run --release` on the top not run |
 
