@@ -898,5 +898,11 @@ Function runs (``signoff run --only``) on the RTL:
      - ``check_short_edge_gaps.py`` on slice-s16's GDS (commit b1d1eb3)
      - M2 and M3 none; M1 15,530 (S.2 4,899, S.4 3,160, S.5 1,393, S.6 6,078), each at the M1
        pad of a router via on a cell pin; status 2, since the slice has no M8 or M9
+   * - top-r10
+     - top: ``make flow-top-finish`` at 8 threads (14 for route and finish) on commit df4c96a,
+       from top-g23's tree, against slice-s16
+     - global route and its repair step as top-g23 and top-g22; detailed route's first pass
+       48,637 violations, 1.82 m, no wire on M8 or M9; stopped in its second pass (26,732 at
+       60%) when the session ended
 
 The runs that decided something have records in the Muggy-CTRC run records document.

@@ -25,7 +25,7 @@ against that slice's views (top-r9) and taken through the ECO round (eco-r6), en
 `signoff run` with SIGNOFF OPEN, not signed off: 24 groups pass, among them LVS, IR, levels, crossings, gate-level simulation and every function group, and routing, drc, slack, clocks and electrical are open (top-s16). Everything that fails is in `signoff/pending`.
 The top's flow has changed since eco-r6: signal routing is kept off M8 and M9 (commit ee7ad8d).
 The layout picture and the top's layout figures below are of eco-r6, built before that change;
-the top has not been routed again since (its global route with the change: run top-g23 in the run records).
+no top has been routed to its end since: with the change, the global route (top-g23) has no overflow, and the first pass of the detailed route (top-r10) put no wire on M8 or M9, but that route was stopped in its second pass, so no top GDS with the change exists.
 Open, with their figures:
 
 | open item | figure (run) |
@@ -33,7 +33,7 @@ Open, with their figures:
 | top slack | setup -169.3 ps at SS in func, capture and bist, from slice 2's `rsp_valid` into the response merge's `port_payload[126]` (339 endpoints, 8.34 ns in all): the slice's output reads 359 ps after its clock pin into 24 fF, and an OA211x2 into 27 fF (157 ps) and an OR4x1 (198 ps) follow in the merge's payload select; output setup -99.7 ps at `reenc_block[381]` (7 endpoints); hold -41.8 ps at SS and -31.2 ps at TT on the memory fill inputs into the memory path's fill register (101 endpoints), -28.9 ps at FF on the crossing-bus inputs (top-s16) |
 | top electrical | 260 pins over the 320 ps slew limit at SS (123 at TT, 111 at FF), worst 581.5 ps at `_49536_/A` (top-s16) |
 | top clocks | port skew 50.9 ps at SS against 50 ps at 3 of about 3,000 port registers; clock-pin slew 73.2 ps at TT against 60 ps on 15 of 11,093 pins (top-s16) |
-| top routing | 99 port nets at the die's north and south edges reach M8, above the top layer M7 (top-s16). The flow has since kept signal routing off M8 and M9 by whole-die obstructions from pin access to the end of each detailed route, and stops if a signal net has a shape on either layer (commit ee7ad8d, `flow/ctrc_top/power_layers.tcl`); no top has been routed with it yet |
+| top routing | 99 port nets at the die's north and south edges reach M8, above the top layer M7 (top-s16). The flow has since kept signal routing off M8 and M9 by whole-die obstructions from pin access to the end of each detailed route, and stops if a signal net has a shape on either layer (commit ee7ad8d, `flow/ctrc_top/power_layers.tcl`); the first detailed-route pass with it put no wire on either layer (top-r10), but no route with it has ended |
 | top drc | M4.W.3, 2,913 markers, a limit of the `signoff` command (below), and one M8.S.5 marker at the die's east edge (top-s16); both M8 markers below lie where the power grid draws no shape (grid-probe), so on shapes that the route added |
 | short-edge gaps (own check) | the slice's layout, held four times in the top's GDS: 15,530 M1 gaps (4,899 tip to side under 25 nm, 4,553 tip to tip under 31 nm, 6,078 corner to corner under 20 nm), each at the M1 pad of a router via on a cell pin, none inside a kit cell; M2 and M3 none (short-edge-slice). The top: an M8.S.4 gap (60 nm at an edge of 60 to 80 nm) at (150.298, 111.356) um in eco-r6's GDS, outside the windows that `signoff` read in top-s16, in the gap between two M8 straps; `check-short-edge-gaps` has not run on a top GDS |
 | flat timing (own check) | setup -179.1 ps at slow from slice 2's `rsp_valid` register into the response merge (391 endpoints), hold -23.1 ps at slow on the memory fill inputs and -17.8 ps at fast inside the top (own-top-s16); skew through the hierarchy 99.3 ps against 100 ps and clock-pin slew 88.3 ps against 100 ps pass |
