@@ -902,7 +902,7 @@ Function runs (``signoff run --only``) on the RTL:
      - top: ``make flow-top-finish`` at 8 threads (14 for route and finish) on commit df4c96a,
        from top-g23's tree, against slice-s16
      - global route and its repair step as top-g23 and top-g22; detailed route's first pass
-       48,637 violations, 1.82 m, no wire on M8 or M9; stopped in its second pass (26,732 at
-       60%) when the session ended
+       48,637 violations, 1.82 m, no wire on M8 or M9; stopped in its second pass (16,551 at
+       80%) with the session
 
 The runs that decided something have records in the Muggy-CTRC run records document.
